@@ -1,0 +1,363 @@
+Dillingen-VLU specification
+===========================
+
+Dillingen-VLU is the strided and indexed vector load unit of one vector core. It takes decoded
+vector load micro-ops from dispatch, generates element addresses ahead of commit, turns them into
+64-byte line requests split at 4 KiB pages, collects the returned lines and writes the elements
+into the vector register file. The block is ``vlu``, closed flat on ASAP7 at 850 MHz (1.176 ns)
+with spare cells and a metal-only respin. The ports and registers are in the interface note; this
+document gives the function behind them, the plan of the block and its sizes.
+
+Parameters
+----------
+
+================== ============================== ===============================================
+Name               Value                          Note
+================== ============================== ===============================================
+VLEN, ELEN         1024, 64 bits                  A register is two 512-bit rows
+LMUL               up to 8                        A group is at most 16 rows, vl at most 1024
+Element widths     1, 2, 4, 8 bytes               Index widths the same
+Addresses          48-bit virtual                 4 KiB pages, 64-byte lines
+Load slots         2                              Each owns one SRAM of each per-load kind
+Loads in a slot    2                              One in the front end, or both draining
+``LANES``          8                              Extract lanes; fixed at the first synthesis
+L2 latency         20 cycles                      Request beat to first line, no contention
+TLB latency        6 cycles                       Request beat to response, no contention
+================== ============================== ===============================================
+
+The design is sized for the two latencies above, and the bench's L2 and TLB model uses them.
+
+Normal operation
+----------------
+
+A load flows through the unit as follows.
+
+1. Dispatch gives the micro-op a load slot and a sequence bit, and stores it in that slot's load
+   table entry (two entries per slot, one per sequence bit).
+2. Index fill writes the load's index beats and v0 beats into the slot's index buffer.
+3. Once the stream is complete, the slot's front end walks the elements. It forms runs of
+   elements that lie in one page and in consecutive lines, allocates a split-list entry for each
+   new page, and asks for the page's translation.
+4. The issue stage sends each run as one burst once its page's translation is back and it holds a
+   credit, line-ring entries for every line, and an element-map entry. The burst's element-map
+   entry records which elements its lines hold.
+5. Lines return into the line buffer in any order. The extract walks the slot's element map in
+   order, reads up to ``LANES`` elements a cycle out of the current line and the next, rotates them
+   to their place in the destination row and passes them to the write port.
+6. The write port merges elements of one destination row, clears the bytes of inactive elements
+   from the load's copy of v0, and writes the row.
+7. When the load's last element is written, commit reports DONE; the core retires the load, which
+   frees its load table entry.
+
+A slot's front end is released when the load's last burst is issued, so that the next load of the
+slot can start while the previous one drains.
+
+Units
+-----
+
+============================ =================== ===========================================================
+Unit                         Module              Work
+============================ =================== ===========================================================
+Dispatch queue               ``vlu_dispatch``    Slot choice, load table, front-end start
+Index fill                   ``vlu_index_fill``  Index-buffer writes and the buffer's read arbitration
+Address generators           ``vlu_agu`` (x8)    One element address a cycle each, two stages
+Page splitter                ``vlu_splitter``    Runs, pages, translation requests, issue, split-list records
+Request port                 ``vlu_request``     Request register and credit counter
+Line buffer                  ``vlu_line_buffer`` Eight banks, line input register, line rings
+Extract crossbar             ``vlu_extract``     Element-map walk, window choice, lane select and rotate
+Write port                   ``vlu_rf_write``    Merge register, v0 masking, write-port register
+Deferred-fault queue         ``vlu_fault_queue`` Per-slot fault rings
+Commit and fault report      ``vlu_commit``      Commit inputs, completion and fault reports
+Configuration and status     ``vlu_config``      AHB-Lite subordinate and the crossings to the core
+Spare cells                  ``vlu_spare``       Spare groups of one flop and several gates
+============================ =================== ===========================================================
+
+Dispatch queue
+~~~~~~~~~~~~~~
+
+A slot can take a load when its front end is idle and the load table entry of its next sequence
+bit is free. When both can, the slot that did not take the previous load is chosen. The sequence
+bit of a slot toggles with every load it takes. A table entry holds the micro-op's fields, the
+state of its reports, and counts of element-map entries written and consumed; it is freed when the
+load retires or is flushed.
+
+The derived element step ``s`` of a load decides how runs form and how the extract reads them:
+
+================================================ ================ ====================================
+Load                                             Step ``s``       Runs
+================================================ ================ ====================================
+Unit-stride                                      ``w``            Whole page parts
+Strided, stride from 0 to 64                     the stride       Page parts, consecutive lines
+Strided, other stride                            none             One element each
+Indexed                                          ``w``            Consecutive addresses in one page
+================================================ ================ ====================================
+
+Index fill
+~~~~~~~~~~
+
+Streams are taken in dispatch order from a queue of at most two pending streams. Index beat ``b``
+is written to row ``b`` of the slot's buffer (rows 0 to 31), and v0 beat ``m`` to row
+``32 + 4q + m``, where ``q`` is the load's sequence bit. Rows 40 to 63 are unused. The front end
+starts once the last beat is written. The buffer has one port: a beat write always wins, then a
+v0 read of the write port, then a read of the address generators. A granted read's data is in
+the read-data register in the next cycle.
+
+Front end and address generators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An unmasked unit-stride load takes the direct path: the splitter forms each run as the elements
+from the current one to the end of its page or of vl, one run a cycle, without the address
+generators.
+
+Every other load is walked by the eight address generators in groups of eight consecutive
+elements. Generator ``i`` gives element ``8g + i`` of group ``g``: its address (base plus element
+times stride, or base plus the zero-extended index, modulo 2^48), whether it is active (below vl,
+and for a masked load its v0 bit set), and whether it is misaligned (address not a multiple of
+``w``). A group takes one cycle, or two with 64-bit indices, where a group needs two index rows.
+The generators serve one slot at a time, in the order that the slots' front ends started.
+
+Page splitter
+~~~~~~~~~~~~~
+
+Run rules, in element order:
+
+- A run starts at an active element and ends where the next element would break it or at vl.
+- A unit-stride or short-stride run goes on through inactive elements while the next element is
+  in the same page.
+- An indexed run goes on only while the next element is active, in the same page, and at the
+  previous address plus ``w``.
+- A run of a strided load with any other stride holds one element.
+- An active misaligned element is a fault run of its own, with cause 2 and no translation. An
+  unmasked unit-stride load with a misaligned base gives one such run at element 0 and no other.
+
+A run whose page differs from the previous run's page of the same load allocates the next entry of
+the slot's split list and queues a translation request for it. Pages with no active element get
+no run, so they are never translated or read. Per slot, up to four formed runs wait for issue,
+each holding its page's attributes, which a translation response updates when it comes back.
+
+The splitter's next-run decision takes one cycle: a 48-bit add, a page compare in each lane, a
+first-break select over the lanes, and the next-start mux. It is not pipelined.
+
+Issue takes one run a cycle, the older waiting run of the two slots first:
+
+============================= ==================================================================================
+Run                           Issued when
+============================= ==================================================================================
+Translated, no fault          a credit is held, the slot's line ring has an entry for each line, the element
+                              map has an entry, and the request register is free or leaving
+Translated with a fault, or   the element map and the fault ring each have an entry
+misaligned
+============================= ==================================================================================
+
+A translated run becomes a burst: one request beat, line-ring entries reserved, and an element-map
+entry. A faulting run becomes a fault marker in the element map and a fault entry. A translation
+request rides on the next beat; a beat without a burst is sent for it when no burst is ready.
+
+When issue passes a page's last run, it writes the page's record into the split list. The record
+walker reads the oldest closed record, adds a device page to DEVICE_PAGES, and frees the entry, so
+that the ring turns over while a load is still issuing.
+
+Request port
+~~~~~~~~~~~~
+
+The request register holds one beat. The credit counter is zero after reset, adds each
+``req_credit`` pulse, and loses one for each beat sent. A beat is sent only with a credit.
+``req_valid`` is forced low by the asynchronous assertion of the core reset.
+
+Line buffer
+~~~~~~~~~~~
+
+Eight two-port banks of 128 rows by 64 bits; bank ``k`` holds bytes ``8k`` to ``8k + 7`` of
+every line. Line-buffer row ``64p + i`` is entry ``i`` of slot ``p``'s line ring. A return is
+registered in the line input register, written to all eight banks in the next cycle, and marked
+arrived in the cycle after that, so that no row is read while it is written.
+
+Each line-ring entry is free, reserved, arrived, or discarded. Issue reserves entries at the tail
+of the ring; the extract frees them at the head as it finishes each line. A flush marks every
+reserved entry discarded; a discarded entry is freed once its line has arrived.
+
+Extract crossbar
+~~~~~~~~~~~~~~~~
+
+The extract walks each slot's element map in order, keeping the next entries of both rings in
+registers so that bursts follow each other without a gap, and takes one burst at a time. When
+both slots have a burst ready, it takes them in turn. For the current burst it tracks the current line ``L`` (a line-ring index) and
+the byte offset ``q`` of the next element in it. Each cycle it takes a window of ``n`` elements,
+the largest number that satisfies all of:
+
+- ``n`` is at most ``LANES`` and at most the elements left in the burst;
+- the elements lie in one destination row;
+- the window spans at most ``64 - (q mod 8)`` bytes, so ``(n - 1) * s + w <= 64 - (q mod 8)``,
+  which keeps it within lines ``L`` and ``L + 1`` with no bank needed from both;
+- every line that the window touches has arrived.
+
+Each bank reads its row in line ``L`` if its bytes are at or above ``q`` in that line, else in
+line ``L + 1``. Lane ``i`` then selects element ``i`` at byte ``q + i * s`` out of the two lines,
+and the lanes' elements are placed at bytes ``(k + i) * w mod 64`` of the destination row, where
+``k`` is the window's first element. A fault marker is passed on as an event, with no data.
+After the burst's last window, every line up to the last element's line is freed.
+
+Write port
+~~~~~~~~~~
+
+The merge register holds one destination row of one load with its byte mask. A window for the
+same row is merged into it; any other window, or an event, sends it on. For a masked load, the
+row's v0 bits are read from the load's v0 copy in the index buffer when the row enters the merge
+register, and the bytes of inactive elements are cleared before the row enters the output
+register. The output register drives ``rf_`` and sits at the west edge. Events leave the write
+port in order with the data, so commit sees them only once every earlier element is written.
+
+Deferred-fault queue and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot's fault ring holds, for each fault marker, the faulting element and its cause. When a
+marker leaves the write port, commit takes the head entry of that slot's ring. The first one of a
+load sets the load's fault state; later ones of the same load are dropped. Reports then follow the
+rules of the interface note. The load's DONE is due when its front end has finished, every
+element-map entry that it wrote has been consumed, and the last of them has left the write port.
+A FAULT waits for ``commit_oldest_valid`` with the load's tag, which commit registers every cycle.
+
+Signals between units
+---------------------
+
+Every unit runs on ``clk`` with the synchronized core reset ``core_reset`` (active high,
+synchronous) and the registered flush ``flush``. Arrays are packed, ``[slot][sequence bit]``.
+
+==================================== ================================ ==========================================================
+Signal                               From, to                         Meaning
+==================================== ================================ ==========================================================
+``load_valid[1:0][1:0]``             dispatch, all                    Load table entry in use
+``load_tag``, ``load_vd``            dispatch, all                    ROB tag (6), destination register (5)
+``load_width``, ``load_vl``          dispatch, all                    Element width code (2), vl (11)
+``load_masked``, ``load_fof``        dispatch, all                    Masked, fault-only-first
+``load_step_mode``                   dispatch, extract                0 step ``w``, 1 step from 0 to 64, 2 one element a run
+``load_step``                        dispatch, extract                Step ``s`` in bytes (7), with mode 1
+``load_front_done``                  splitter, commit                 No further element-map entry of the load will be written
+``load_entries``                     splitter, commit                 Element-map entries written for the load (11)
+``load_free``, ``_slot``, ``_seq``   commit, dispatch                 The load retired; free its entry
+``emap_write``, ``_slot``,           splitter, extract                Write one element-map entry at the slot's tail
+``emap_write_entry``
+``emap_free[1:0]``                   extract, splitter                The slot's element map has a free entry
+``fault_write``, ``_slot``,          splitter, fault queue            Write one fault entry at the slot's tail
+``fault_write_entry``
+``fault_free[1:0]``                  fault queue, splitter            The slot's fault ring has a free entry
+``line_reserve``, ``_slot``,         splitter, line buffer            Reserve ``count`` (1 to 64) line-ring entries at the tail
+``line_reserve_count``
+``line_free_count[1:0]``             line buffer, splitter            Free line-ring entries of each slot (7)
+``line_tail[1:0]``                   line buffer, splitter            Next line-ring index to reserve, the burst's first line (6)
+``v0_read``, ``_slot``, ``_row``     write port, index fill           Read one index-buffer row
+``v0_grant``                         index fill, write port           The read is taken this cycle
+``v0_data``                          index fill, write port           The row, in the cycle after the grant (256)
+``oldest_valid``, ``oldest_tag``     commit, splitter                 Registered ``commit_oldest_valid`` and tag
+``enable``                           configuration, dispatch          CONTROL.ENABLE in the core
+``status_idle``, ``status_busy``     dispatch, configuration          No load in the unit; each slot busy
+``error_line``, ``error_xlat``       line buffer, splitter, config    One-cycle events that set ERROR bits
+``count_load``, ``count_burst``,     commit, request, splitter,       One-cycle events that count LOADS, BURSTS, DEVICE_PAGES
+``count_device``                     configuration
+==================================== ================================ ==========================================================
+
+Memories
+--------
+
+============================= ======================= ===== =======================================
+Instance                      Macro                   Count Use
+============================= ======================= ===== =======================================
+``u_index_buffer[0:1]``       ``fakeram7_64x256``     2     Index rows and v0 copies of each slot
+``u_split_list[0:1]``         ``fakeram7_64x21``      2     Page records of each slot
+``u_element_map[0:1]``        ``fakeram7_64x28``      2     Bursts and fault markers of each slot
+``u_line_bank[0:7]``          ``fakeregfile_128x64``  8     Line buffer, bank ``k`` bytes ``8k`` to ``8k + 7``
+``u_fault_queue[0:1]``        ``fakeram_32x46``       2     Faults of each slot
+============================= ======================= ===== =======================================
+
+Each macro sits behind a ``vlu_sram_*`` wrapper. Read data is valid in the cycle after a read
+only; our behavioural models return all ones in every other cycle, so that logic that relies on
+held data fails in simulation. The views are typical only, so every figure on a memory path is an
+estimate and is derated by 10%.
+
+Entry formats, most significant field first:
+
+============== ====== ==========================================================================================
+Ring           Bits   Fields
+============== ====== ==========================================================================================
+Element map    28     sequence bit (1), marker (1), first element (10), element count minus one (10), first byte
+                      offset in the first line (6); a marker carries only its first element
+Split list     21     sequence bit (1), first element (10), runs in the page, saturating at 63 (6), device (1),
+                      fault (1), cause (2)
+Fault queue    46     sequence bit (1), element (10), cause (2); bits 32:0 are written as zero
+============== ====== ==========================================================================================
+
+Every ring has a head and a tail pointer per slot. A full ring holds issue, or for the split list
+holds run forming, and no live entry is ever overwritten.
+
+Faults, masks and fault-only-first
+----------------------------------
+
+- An active element faults when it is misaligned or its page's translation has a fault. Inactive
+  elements never fault, and an all-inactive page is never translated or read.
+- Faulting runs are not read. The issue stage goes on with later runs of the same load, so later
+  elements may still be written (the interface note allows it) and later faults still fill the
+  fault ring.
+- A fault-only-first load whose first fault is element 0 raises it like any load. A later first
+  fault trims vl to the faulting element.
+- v0 is applied at the write port, from the load's own copy in the index buffer.
+
+Flush and resets
+----------------
+
+A flush drops every unretired load: front ends stop, waiting runs and translation requests are
+dropped, the element map and fault rings empty, load table entries of unretired loads are freed,
+and the merge and output registers are cleared. Reserved line-ring entries become discarded, and
+split-list entries still waiting for a response stay allocated until it comes, so that a late
+return can never land in an entry of a new load.
+
+Each clock domain has its own reset. A core reset alone resets the whole core domain: the credit
+counter restarts at zero, every line and translation return during and after the reset is
+dropped until the entry is reserved again, and ``dispatch_ready`` and ``req_valid`` fall with the
+asynchronous assertion. The core's copy of CONTROL returns to its reset value. A fabric reset
+alone resets the AHB-Lite side and the fabric halves of the crossings; the core keeps running with
+its last configuration, and every crossing restarts from idle on both sides.
+
+Crossings
+---------
+
+============================ ============== ==================================================================
+Crossing                     Direction      Scheme
+============================ ============== ==================================================================
+CONTROL                      fabric to core Four-phase request and acknowledge; data held while requested
+ERROR clear mask             fabric to core Four-phase request and acknowledge; data held while requested
+STATUS and ERROR snapshot    core to fabric Four-phase request and acknowledge, refreshed continuously
+LOADS, BURSTS, DEVICE_PAGES  core to fabric Gray-coded counters through two-flop synchronizers
+Resets                       each domain    Two-flop reset synchronizer with asynchronous clear
+============================ ============== ==================================================================
+
+A fabric reset during a handshake drops the request, and the core side returns to idle without
+taking the data.
+
+Clock gates, scan and spares
+----------------------------
+
+- Clock gates are ``vlu_clock_gate`` instances around the kit's ICG, with the test enable on
+  ``scan_en``. A gate is open while its domain's reset is asserted, so that every register behind
+  it resets.
+- Scan: 16 chains from ``scan_in`` to ``scan_out``, each inside one clock domain. ASAP7's scan
+  flops have only QN, so a chain inverts at each flop. The reset synchronizers' flops are not on
+  chains.
+- Spare groups of one flop and several gates are placed on a grid; their flops are clocked and on
+  the chains, and their inputs are tied.
+
+Respin
+------
+
+The next stepping carries two changes, made with at most 30 spare gates, with no cell added or
+moved, and with the clock tree and chains unchanged.
+
+1. Issue holds a burst of a device page until its load is the oldest at commit and has no
+   recorded fault. The base keeps, beside the issue logic, each waiting run's device bit, a
+   register per slot that compares ``commit_oldest_tag`` with the slot's issuing load, and the
+   slot's fault-recorded flag.
+2. ERROR bit 2 becomes FQ_FULL, set when a fault ring fills and cleared by writing 1 over AHB-Lite.
+   The base has the ring-full event in the core, the clear mask bit in the core, and the snapshot
+   flop of the bit, whose input is tied low.
+
+The respin is a script on the routed base database that rewires spares only; its RTL change is a
+patch in ``eco/``.
