@@ -1,0 +1,20 @@
+// Single-port 64x21 SRAM wrapper around the kit macro.
+module vlu_sram_64x21 (
+  input  logic        clk,
+  input  logic        enable,       // read or write this cycle
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [20:0] write_data,
+  output logic [20:0] read_data     // valid in the cycle after a read only
+);
+
+  fakeram7_64x21 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

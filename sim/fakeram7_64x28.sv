@@ -1,0 +1,25 @@
+// Behavioural model of the fakeram7_64x28 macro.
+module fakeram7_64x28 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] memory [63:0];
+
+  // Read data is only defined after a read, so every other cycle returns all ones.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= '1;
+    end
+  end
+
+endmodule

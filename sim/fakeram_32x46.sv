@@ -1,0 +1,25 @@
+// Behavioural model of the fakeram_32x46 macro.
+module fakeram_32x46 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [4:0]  addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  logic [45:0] memory [31:0];
+
+  // Read data is only defined after a read, so every other cycle returns all ones.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= '1;
+    end
+  end
+
+endmodule
