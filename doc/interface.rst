@@ -49,9 +49,10 @@ Port                       Dir   Width Meaning
 ``dispatch_tag``           in    6     ROB tag; at most one load in the unit holds a tag
 ========================== ===== ===== ====================================================================
 
-``dispatch_ready`` is high when ``CONTROL.ENABLE`` is set, the core reset is not asserted, a flush
-was not sampled in the same cycle, and a load slot can take a new load (its front end is idle and
-fewer than two of its loads are still unretired).
+``dispatch_ready`` is high when ``CONTROL.ENABLE`` is set, the core reset is not asserted, and a
+load slot can take a new load (its front end is idle and fewer than eight of its loads are still
+unretired). A micro-op that transfers on the edge that samples ``commit_flush`` is dropped by that
+flush and gives no report.
 
 Index read port
 ---------------
@@ -73,7 +74,8 @@ A stream holds, in order:
   ``b`` holding bytes ``32b`` to ``32b + 31`` of the group (none when vl is 0);
 - for a masked load, four beats of v0, beat ``m`` holding mask bits ``256m`` to ``256m + 255``.
 
-The register file sends no further beat of a load after a flush that drops it.
+The register file sends no further beat of a load after a flush that drops it, or after a core
+reset. A core reset ends every load in the unit without a report.
 
 Register-file write port
 ------------------------
@@ -246,7 +248,8 @@ again. After a fabric reset alone, the fabric copy reads as its reset value whil
 its last value, until software writes CONTROL again.
 
 STATUS, ERROR and the counters are snapshots of core state and are at most 24 ``hclk`` cycles
-old. ERROR bits are set in the core and stay set until a write of 1 to the bit clears them; a
+old. A read that overlaps a core reset may return any value, and a write to CONTROL that
+overlaps a reset of either side may reach the core or not. ERROR bits are set in the core and stay set until a write of 1 to the bit clears them; a
 set event in the same core cycle as the clear wins. The counters reset with the core.
 
 Where requests meet
@@ -261,7 +264,7 @@ A line returns during or after a core reset           Dropped; after reset it se
 Two responses for one split-list entry                The first is taken, the second is dropped and sets ERROR.XLAT
 A translation responds for a page that a flush dropped The response is discarded; the entry is then free
 Flush and retire in one cycle                         The retire acts first
-Flush and dispatch in one cycle                       ``dispatch_ready`` is low in that cycle; no micro-op transfers
+Flush and dispatch on one edge                        The micro-op is dropped with the others and gives no report
 Flush while a report is offered                       The report is withdrawn in the next cycle
 Retire of a tag that no DONE load holds               Ignored
 A fault report waiting when the load becomes oldest   FAULT is offered in the next cycle

@@ -19,7 +19,7 @@ LMUL               up to 8                        A group is at most 16 rows, vl
 Element widths     1, 2, 4, 8 bytes               Index widths the same
 Addresses          48-bit virtual                 4 KiB pages, 64-byte lines
 Load slots         2                              Each owns one SRAM of each per-load kind
-Loads in a slot    2                              One in the front end, or both draining
+Loads in a slot    8                              One in the front end, the rest draining
 ``LANES``          8                              Extract lanes; fixed at the first synthesis
 L2 latency         20 cycles                      Request beat to first line, no contention
 TLB latency        6 cycles                       Request beat to response, no contention
@@ -32,8 +32,8 @@ Normal operation
 
 A load flows through the unit as follows.
 
-1. Dispatch gives the micro-op a load slot and a sequence bit, and stores it in that slot's load
-   table entry (two entries per slot, one per sequence bit).
+1. Dispatch gives the micro-op a load slot and a load number in that slot (0 to 7, in turn), and
+   stores it in that slot's load table entry of that number.
 2. Index fill writes the load's index beats and v0 beats into the slot's index buffer.
 3. Once the stream is complete, the slot's front end walks the elements. It forms runs of
    elements that lie in one page and in consecutive lines, allocates a split-list entry for each
@@ -75,11 +75,18 @@ Spare cells                  ``vlu_spare``       Spare groups of one flop and se
 Dispatch queue
 ~~~~~~~~~~~~~~
 
-A slot can take a load when its front end is idle and the load table entry of its next sequence
-bit is free. When both can, the slot that did not take the previous load is chosen. The sequence
-bit of a slot toggles with every load it takes. A table entry holds the micro-op's fields, the
-state of its reports, and counts of element-map entries written and consumed; it is freed when the
-load retires or is flushed.
+A slot can take a load when its front end is idle and the load table entry of its next load
+number is free. When both can, the slot that did not take the previous load is chosen. The load
+numbers of a slot are used in turn (0 to 7), and the sequence bit of a load is its number's lowest
+bit. A table entry holds the micro-op's fields, the state of its reports, and counts of
+element-map entries written and consumed; it is freed when the load retires or is flushed. The
+loads of one slot finish in dispatch order inside the unit, because the slot's rings are walked in
+order; the extract and commit find the load of each entry by the entry counts.
+
+Eight loads per slot are needed for throughput: a load holds its entry from dispatch to retire,
+about 40 cycles at the stated latencies (translation 6, L2 20, the data path 6, and the dispatch,
+issue and report registers), so sixteen loads in flight carry sixteen-element loads at about six
+elements a cycle while larger loads reach the full rate.
 
 The derived element step ``s`` of a load decides how runs form and how the extract reads them:
 
@@ -97,7 +104,8 @@ Index fill
 
 Streams are taken in dispatch order from a queue of at most two pending streams. Index beat ``b``
 is written to row ``b`` of the slot's buffer (rows 0 to 31), and v0 beat ``m`` to row
-``32 + 4q + m``, where ``q`` is the load's sequence bit. Rows 40 to 63 are unused. The front end
+``32 + 4q + m``, where ``q`` is the load's number in its slot, so rows 32 to 63 hold the v0 copies
+of the slot's eight loads. The front end
 starts once the last beat is written. The buffer has one port: a beat write always wins, then a
 v0 read of the write port, then a read of the address generators. A granted read's data is in
 the read-data register in the next cycle.
@@ -114,7 +122,9 @@ elements. Generator ``i`` gives element ``8g + i`` of group ``g``: its address (
 times stride, or base plus the zero-extended index, modulo 2^48), whether it is active (below vl,
 and for a masked load its v0 bit set), and whether it is misaligned (address not a multiple of
 ``w``). A group takes one cycle, or two with 64-bit indices, where a group needs two index rows.
-The generators serve one slot at a time, in the order that the slots' front ends started.
+The generators serve one slot at a time, in dispatch order: a load never takes them while an
+older load of the other slot has not finished its front end. This keeps a younger load that is
+held at issue (the respin's device hold) from starving an older one.
 
 Page splitter
 ~~~~~~~~~~~~~
@@ -128,7 +138,8 @@ Run rules, in element order:
   previous address plus ``w``.
 - A run of a strided load with any other stride holds one element.
 - An active misaligned element is a fault run of its own, with cause 2 and no translation. An
-  unmasked unit-stride load with a misaligned base gives one such run at element 0 and no other.
+  unmasked unit-stride load with a misaligned base and vl above 0 gives one such run at element 0
+  and no other.
 
 A run whose page differs from the previous run's page of the same load allocates the next entry of
 the slot's split list and queues a translation request for it. Pages with no active element get
@@ -138,7 +149,8 @@ each holding its page's attributes, which a translation response updates when it
 The splitter's next-run decision takes one cycle: a 48-bit add, a page compare in each lane, a
 first-break select over the lanes, and the next-start mux. It is not pipelined.
 
-Issue takes one run a cycle, the older waiting run of the two slots first:
+Issue takes one run a cycle, the older waiting run of the two slots first. A run that cannot
+issue never blocks the other slot's run:
 
 ============================= ==================================================================================
 Run                           Issued when
@@ -191,7 +203,7 @@ the largest number that satisfies all of:
   which keeps it within lines ``L`` and ``L + 1`` with no bank needed from both;
 - every line that the window touches has arrived.
 
-Each bank reads its row in line ``L`` if its bytes are at or above ``q`` in that line, else in
+Bank ``k`` reads its row in line ``L`` when ``k`` is at least ``q / 8`` (rounded down), else in
 line ``L + 1``. Lane ``i`` then selects element ``i`` at byte ``q + i * s`` out of the two lines,
 and the lanes' elements are placed at bytes ``(k + i) * w mod 64`` of the destination row, where
 ``k`` is the window's first element. A fault marker is passed on as an event, with no data.
@@ -221,7 +233,7 @@ Signals between units
 ---------------------
 
 Every unit runs on ``clk`` with the synchronized core reset ``core_reset`` (active high,
-synchronous) and the registered flush ``flush``. Arrays are packed, ``[slot][sequence bit]``.
+synchronous) and the registered flush ``flush``. Arrays are packed, ``[slot][load number]``.
 
 ==================================== ================================ ==========================================================
 Signal                               From, to                         Meaning
@@ -234,7 +246,7 @@ Signal                               From, to                         Meaning
 ``load_step``                        dispatch, extract                Step ``s`` in bytes (7), with mode 1
 ``load_front_done``                  splitter, commit                 No further element-map entry of the load will be written
 ``load_entries``                     splitter, commit                 Element-map entries written for the load (11)
-``load_free``, ``_slot``, ``_seq``   commit, dispatch                 The load retired; free its entry
+``load_free``, ``_slot``, ``_seq``   commit, dispatch                 The load (slot, load number) retired; free its entry
 ``emap_write``, ``_slot``,           splitter, extract                Write one element-map entry at the slot's tail
 ``emap_write_entry``
 ``emap_free[1:0]``                   extract, splitter                The slot's element map has a free entry
@@ -294,9 +306,11 @@ Faults, masks and fault-only-first
 
 - An active element faults when it is misaligned or its page's translation has a fault. Inactive
   elements never fault, and an all-inactive page is never translated or read.
-- Faulting runs are not read. The issue stage goes on with later runs of the same load, so later
-  elements may still be written (the interface note allows it) and later faults still fill the
-  fault ring.
+- Faulting runs are not read. For a load that is not fault-only-first, the issue stage goes on
+  with its later runs, so later elements may still be written (the interface note allows it) and
+  later faults still fill the fault ring. For a fault-only-first load, the first fault run ends
+  the load: its later runs are dropped and its front end finishes, so that its DONE never waits
+  on a held run.
 - A fault-only-first load whose first fault is element 0 raises it like any load. A later first
   fault trims vl to the faulting element.
 - v0 is applied at the write port, from the load's own copy in the index buffer.
@@ -310,7 +324,8 @@ and the merge and output registers are cleared. Reserved line-ring entries becom
 split-list entries still waiting for a response stay allocated until it comes, so that a late
 return can never land in an entry of a new load.
 
-Each clock domain has its own reset. A core reset alone resets the whole core domain: the credit
+Each clock domain has its own reset. A core reset alone ends every load in the unit without a
+report, and resets the whole core domain: the credit
 counter restarts at zero, every line and translation return during and after the reset is
 dropped until the entry is reserved again, and ``dispatch_ready`` and ``req_valid`` fall with the
 asynchronous assertion. The core's copy of CONTROL returns to its reset value. A fabric reset
@@ -330,8 +345,9 @@ LOADS, BURSTS, DEVICE_PAGES  core to fabric Gray-coded counters through two-flop
 Resets                       each domain    Two-flop reset synchronizer with asynchronous clear
 ============================ ============== ==================================================================
 
-A fabric reset during a handshake drops the request, and the core side returns to idle without
-taking the data.
+The data words of the handshakes have no reset and change only when a request starts, so a
+reset of one side during a transfer lets the other side take the word in flight or not, never a
+word that was not sent. A counter read that overlaps a core reset may return any value.
 
 Clock gates, scan and spares
 ----------------------------

@@ -4,6 +4,8 @@ package vlu_pkg;
   // SIZING
   localparam int LANES = 8;            // extract lanes, fixed at the first synthesis
   localparam int SLOTS = 2;            // load slots
+  localparam int LOADS_PER_SLOT = 8;   // load table entries of a slot
+  localparam int LOAD_BITS = 3;
   localparam int ADDR_BITS = 48;
   localparam int VPN_BITS = 36;
   localparam int LINE_ADDR_BITS = 42;

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it, each working
+concrete cases through one kind of failure: ordinary operation (O), limits, errors and mode changes
+(L), and budgets (B). The specification was then fixed. Where our specification later refined the
+plan, the changes went through the same kind of review (R). Each serious finding is covered by a
+bench run, a model or a flow script, named in the last column.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A masked ``vle32.v`` m8 with v0 = 0x5555... forms one run, and the element-map entry has no
+       room for mask bits, so every element would be written.
+     - serious
+     - v0 is applied at the write port from the load's copy in the index buffer. A page whose
+       elements are all inactive is neither translated, read nor faulted.
+     - bench runs ``mask`` (alternating and sparse masks, a masked page crossing into an unmapped
+       page)
+   * - O2
+     - A ``vluxei64`` with byte indices {0, 40, 8, 16, 56, 24, 48, 32} forms one run, and the
+       extract takes element ``k`` from byte ``8k``.
+     - serious
+     - An indexed run grows only while each address is the previous one plus ``w``.
+     - bench run ``indexed`` (permuted, repeated and page-crossing indices against the model)
+   * - O3
+     - Two slots held until the last write give 0.67 elements per lane per cycle at an L2 latency
+       of 20.
+     - serious
+     - A slot's front end is released at its last issue; the element map, split list and fault
+       queue are rings whose entries carry the sequence bit; each slot holds two loads with their
+       own v0 copies.
+     - bench run ``workload`` (every width at m1 and m8, 20-cycle L2 latency)
+   * - O4
+     - A ``vlse64`` with stride 4096 and vl 128 issues 128 one-line bursts, and entry 64 would
+       overwrite entry 0.
+     - serious
+     - Rings with head and tail pointers; a full ring holds issue.
+     - bench run ``rings`` (stride 4096 with vl 128 and 1024, a 1024-element gather, returns held
+       past 64 cycles); ``pipeline.m`` checks that no live entry is overwritten
+   * - O5
+     - With 6 or 7 lanes an aligned ``vle64`` takes 6 elements and then 2.
+     - serious
+     - The window may span two lines of one burst, each bank reading its own row.
+     - bench run ``workload`` at the chosen ``LANES``
+   * - L1
+     - A page's translation went out with its first burst, so a device page was read before its
+       attributes were known, and the respin had nothing to hold.
+     - serious
+     - Translation runs ahead of issue; a burst is sent only after its page's response. The
+       respin holds a device page's bursts until the load is oldest with no earlier fault.
+     - respin bench cases and the respin equivalence proof (open until the respin lands)
+   * - L2
+     - Same as O4.
+     - serious
+     - As O4.
+     - As O4.
+   * - L3
+     - A fault on element 0 of a fault-only-first load was trimmed to vl 0, so a ``vle8ff`` loop
+       livelocks on an unmapped page.
+     - serious
+     - A fault on element 0 is raised; a later first fault trims vl; inactive elements never fault.
+     - bench run ``faults`` (element 0, element 1 with element 0 active and masked off, all
+       masked off, vl 0)
+   * - L4
+     - A core reset alone with eight bursts outstanding restarts the credits full, old lines land
+       in new slots, and the first edge of reset can take a micro-op.
+     - serious
+     - Credits restart at zero and the L2 grants them only after its old responses; returns for
+       entries that are not reserved are dropped and counted; ``dispatch_ready`` and ``req_valid``
+       fall with the asynchronous reset; flushed bursts keep their entries, discarded, until their
+       lines return.
+     - bench run ``resets`` (core reset in mid-traffic with returns during and after it, a
+       dispatch in the first cycle after it), bench run ``flush``; ``credit_link.m``
+   * - L5
+     - After scan shift, registers behind a clock gate whose enable comes from reset-to-idle logic
+       keep the shifted pattern through reset.
+     - minor
+     - ``vlu_clock_gate`` is open while its domain's reset is asserted.
+     - the four-state run from X, and the scan-shift simulation followed by reset and one load
+       (both open until the scan chains are stitched)
+   * - B1
+     - The 16 macros have 1,400 to 1,900 input pins with 50 ps of hold, which may need 500 to
+       700 um2 of buffers beside their pin edges.
+     - serious
+     - Utilization is measured on the placed design before the clock tree, with scan flops,
+       spares, taps and macros; rows are left at every SRAM pin edge and about 7 um between the
+       bank columns. The final utilization is reported too.
+     - the floorplan check script on the placed design
+   * - B2
+     - An AND2x2 spare 25 um from the issue net costs 65 to 94 ps at SS, more than 60 ps of slack.
+     - serious
+     - A spare group is placed beside the splitter's issue register, and the issue path keeps at
+       least 100 ps of setup slack at SS in the base.
+     - the placed timing report of the issue path; the respin run under its own configuration
+   * - B3
+     - The command's insertion delay and skew count only registers and leave out SRAM clock pins.
+     - not adopted in the limits
+     - Our own clock-tree script measures insertion (at most 350 ps) and skew (at most 80 ps) over
+       every sink, SRAM clock pins included.
+     - the clock-tree script (open until the clock tree is built)
+   * - B4
+     - ``cells = 100000`` is twice the planned size.
+     - not adopted
+     - The ceiling stays at twice the estimate; the size is held by ``LANES`` at the first
+       synthesis and by the outline at 52%.
+     - the first synthesis's cell count in the run table
+   * - B5
+     - IR drop was judged at the typical corner.
+     - minor
+     - ``[power] corner = "SS"`` in the locked limits.
+     - ``ir_drop_pct`` in the full sign-off run (open until routing)
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Respin: an older indexed load waits for its 32-beat stream while a younger strided load
+       takes the generators; its first burst is a device page, held until it is oldest, so the
+       generators never reach the older load and neither finishes.
+     - serious
+     - The generators serve front ends in dispatch order, and a run that cannot issue never blocks
+       the other slot.
+     - respin bench case with an indexed load ahead of a device-page load (open until the respin
+       lands)
+   * - R2
+     - Respin: a masked ``vle8ff`` faults at element 5 and its next page is device memory; the
+       device run is held because a fault is recorded, so the front end and DONE never finish.
+     - serious
+     - The first fault run of a fault-only-first load ends the load: later runs are dropped and
+       the front end finishes (the base does the same).
+     - bench run ``faults`` (fault-only-first with pages after the trim)
+   * - R3
+     - With two loads per slot, a ``vle64`` m1 load (16 elements) holds its entry for at least
+       31 cycles, so four loads in flight give at most 2 elements a cycle.
+     - serious
+     - Eight loads per slot, as the plan's v0 rows allow (rows 32 to 63). Short loads stay bound
+       by latency, at about six elements a cycle for 16-element loads by our estimate; the bench
+       measures it.
+     - bench run ``workload``
+   * - R4
+     - A micro-op offered with ``commit_flush`` is taken on the flush edge, because
+       ``dispatch_ready`` is registered; the first text said that no micro-op transfers.
+     - serious
+     - A micro-op that transfers on the flush edge is dropped by that flush and gives no report.
+     - bench run ``flush``
+   * - R5
+     - Index beats of a load dispatched before a core reset arrive after it and would be taken as
+       the next load's indices.
+     - serious
+     - A core reset ends every load without a report, and the register file sends no beat of a
+       load dispatched before it.
+     - bench run ``resets``
+   * - R6
+     - A fabric reset clears the CONTROL word while the core samples it under a request that is
+       still synchronized high; a core reset changes 15 bits of a Gray counter at once.
+     - minor
+     - The handshake data words have no reset and change only when a request starts; a read that
+       overlaps a core reset is undefined, as the interface note says.
+     - bench run ``resets`` (fabric reset during a CONTROL write)
+   * - R7
+     - With ``q = 60`` the first rule read bank 7 from line ``L + 1``.
+     - minor
+     - Bank ``k`` reads line ``L`` when ``k`` is at least ``q / 8``.
+     - bench run ``unit`` (bases at every offset in a line)
+   * - R8
+     - A misaligned unit-stride base with vl 0 raised a fault.
+     - minor
+     - The misaligned run at element 0 needs vl above 0.
+     - bench run ``faults``
