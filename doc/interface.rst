@@ -248,7 +248,8 @@ again. After a fabric reset alone, the fabric copy reads as its reset value whil
 its last value, until software writes CONTROL again.
 
 STATUS, ERROR and the counters are snapshots of core state and are at most 24 ``hclk`` cycles
-old. A read that overlaps a core reset may return any value, and a write to CONTROL that
+old; after a fabric reset they read zero until the first snapshot, about 10 ``hclk`` cycles. A
+read that overlaps a core reset may return any value, and a write to CONTROL that
 overlaps a reset of either side may reach the core or not. ERROR bits are set in the core and stay set until a write of 1 to the bit clears them; a
 set event in the same core cycle as the clear wins. The counters reset with the core.
 
@@ -267,7 +268,7 @@ Flush and retire in one cycle                         The retire acts first
 Flush and dispatch on one edge                        The micro-op is dropped with the others and gives no report
 Flush while a report is offered                       The report is withdrawn in the next cycle
 Retire of a tag that no DONE load holds               Ignored
-A fault report waiting when the load becomes oldest   FAULT is offered in the next cycle
+A fault report waiting when the load becomes oldest   FAULT is offered within two cycles of ``commit_oldest_tag``
 Line return and extract on one line-buffer row        Not possible: a row is read only after its line is written
 Index beat and a v0 read on one index-buffer row      The beat is written first; the read waits
 Two loads of one slot write the same register row     Order of the loads' dispatch, because the slot extracts in order

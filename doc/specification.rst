@@ -25,7 +25,10 @@ L2 latency         20 cycles                      Request beat to first line, no
 TLB latency        6 cycles                       Request beat to response, no contention
 ================== ============================== ===============================================
 
-The design is sized for the two latencies above, and the bench's L2 and TLB model uses them.
+The design is sized for the two latencies above, and the bench's L2 and TLB model uses them. The
+throughput target (one element per lane per cycle) is measured on a sustained stream of
+unit-stride loads with line-aligned bases, from the first to the last register-file write. An
+unaligned 1 KiB load of 8-byte elements spans 17 lines for 16 rows, so it is bound at 16/17.
 
 Normal operation
 ----------------
@@ -137,6 +140,8 @@ Run rules, in element order:
 - An indexed run goes on only while the next element is active, in the same page, and at the
   previous address plus ``w``.
 - A run of a strided load with any other stride holds one element.
+- A misaligned element, active or not, ends the run before it, so that no run reaches past its
+  last line or page.
 - An active misaligned element is a fault run of its own, with cause 2 and no translation. An
   unmasked unit-stride load with a misaligned base and vl above 0 gives one such run at element 0
   and no other.
@@ -165,9 +170,14 @@ A translated run becomes a burst: one request beat, line-ring entries reserved, 
 entry. A faulting run becomes a fault marker in the element map and a fault entry. A translation
 request rides on the next beat; a beat without a burst is sent for it when no burst is ready.
 
-When issue passes a page's last run, it writes the page's record into the split list. The record
-walker reads the oldest closed record, adds a device page to DEVICE_PAGES, and frees the entry, so
-that the ring turns over while a load is still issuing.
+When issue reaches the first run of the next page, or the load's front end is released, it writes
+the finished page's record into the split list. The record walker reads the oldest closed record,
+adds a page that is device memory and has no fault to DEVICE_PAGES, and frees the entry, so that
+the ring turns over while a load is still issuing. Two runs of one slot issue at least one cycle
+apart, because the ring-free flags are registered; runs of the two slots can issue back to back.
+
+A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
+its entries are freed only when its lines return.
 
 Request port
 ~~~~~~~~~~~~
@@ -185,8 +195,9 @@ registered in the line input register, written to all eight banks in the next cy
 arrived in the cycle after that, so that no row is read while it is written.
 
 Each line-ring entry is free, reserved, arrived, or discarded. Issue reserves entries at the tail
-of the ring; the extract frees them at the head as it finishes each line. A flush marks every
-reserved entry discarded; a discarded entry is freed once its line has arrived.
+of the ring; the extract frees them at the head as it moves past each line. A flush frees every
+arrived entry and marks every reserved one discarded; a discarded entry is freed once its line has
+arrived. A reservation in the flush cycle is marked discarded too.
 
 Extract crossbar
 ~~~~~~~~~~~~~~~~
@@ -216,7 +227,9 @@ The merge register holds one destination row of one load with its byte mask. A w
 same row is merged into it; any other window, or an event, sends it on. For a masked load, the
 row's v0 bits are read from the load's v0 copy in the index buffer when the row enters the merge
 register, and the bytes of inactive elements are cleared before the row enters the output
-register. The output register drives ``rf_`` and sits at the west edge. Events leave the write
+register; their data bytes are left as they are and only ``rf_be`` clears them. The last window
+of an element-map entry closes the merge register, so a row shared by two bursts is written twice
+with different byte enables. The output register drives ``rf_`` and sits at the west edge. Events leave the write
 port in order with the data, so commit sees them only once every earlier element is written.
 
 Deferred-fault queue and commit
