@@ -1,0 +1,1404 @@
+// Page splitter: front-end walk, run forming, page allocation, issue and split-list records.
+module vlu_splitter
+  import vlu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_reset,
+  input  logic                  flush,
+  input  logic                  scan_en,
+
+  // Front ends
+  input  logic                  walk_valid,
+  input  logic                  walk_slot,
+  input  logic [2:0]            walk_load,
+  input  logic [1:0]            walk_kind,
+  input  logic [1:0]            walk_index_width,
+  input  logic [47:0]           walk_base,
+  input  logic [47:0]           walk_stride,
+  output logic                  walk_take,
+  output logic [1:0]            front_release,
+  input  logic [1:0][2:0]       front_load,
+
+  // Load table, [slot][load number]
+  input  logic [1:0][7:0]       load_valid,
+  input  logic [1:0][7:0][5:0]  load_tag,
+  input  logic [1:0][7:0][1:0]  load_width,
+  input  logic [1:0][7:0][10:0] load_vl,
+  input  logic [1:0][7:0]       load_masked,
+  input  logic [1:0][7:0]       load_fof,
+  output logic [1:0][7:0]       load_front_done,
+  output logic [1:0][7:0][10:0] load_entries,
+
+  // Index buffer reads
+  output logic                  generator_read,
+  output logic                  generator_read_slot,
+  output logic [5:0]            generator_read_row,
+  input  logic                  generator_grant,
+  input  logic [255:0]          generator_data,
+
+  // Address generators
+  output logic                  lane_init,
+  output logic [7:0]            lane_launch,
+  output logic                  lane_step,
+  output logic                  lane_indexed,
+  output logic [47:0]           lane_stride,
+  output logic [1:0]            lane_index_width,
+  output logic [1:0]            lane_index_part,
+  output logic [255:0]          lane_index_row,
+  output logic [7:0]            lane_active,
+  output logic                  lane_advance,
+  output logic [47:0]           lane_base,
+  output logic [1:0]            lane_width,
+  input  logic [7:0][47:0]      lane_address,
+  input  logic [7:0]            lane_address_active,
+  input  logic [7:0]            lane_misaligned,
+
+  // Element map, fault rings and line rings
+  output logic                  emap_write,
+  output logic                  emap_write_slot,
+  output logic [27:0]           emap_write_entry,
+  input  logic [1:0]            emap_free,
+  output logic                  fault_write,
+  output logic                  fault_write_slot,
+  output logic [45:0]           fault_write_entry,
+  input  logic [1:0]            fault_free,
+  output logic                  line_reserve,
+  output logic                  line_reserve_slot,
+  output logic [6:0]            line_reserve_count,
+  input  logic [1:0][6:0]       line_free_count,
+  input  logic [1:0][5:0]       line_tail,
+
+  // Beats to the request register
+  output logic                  beat_valid,
+  output logic                  beat_burst,
+  output logic [41:0]           beat_line_address,
+  output logic [5:0]            beat_lines,
+  output logic [6:0]            beat_tag,
+  output logic                  beat_xlat,
+  output logic [35:0]           beat_xlat_vpn,
+  output logic [6:0]            beat_xlat_tag,
+  input  logic [3:0]            credits,
+
+  // Translation response
+  input  logic                  xlat_valid,
+  input  logic [6:0]            xlat_tag,
+  input  logic                  xlat_fault,
+  input  logic                  xlat_cause,
+  input  logic                  xlat_device,
+
+  // Oldest load at commit, registered
+  input  logic                  oldest_valid,
+  input  logic [5:0]            oldest_tag,
+
+  // Ports of u_split_list[1:0]
+  output logic [1:0]            split_list_enable,
+  output logic [1:0]            split_list_write,
+  output logic [1:0][5:0]       split_list_address,
+  output logic [1:0][20:0]      split_list_write_data,
+  input  logic [1:0][20:0]      split_list_read_data,
+
+  output logic                  error_xlat,
+  output logic                  count_device
+);
+
+  // RUN FORMS
+  localparam logic [1:0] MODE_THROUGH = 2'd0;   // unit-stride and short strides
+  localparam logic [1:0] MODE_INDEXED = 2'd1;
+  localparam logic [1:0] MODE_SINGLE = 2'd2;     // other strides, one element a run
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_SETUP,
+    WALK_DIRECT,
+    WALK_GROUPS
+  } walk_state_t;
+
+  // Formed run in the new-run register
+  typedef struct packed {
+    logic [2:0]  load;            // load number in the slot
+    logic        misaligned;
+    logic [9:0]  first;
+    logic [9:0]  last;
+    logic [41:0] line;
+    logic [5:0]  offset;          // first byte in the first line
+    logic [5:0]  last_line;       // line of the last element within the page
+  } formed_t;
+
+  // Run waiting for issue
+  typedef struct packed {
+    logic [2:0]  load;
+    logic        misaligned;
+    logic [9:0]  first;
+    logic [9:0]  count;           // elements minus one
+    logic [41:0] line;
+    logic [5:0]  lines;           // lines minus one
+    logic [5:0]  offset;
+    logic [5:0]  page;            // split-list index
+    logic        page_new;        // first run of its page, owes the translation request
+    logic        requested;
+    logic        translated;
+    logic        fault;
+    logic        cause;
+    logic        device;
+  } waiting_t;
+
+  // Group of eight elements from the address generators
+  typedef struct packed {
+    logic [7:0][47:0] address;
+    logic [7:0]       active;
+    logic [7:0]       fault;
+    logic [7:0]       joins;       // the element may extend a run that holds the one preceding it
+    logic [6:0]       number;
+    logic             last;
+  } group_t;
+
+  // x == y + z, tested bit by bit with the carries that x implies, so that no carry chain forms
+  function automatic logic sum_matches(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    logic [47:0] carry_in;
+    logic [46:0] carry_out;
+    carry_in = x ^ y ^ z;
+    carry_out = (y[46:0] & z[46:0]) | (carry_in[46:0] & (y[46:0] | z[46:0]));
+    return !carry_in[0] && carry_in[47:1] == carry_out;
+  endfunction
+
+  function automatic logic [2:0] first_set(input logic [7:0] bits);
+    logic [2:0] place;
+    place = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        place = 3'(i);
+      end
+    end
+    return place;
+  endfunction
+
+  // ======================================================================
+  // WALK CONTROL
+  // ======================================================================
+
+  walk_state_t state;
+  logic        walk_finish;
+  logic        walk_cut;                 // the walking load ended at its first fault
+  logic        stall;
+
+  logic        current_slot;
+  logic [2:0]  current_load;
+  logic        current_direct;
+  logic [1:0]  current_mode;
+  logic [1:0]  current_width;
+  logic [1:0]  current_index_width;
+  logic        current_masked;
+  logic [10:0] current_vl;
+  logic [47:0] current_base;
+  logic [47:0] current_stride;
+
+  logic        take_unit;
+  logic        take_short_stride;
+  logic [1:0]  take_width;
+  logic        take_masked;
+
+  assign walk_take = state == WALK_IDLE && walk_valid && !flush;
+  assign take_width = load_width[walk_slot][walk_load];
+  assign take_masked = load_masked[walk_slot][walk_load];
+  assign take_unit = walk_kind != KIND_STRIDED && walk_kind != KIND_INDEXED;
+  assign take_short_stride = walk_stride[47:7] == '0 && walk_stride[6:0] <= 7'd64;
+
+  // Walk fields
+  always_ff @(posedge clk) begin
+    if (walk_take) begin
+      current_slot <= walk_slot;
+      current_load <= walk_load;
+      current_direct <= take_unit && !take_masked;
+      current_width <= take_width;
+      current_index_width <= walk_index_width;
+      current_masked <= take_masked;
+      current_vl <= load_vl[walk_slot][walk_load];
+      current_base <= walk_base;
+      current_stride <= take_unit ? 48'd1 << take_width : walk_stride;
+      if (walk_kind == KIND_INDEXED) begin
+        current_mode <= MODE_INDEXED;
+      end else if (walk_kind == KIND_STRIDED && !take_short_stride) begin
+        current_mode <= MODE_SINGLE;
+      end else begin
+        current_mode <= MODE_THROUGH;
+      end
+    end
+  end
+
+  // Generator start from its own flop, because it fans out to every lane
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane_init <= 1'b0;
+    end else begin
+      lane_init <= walk_take;
+    end
+  end
+
+  // Walk state
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      state <= WALK_IDLE;
+    end else begin
+      case (state)
+        WALK_IDLE: begin
+          if (walk_take) begin
+            state <= WALK_SETUP;
+          end
+        end
+        WALK_SETUP: begin
+          if (current_vl == '0) begin
+            state <= WALK_IDLE;
+          end else if (current_direct) begin
+            state <= WALK_DIRECT;
+          end else begin
+            state <= WALK_GROUPS;
+          end
+        end
+        default: begin
+          if (walk_finish || walk_cut) begin
+            state <= WALK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ======================================================================
+  // DIRECT PATH
+  // ======================================================================
+
+  // The last element of the current page is kept as an index, so that a run's end needs only
+  // a compare and a select.
+  logic        direct_misaligned;
+  logic [9:0]  direct_element;
+  logic [12:0] direct_page_last;
+  logic [10:0] direct_final;
+  logic [35:0] direct_page;
+  logic [11:0] direct_offset;
+  logic [5:0]  direct_final_line;
+  logic        direct_last;
+  logic        direct_step;
+  formed_t     direct_run;
+
+  assign direct_last = 13'(direct_final) <= direct_page_last;
+  assign direct_step = state == WALK_DIRECT && !stall;
+
+  always_comb begin
+    direct_run.load = current_load;
+    direct_run.misaligned = direct_misaligned;
+    direct_run.first = direct_element;
+    direct_run.last = direct_last ? direct_final[9:0] : direct_page_last[9:0];
+    direct_run.line = {direct_page, direct_offset[11:6]};
+    direct_run.offset = direct_offset[5:0];
+    direct_run.last_line = direct_last ? direct_final_line : 6'd63;
+    if (direct_misaligned) begin
+      direct_run.last = '0;
+      direct_run.last_line = direct_offset[11:6];
+    end
+  end
+
+  // Start and next page
+  always_ff @(posedge clk) begin
+    if (state == WALK_SETUP) begin
+      direct_misaligned <= |(current_base[2:0] & 3'((4'd1 << current_width) - 4'd1));
+      direct_element <= '0;
+      direct_page_last <= ((13'd4096 - 13'(current_base[11:0])) >> current_width) - 13'd1;
+      direct_final <= current_vl - 11'd1;
+      direct_page <= current_base[47:12];
+      direct_offset <= current_base[11:0];
+      direct_final_line <= 6'((current_base[11:0] + 12'(14'(current_vl - 11'd1) << current_width)) >> 6);
+    end else if (direct_step) begin
+      direct_element <= 10'(direct_page_last + 13'd1);
+      direct_page_last <= direct_page_last + (13'd4096 >> current_width);
+      direct_page <= direct_page + 36'd1;
+      direct_offset <= '0;
+    end
+  end
+
+  // ======================================================================
+  // GENERATOR CONTROL
+  // ======================================================================
+
+  logic [6:0]   last_group;
+  logic [6:0]   launch_group;
+  logic         launch_half;             // second index row of a group of 64-bit indices
+  logic         launch_first;
+  logic         launch_done;
+  logic         stage1_valid;
+  logic [6:0]   stage1_group;
+  logic         stage2_valid;
+  logic [6:0]   stage2_group;
+  logic [1:0]   fifo_count;
+  logic         head_valid;
+
+  logic         indexed;
+  logic         wide_index;
+  logic         launch_ok;
+  logic         launch;
+  logic         launch_whole;            // the launch completes a group
+
+  // Index rows
+  logic [5:0]   index_next_row;
+  logic [5:0]   index_last_row;
+  logic         index_more;
+  logic         index_inflight;
+  logic         index_live;
+  logic [255:0] index_staging;
+  logic         index_clock;
+  logic         index_available;
+  logic         index_last_use;
+  logic         index_consumed;
+  logic         index_want;
+
+  // v0 rows
+  logic [1:0]   v0_next_row;
+  logic         v0_more;
+  logic         v0_inflight;
+  logic         v0_live;
+  logic [255:0] v0_staging;
+  logic         v0_clock;
+  logic         v0_available;
+  logic         v0_last_use;
+  logic         v0_consumed;
+  logic         v0_want;
+  logic [255:0] v0_row;
+  logic [7:0]   mask_bits;
+
+  assign indexed = current_mode == MODE_INDEXED;
+  assign wide_index = indexed && current_index_width == 2'd3;
+
+  // Last index row of the load
+  always_comb begin
+    case (current_index_width)
+      2'd0: index_last_row = 6'(last_group >> 2);
+      2'd1: index_last_row = 6'(last_group >> 1);
+      2'd2: index_last_row = 6'(last_group);
+      default: index_last_row = 6'({last_group, 1'b1});
+    endcase
+  end
+
+  // Last group of an index row
+  always_comb begin
+    case (current_index_width)
+      2'd0: index_last_use = launch_group[1:0] == 2'd3 || launch_group == last_group;
+      2'd1: index_last_use = launch_group[0] || launch_group == last_group;
+      default: index_last_use = 1'b1;
+    endcase
+  end
+
+  // A group starts only when the head register and the group queue have room for it and for
+  // the two groups ahead of it. The generators never stall.
+  assign index_available = index_inflight || index_live;
+  assign v0_available = v0_inflight || v0_live;
+  assign launch_ok = state == WALK_GROUPS && !launch_done
+                  && 3'(head_valid) + 3'(fifo_count) + 3'(stage1_valid) + 3'(stage2_valid) < 3'd4
+                  && (!indexed || index_available)
+                  && (!current_masked || v0_available);
+  assign launch = launch_ok;
+  assign launch_whole = !wide_index || launch_half;
+  assign v0_last_use = launch_group[4:0] == 5'd31 || launch_group == last_group;
+  assign index_consumed = launch && indexed && index_last_use;
+  assign v0_consumed = launch && launch_whole && current_masked && v0_last_use;
+  assign index_want = state == WALK_GROUPS && indexed && index_more
+                   && (!index_available || index_consumed);
+  assign v0_want = state == WALK_GROUPS && current_masked && v0_more
+                && (!v0_available || v0_consumed);
+
+  // Row reads, v0 first
+  assign generator_read = index_want || v0_want;
+  assign generator_read_slot = current_slot;
+  assign generator_read_row = v0_want ? {1'b1, current_load, v0_next_row} : index_next_row;
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush || state == WALK_SETUP) begin
+      index_inflight <= 1'b0;
+      index_live <= 1'b0;
+      v0_inflight <= 1'b0;
+      v0_live <= 1'b0;
+    end else begin
+      index_inflight <= generator_grant && !v0_want;
+      index_live <= index_available && !index_consumed;
+      v0_inflight <= generator_grant && v0_want;
+      v0_live <= v0_available && !v0_consumed;
+    end
+  end
+
+  // Row counters
+  always_ff @(posedge clk) begin
+    if (state == WALK_SETUP) begin
+      last_group <= 7'((current_vl - 11'd1) >> 3);
+      index_next_row <= '0;
+      v0_next_row <= '0;
+      index_more <= current_mode == MODE_INDEXED;
+      v0_more <= current_masked;
+    end else begin
+      if (generator_grant && !v0_want) begin
+        index_next_row <= index_next_row + 6'd1;
+        index_more <= index_next_row != index_last_row;
+      end
+      if (generator_grant && v0_want) begin
+        v0_next_row <= v0_next_row + 2'd1;
+        v0_more <= v0_next_row != last_group[6:5];
+      end
+    end
+  end
+
+  // Staging registers
+  vlu_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (index_inflight),
+    .reset   (core_reset),
+    .scan_en (scan_en),
+    .gclk    (index_clock)
+  );
+
+  always_ff @(posedge index_clock) begin
+    index_staging <= generator_data;
+  end
+
+  vlu_clock_gate u_v0_gate (
+    .clk     (clk),
+    .enable  (v0_inflight),
+    .reset   (core_reset),
+    .scan_en (scan_en),
+    .gclk    (v0_clock)
+  );
+
+  always_ff @(posedge v0_clock) begin
+    v0_staging <= generator_data;
+  end
+
+  // Launch
+  assign v0_row = v0_inflight ? generator_data : v0_staging;
+  assign mask_bits = v0_row[8 * launch_group[4:0] +: 8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_launch[i] = launch && (!wide_index || launch_half == (i >= 4));
+      lane_active[i] = 11'({launch_group, 3'(i)}) < current_vl && (!current_masked || mask_bits[i]);
+    end
+  end
+
+  assign lane_step = !launch_first;
+  assign lane_indexed = indexed;
+  assign lane_stride = current_stride;
+  assign lane_index_width = current_index_width;
+  assign lane_index_part = launch_group[1:0];
+  assign lane_index_row = index_inflight ? generator_data : index_staging;
+  assign lane_advance = stage1_valid;
+  assign lane_base = current_base;
+  assign lane_width = current_width;
+
+  // Group counter and stages
+  always_ff @(posedge clk) begin
+    if (core_reset || flush || state == WALK_SETUP) begin
+      launch_group <= '0;
+      launch_half <= 1'b0;
+      launch_first <= 1'b1;
+      launch_done <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= launch && launch_whole;
+      stage2_valid <= stage1_valid;
+      if (launch) begin
+        launch_half <= wide_index && !launch_half;
+        launch_first <= 1'b0;
+      end
+      if (launch && launch_whole) begin
+        launch_group <= launch_group + 7'd1;
+        launch_done <= launch_group == last_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch && launch_whole) begin
+      stage1_group <= launch_group;
+    end
+    stage2_group <= stage1_group;
+  end
+
+  // ======================================================================
+  // GROUP QUEUE
+  // ======================================================================
+
+  // Element relations are worked out here, ahead of the run loop, which only selects among the
+  // break bits. A group goes straight into the loop's head register when the queue is empty.
+  group_t [2:0] fifo;
+  logic [1:0]   fifo_head;
+  logic [1:0]   fifo_tail;
+  logic         fifo_write;
+  group_t       arriving;
+  logic [47:0]  previous_address;
+  group_t       head;
+  logic         head_take;
+  logic         group_done;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [47:0] preceding;
+      logic        same_page;
+      logic        next_in_line;
+      logic        in_range;
+      logic        opening;
+
+      preceding = i == 0 ? previous_address : lane_address[i == 0 ? 0 : i - 1];
+      same_page = lane_address[i][47:12] == preceding[47:12];
+      next_in_line = sum_matches(lane_address[i], preceding, 48'd1 << current_width);
+      in_range = 11'({stage2_group, 3'(i)}) < current_vl;
+      opening = i == 0 && stage2_group == '0;
+
+      arriving.address[i] = lane_address[i];
+      arriving.active[i] = lane_address_active[i];
+      arriving.fault[i] = lane_address_active[i] && lane_misaligned[i];
+      case (current_mode)
+        MODE_THROUGH: begin
+          arriving.joins[i] = in_range && same_page && !lane_misaligned[i] && !opening;
+        end
+        MODE_INDEXED: begin
+          arriving.joins[i] = lane_address_active[i] && !lane_misaligned[i] && same_page
+                          && next_in_line && !opening;
+        end
+        default: begin
+          arriving.joins[i] = 1'b0;
+        end
+      endcase
+    end
+    arriving.number = stage2_group;
+    arriving.last = stage2_group == last_group;
+  end
+
+  assign head_take = !head_valid || group_done;
+  assign fifo_write = stage2_valid && !(head_take && fifo_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      previous_address <= lane_address[7];
+    end
+    if (fifo_write) begin
+      fifo[fifo_tail] <= arriving;
+    end
+    if (head_take) begin
+      head <= fifo_count != '0 ? fifo[fifo_head] : arriving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush || state == WALK_SETUP) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (head_take) begin
+        head_valid <= fifo_count != '0 || stage2_valid;
+      end
+      if (head_take && fifo_count != '0) begin
+        fifo_head <= fifo_head == 2'd2 ? 2'd0 : fifo_head + 2'd1;
+      end
+      if (fifo_write) begin
+        fifo_tail <= fifo_tail == 2'd2 ? 2'd0 : fifo_tail + 2'd1;
+      end
+      fifo_count <= fifo_count + 2'(fifo_write) - 2'(head_take && fifo_count != '0);
+    end
+  end
+
+  // ======================================================================
+  // RUN LOOP
+  // ======================================================================
+
+  logic [2:0]  position;
+  logic        run_open;
+  logic [9:0]  run_first;
+  logic [41:0] run_line;
+  logic [5:0]  run_offset;
+  logic [9:0]  run_last;
+  logic [5:0]  run_last_line;
+
+  logic [7:0]  from_position;
+  logic [7:0]  starts;
+  logic [2:0]  start_lane;
+  logic [7:0]  after_start;
+  logic [7:0]  breaks;
+  logic        any_break;
+  logic [2:0]  break_lane;
+  logic [2:0]  end_lane;
+  logic        loop_step;
+  logic        loop_emit;
+  logic        loop_fault;
+  logic        end_stored;
+  formed_t     loop_run;
+
+  assign loop_step = state == WALK_GROUPS && head_valid && !stall;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      from_position[i] = 3'(i) >= position;
+      after_start[i] = 3'(i) > start_lane;
+    end
+  end
+
+  // Start and end of the run
+  assign starts = head.active & from_position;
+  assign start_lane = first_set(starts);
+  assign breaks = ~head.joins & (run_open ? from_position : after_start);
+  assign any_break = |breaks;
+  assign break_lane = first_set(breaks);
+  assign end_lane = any_break ? break_lane - 3'd1 : 3'd7;
+  assign end_stored = run_open && any_break && break_lane == 3'd0;
+  assign loop_fault = !run_open && |starts && head.fault[start_lane];
+
+  // Run decision
+  always_comb begin
+    loop_emit = 1'b0;
+    group_done = 1'b0;
+    walk_finish = 1'b0;
+    if (state == WALK_DIRECT) begin
+      walk_finish = direct_step && (direct_last || direct_misaligned);
+    end else if (loop_step) begin
+      if (run_open) begin
+        loop_emit = any_break || head.last;
+        group_done = !any_break;
+      end else if (!(|starts)) begin
+        group_done = 1'b1;
+      end else if (loop_fault) begin
+        loop_emit = 1'b1;
+        group_done = start_lane == 3'd7;
+      end else begin
+        loop_emit = any_break || head.last;
+        group_done = !any_break;
+      end
+      walk_finish = group_done && head.last;
+    end
+  end
+
+  always_comb begin
+    loop_run.load = current_load;
+    loop_run.misaligned = loop_fault;
+    loop_run.first = run_open ? run_first : {head.number, start_lane};
+    loop_run.line = run_open ? run_line : head.address[start_lane][47:6];
+    loop_run.offset = run_open ? run_offset : head.address[start_lane][5:0];
+    loop_run.last = end_stored ? run_last : {head.number, end_lane};
+    loop_run.last_line = end_stored ? run_last_line : head.address[end_lane][11:6];
+    if (loop_fault) begin
+      loop_run.last = {head.number, start_lane};
+      loop_run.last_line = head.address[start_lane][11:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush || state == WALK_SETUP) begin
+      position <= '0;
+      run_open <= 1'b0;
+    end else if (loop_step) begin
+      if (group_done) begin
+        position <= '0;
+        run_open <= !loop_emit && (run_open || |starts);
+      end else if (loop_fault) begin
+        position <= start_lane + 3'd1;
+      end else begin
+        position <= break_lane;
+        run_open <= 1'b0;
+      end
+    end
+  end
+
+  // Run carried into the next group
+  always_ff @(posedge clk) begin
+    if (loop_step && group_done) begin
+      if (!run_open) begin
+        run_first <= {head.number, start_lane};
+        run_line <= head.address[start_lane][47:6];
+        run_offset <= head.address[start_lane][5:0];
+      end
+      run_last <= {head.number, 3'd7};
+      run_last_line <= head.address[7][11:6];
+    end
+  end
+
+  // ======================================================================
+  // NEW-RUN REGISTERS AND PAGE ALLOCATION
+  // ======================================================================
+
+  // One new-run register and one page register per slot, so that a run that waits for room
+  // in its own slot never holds up the walk of the other slot.
+  logic [1:0]       formed_valid;
+  formed_t [1:0]    formed;
+  logic [1:0]       formed_leave;
+  logic [1:0]       formed_new_page;
+  waiting_t [1:0]   formed_entry;
+
+  logic [1:0]       page_valid;
+  logic [1:0][35:0] page_number;
+  logic [1:0][5:0]  page_index;
+  logic [1:0]       page_translated;
+  logic [1:0]       page_fault;
+  logic [1:0]       page_cause;
+  logic [1:0]       page_device;
+
+  logic             response_valid;
+  logic             response_slot;
+  logic [5:0]       response_index;
+  logic             response_fault;
+  logic             response_cause;
+  logic             response_device;
+  logic             response_match;
+
+  logic [1:0][2:0]  queue_count;
+  logic [1:0][6:0]  split_head;
+  logic [1:0][6:0]  split_tail;
+  logic [1:0]       split_room;
+  logic [1:0]       cut;
+
+  assign stall = formed_valid[current_slot] && !formed_leave[current_slot];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic page_match;
+      logic page_answer;
+
+      page_match = page_valid[slot] && page_number[slot] == formed[slot].line[41:6];
+      page_answer = response_match && response_slot == 1'(slot) && response_index == page_index[slot];
+      formed_new_page[slot] = !formed[slot].misaligned && !page_match;
+      formed_leave[slot] = formed_valid[slot] && !flush && !cut[slot] && queue_count[slot] != 3'd4
+                        && (!formed_new_page[slot] || split_room[slot]);
+
+      formed_entry[slot].load = formed[slot].load;
+      formed_entry[slot].misaligned = formed[slot].misaligned;
+      formed_entry[slot].first = formed[slot].first;
+      formed_entry[slot].count = formed[slot].last - formed[slot].first;
+      formed_entry[slot].line = formed[slot].line;
+      formed_entry[slot].lines = formed[slot].last_line - formed[slot].line[5:0];
+      formed_entry[slot].offset = formed[slot].offset;
+      formed_entry[slot].page = formed_new_page[slot] ? split_tail[slot][5:0] : page_index[slot];
+      formed_entry[slot].page_new = formed_new_page[slot];
+      formed_entry[slot].requested = 1'b0;
+      formed_entry[slot].translated = page_match && (page_translated[slot] || page_answer);
+      formed_entry[slot].fault = page_answer ? response_fault : page_fault[slot];
+      formed_entry[slot].cause = page_answer ? response_cause : page_cause[slot];
+      formed_entry[slot].device = page_answer ? response_device : page_device[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (core_reset || flush || cut[slot]) begin
+        formed_valid[slot] <= 1'b0;
+      end else if (current_slot == 1'(slot) && !stall) begin
+        formed_valid[slot] <= direct_step || loop_emit;
+      end else if (formed_leave[slot]) begin
+        formed_valid[slot] <= 1'b0;
+      end
+      if (current_slot == 1'(slot) && !stall) begin
+        formed[slot] <= state == WALK_DIRECT ? direct_run : loop_run;
+      end
+    end
+  end
+
+  // A new walk of the slot forgets the page. The slot's previous load has no run left in the
+  // new-run register by then.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (core_reset || flush) begin
+        page_valid[slot] <= 1'b0;
+      end else if (formed_leave[slot] && formed_new_page[slot]) begin
+        page_valid[slot] <= 1'b1;
+      end else if (walk_take && walk_slot == 1'(slot)) begin
+        page_valid[slot] <= 1'b0;
+      end
+      if (formed_leave[slot] && formed_new_page[slot]) begin
+        page_number[slot] <= formed[slot].line[41:6];
+        page_index[slot] <= split_tail[slot][5:0];
+        page_translated[slot] <= 1'b0;
+      end else if (response_match && response_slot == 1'(slot)
+                   && response_index == page_index[slot]) begin
+        page_translated[slot] <= 1'b1;
+        page_fault[slot] <= response_fault;
+        page_cause[slot] <= response_cause;
+        page_device[slot] <= response_device;
+      end
+    end
+  end
+
+  // ======================================================================
+  // TRANSLATION RESPONSES
+  // ======================================================================
+
+  logic [1:0][63:0] waiting_response;       // request sent, no response yet
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= xlat_valid;
+    end
+    response_slot <= xlat_tag[6];
+    response_index <= xlat_tag[5:0];
+    response_fault <= xlat_fault;
+    response_cause <= xlat_cause;
+    response_device <= xlat_device;
+  end
+
+  assign response_match = response_valid && waiting_response[response_slot][response_index];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      error_xlat <= 1'b0;
+    end else begin
+      error_xlat <= response_valid && !response_match;
+    end
+  end
+
+  // ======================================================================
+  // WAITING RUNS
+  // ======================================================================
+
+  waiting_t [1:0][3:0] queue;
+  logic                older;              // slot whose waiting runs are older
+
+  logic        issue_valid;
+  logic        issue_slot;
+  logic        issue_marker;
+  logic [2:0]  issue_load;
+  logic        issue_misaligned;
+  logic [9:0]  issue_first;
+  logic [9:0]  issue_count;
+  logic [41:0] issue_line;
+  logic [5:0]  issue_lines;
+  logic [5:0]  issue_offset;
+  logic [5:0]  issue_page;
+  logic        issue_fault;
+  logic        issue_device;
+  logic [1:0]  issue_cause;
+  logic        issue_beat;
+  logic        issue_xlat;
+  logic        issue_xlat_slot;
+  logic [5:0]  issue_xlat_page;
+  logic [35:0] issue_xlat_vpn;
+
+  // Issue choice
+  // Flags of the other units do not yet count the run in the issue register, so its slot
+  // waits a cycle.
+  logic [1:0]      lines_fit;
+  logic [1:0]      burst_ready;
+  logic [1:0]      marker_ready;
+  logic [1:0]      ready;
+  logic            credit_ok;
+  logic            pick;
+  logic            pick_go;
+  logic            pick_burst;
+  logic [1:0]      request_want;
+  logic [1:0][1:0] request_entry;
+  logic            request_slot;
+  logic            request_go;
+  logic [5:0]      request_page;
+  logic [35:0]     request_vpn;
+
+  assign credit_ok = credits > 4'(issue_beat);
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic free_here;
+      logic translated;
+      logic fault;
+      logic misaligned;
+
+      free_here = queue_count[slot] != '0 && emap_free[slot]
+               && !(issue_valid && issue_slot == 1'(slot));
+      translated = queue[slot][0].translated;
+      fault = queue[slot][0].fault;
+      misaligned = queue[slot][0].misaligned;
+      burst_ready[slot] = free_here && translated && !fault && !misaligned && credit_ok
+                       && lines_fit[slot];
+      marker_ready[slot] = free_here && (misaligned || (translated && fault)) && fault_free[slot];
+      ready[slot] = burst_ready[slot] || marker_ready[slot];
+
+      request_want[slot] = 1'b0;
+      request_entry[slot] = '0;
+      for (int entry = 3; entry >= 0; entry--) begin
+        if (3'(entry) < queue_count[slot] && queue[slot][entry].page_new
+            && !queue[slot][entry].requested) begin
+          request_want[slot] = 1'b1;
+          request_entry[slot] = 2'(entry);
+        end
+      end
+    end
+  end
+
+  // Older slot first
+  assign pick = ready[older] ? older : !older;
+  assign pick_go = |ready;
+  assign pick_burst = pick_go && burst_ready[pick];
+  assign request_slot = request_want[older] ? older : !older;
+  assign request_go = |request_want && credit_ok;
+  assign request_page = queue[request_slot][request_entry[request_slot]].page;
+  assign request_vpn = queue[request_slot][request_entry[request_slot]].line[41:6];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic pop;
+      logic push;
+
+      pop = pick_go && pick == 1'(slot);
+      push = formed_leave[slot];
+      if (core_reset || flush || cut[slot]) begin
+        queue_count[slot] <= '0;
+      end else begin
+        queue_count[slot] <= queue_count[slot] - 3'(pop) + 3'(push);
+      end
+    end
+  end
+
+  // Response, request mark, pop, push
+  waiting_t [1:0][3:0] queue_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      waiting_t [3:0] next;
+      logic           pop;
+      logic [1:0]     push_place;
+
+      next = queue[slot];
+      for (int entry = 0; entry < 4; entry++) begin
+        if (response_match && response_slot == 1'(slot) && !next[entry].misaligned
+            && next[entry].page == response_index) begin
+          next[entry].translated = 1'b1;
+          next[entry].fault = response_fault;
+          next[entry].cause = response_cause;
+          next[entry].device = response_device;
+        end
+      end
+      if (request_go && request_slot == 1'(slot)) begin
+        next[request_entry[slot]].requested = 1'b1;
+      end
+
+      pop = pick_go && pick == 1'(slot);
+      push_place = 2'(queue_count[slot] - 3'(pop));
+      if (pop) begin
+        next[0] = next[1];
+        next[1] = next[2];
+        next[2] = next[3];
+      end
+      if (formed_leave[slot]) begin
+        next[push_place] = formed_entry[slot];
+      end
+      queue_next[slot] = next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+  end
+
+  // The line room of the next head run is judged a cycle ahead. The free count does not yet
+  // show a reservation that leaves the issue register in this cycle, so it is taken off here.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [6:0] room;
+
+      room = line_free_count[slot];
+      if (line_reserve && line_reserve_slot == 1'(slot)) begin
+        room = room - line_reserve_count;
+      end
+      lines_fit[slot] <= 7'(queue_next[slot][0].lines) < room;
+    end
+  end
+
+  // Older slot
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      older <= 1'b0;
+    end else if (walk_take) begin
+      older <= queue_count[!walk_slot] != '0 || formed_valid[!walk_slot] ? !walk_slot : walk_slot;
+    end
+  end
+
+  // ======================================================================
+  // ISSUE REGISTER
+  // ======================================================================
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      issue_valid <= 1'b0;
+      issue_beat <= 1'b0;
+      issue_xlat <= 1'b0;
+    end else begin
+      issue_valid <= pick_go;
+      issue_beat <= pick_burst || request_go;
+      issue_xlat <= request_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_go) begin
+      issue_slot <= pick;
+      issue_marker <= !pick_burst;
+      issue_load <= queue[pick][0].load;
+      issue_misaligned <= queue[pick][0].misaligned;
+      issue_first <= queue[pick][0].first;
+      issue_count <= queue[pick][0].count;
+      issue_line <= queue[pick][0].line;
+      issue_lines <= queue[pick][0].lines;
+      issue_offset <= queue[pick][0].offset;
+      issue_page <= queue[pick][0].page;
+      issue_fault <= queue[pick][0].fault;
+      issue_device <= queue[pick][0].device;
+      issue_cause <= queue[pick][0].misaligned ? CAUSE_MISALIGNED : {1'b0, queue[pick][0].cause};
+    end
+    if (request_go) begin
+      issue_xlat_slot <= request_slot;
+      issue_xlat_page <= request_page;
+      issue_xlat_vpn <= request_vpn;
+    end
+  end
+
+  // The register is still full in the flush cycle, so its outputs are held back there
+  logic issue_live;
+  logic issue_burst;
+
+  assign issue_live = issue_valid && !flush;
+  assign issue_burst = issue_live && !issue_marker;
+
+  // Element map and fault ring
+  assign emap_write = issue_live;
+  assign emap_write_slot = issue_slot;
+  assign emap_write_entry = issue_marker
+                          ? {issue_load[0], 1'b1, issue_first, 16'd0}
+                          : {issue_load[0], 1'b0, issue_first, issue_count, issue_offset};
+
+  assign fault_write = issue_live && issue_marker;
+  assign fault_write_slot = issue_slot;
+  assign fault_write_entry = {issue_load[0], issue_first, issue_cause, 33'd0};
+
+  // Line ring and beat
+  assign line_reserve = issue_burst;
+  assign line_reserve_slot = issue_slot;
+  assign line_reserve_count = 7'(issue_lines) + 7'd1;
+
+  assign beat_valid = issue_beat && !flush;
+  assign beat_burst = issue_burst;
+  assign beat_line_address = issue_line;
+  assign beat_lines = issue_lines;
+  assign beat_tag = {issue_slot, line_tail[issue_slot]};
+  assign beat_xlat = issue_xlat;
+  assign beat_xlat_vpn = issue_xlat_vpn;
+  assign beat_xlat_tag = {issue_xlat_slot, issue_xlat_page};
+
+  // ======================================================================
+  // FAULT-ONLY-FIRST END
+  // ======================================================================
+
+  // The first fault run of a fault-only-first load ends it. Its later runs are dropped and its
+  // walk stops, and pages that they allocated are freed like those of a flush.
+  logic [1:0] slot_fof;
+
+  always_ff @(posedge clk) begin
+    if (walk_take) begin
+      slot_fof[walk_slot] <= load_fof[walk_slot][walk_load];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      cut[slot] = issue_live && issue_marker && issue_slot == 1'(slot) && slot_fof[slot];
+    end
+  end
+
+  assign walk_cut = cut[current_slot];
+
+  // ======================================================================
+  // FRONT-END RELEASE
+  // ======================================================================
+
+  logic [1:0]      walk_done;
+  logic [1:0][2:0] walk_done_load;
+  logic            walk_end;
+  logic [1:0]      release_now;
+
+  assign walk_end = walk_finish || (state == WALK_SETUP && current_vl == '0)
+                 || (state != WALK_IDLE && walk_cut);
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      release_now[slot] = walk_done[slot] && !flush && queue_count[slot] == '0
+                       && !formed_valid[slot] && !(issue_valid && issue_slot == 1'(slot));
+    end
+  end
+
+  assign front_release = release_now;
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      walk_done <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (walk_end && current_slot == 1'(slot)) begin
+          walk_done[slot] <= 1'b1;
+        end else if (release_now[slot]) begin
+          walk_done[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_end) begin
+      walk_done_load[current_slot] <= current_load;
+    end
+  end
+
+  // Front-end done and entry counts
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_front_done <= '0;
+      load_entries <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int number = 0; number < 8; number++) begin
+          if (!load_valid[slot][number]) begin
+            load_front_done[slot][number] <= 1'b0;
+            load_entries[slot][number] <= '0;
+          end else begin
+            if (release_now[slot] && walk_done_load[slot] == 3'(number)) begin
+              load_front_done[slot][number] <= 1'b1;
+            end
+            if (emap_write && emap_write_slot == 1'(slot) && issue_load == 3'(number)) begin
+              load_entries[slot][number] <= load_entries[slot][number] + 11'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ======================================================================
+  // RESPIN PROVISIONS
+  // ======================================================================
+
+  // Issue does not read these in this stepping. The respin holds device bursts on them, so
+  // they are kept although nothing reads them yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [1:0] oldest_match;
+  (* keep *) logic [1:0] fault_recorded;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      oldest_match <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        oldest_match[slot] <= oldest_valid && oldest_tag == load_tag[slot][front_load[slot]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      fault_recorded <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (fault_write && fault_write_slot == 1'(slot)) begin
+          fault_recorded[slot] <= 1'b1;
+        end else if (release_now[slot]) begin
+          fault_recorded[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ======================================================================
+  // PAGE RECORDS
+  // ======================================================================
+
+  // Record written at the next page or at release
+  logic [1:0]       record_valid;
+  logic [1:0][5:0]  record_page;
+  logic [1:0]       record_sequence;
+  logic [1:0][9:0]  record_first;
+  logic [1:0][5:0]  record_runs;
+  logic [1:0]       record_device;
+  logic [1:0]       record_fault;
+  logic [1:0][1:0]  record_cause;
+  logic [1:0]       record_write;
+  logic             issue_paged;
+
+  assign issue_paged = issue_live && !issue_misaligned;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic page_change;
+
+      page_change = issue_paged && issue_slot == 1'(slot) && record_page[slot] != issue_page;
+      record_write[slot] = record_valid[slot] && (page_change || release_now[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      record_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (issue_paged && issue_slot == 1'(slot)) begin
+          record_valid[slot] <= 1'b1;
+        end else if (release_now[slot]) begin
+          record_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (issue_paged && issue_slot == 1'(slot)) begin
+        if (!record_valid[slot] || record_write[slot]) begin
+          record_page[slot] <= issue_page;
+          record_sequence[slot] <= issue_load[0];
+          record_first[slot] <= issue_first;
+          record_runs[slot] <= 6'd1;
+          record_device[slot] <= issue_device;
+          record_fault[slot] <= issue_fault;
+          record_cause[slot] <= issue_cause;
+        end else if (record_runs[slot] != 6'd63) begin
+          record_runs[slot] <= record_runs[slot] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // ======================================================================
+  // SPLIT-LIST RING
+  // ======================================================================
+
+  // Entries that a flush or a fault-only-first end left without a record are freed without a
+  // read, but only once their translation has answered, so that a late response never meets
+  // an entry of a new load.
+  logic [1:0][6:0]  drop_end;
+  logic [1:0][63:0] recorded;
+  logic             walker_busy;
+  logic             walker_slot;
+  logic             walker_turn;
+  logic [1:0]       can_read;
+  logic [1:0]       can_drop;
+  logic             walker_pick;
+  logic             walker_go;
+  logic [1:0]       walker_read;
+  logic [1:0]       split_advance;
+  logic             walker_device;
+  logic             walker_fault;
+
+  // Oldest entry of each ring
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [5:0] oldest;
+
+      oldest = split_head[slot][5:0];
+      can_read[slot] = split_head[slot] != split_tail[slot] && recorded[slot][oldest]
+                    && !record_write[slot];
+      can_drop[slot] = split_head[slot] != drop_end[slot] && !recorded[slot][oldest]
+                    && !waiting_response[slot][oldest] && !record_write[slot];
+    end
+  end
+
+  assign walker_pick = can_read[walker_turn] || can_drop[walker_turn] ? walker_turn : !walker_turn;
+  assign walker_go = !walker_busy && (can_read[walker_pick] || can_drop[walker_pick]);
+  assign walker_device = split_list_read_data[walker_slot][3];
+  assign walker_fault = split_list_read_data[walker_slot][2];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      walker_read[slot] = walker_go && walker_pick == 1'(slot) && can_read[slot];
+      split_advance[slot] = (walker_go && walker_pick == 1'(slot) && !can_read[slot])
+                         || (walker_busy && walker_slot == 1'(slot));
+    end
+  end
+
+  // Record walk, device bit 3 and fault bit 2
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walker_busy <= 1'b0;
+      walker_turn <= 1'b0;
+      count_device <= 1'b0;
+    end else begin
+      walker_busy <= |walker_read;
+      if (walker_go) begin
+        walker_slot <= walker_pick;
+        walker_turn <= !walker_pick;
+      end
+      count_device <= walker_busy && walker_device && !walker_fault;
+    end
+  end
+
+  // Split-list ports
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      split_list_enable[slot] = record_write[slot] || walker_read[slot];
+      split_list_write[slot] = record_write[slot];
+      split_list_address[slot] = record_write[slot] ? record_page[slot] : split_head[slot][5:0];
+      split_list_write_data[slot] = {
+        record_sequence[slot],
+        record_first[slot],
+        record_runs[slot],
+        record_device[slot],
+        record_fault[slot],
+        record_cause[slot]
+      };
+    end
+  end
+
+  // Ring pointers and entry flags
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      split_head <= '0;
+      split_tail <= '0;
+      drop_end <= '0;
+      split_room <= '1;
+      recorded <= '0;
+      waiting_response <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        // Room is judged a cycle late, so one entry is kept back for the allocation in flight
+        split_room[slot] <= 7'(split_tail[slot] - split_head[slot]) < 7'd63;
+        if (formed_leave[slot] && formed_new_page[slot]) begin
+          split_tail[slot] <= split_tail[slot] + 7'd1;
+        end
+        if (split_advance[slot]) begin
+          split_head[slot] <= split_head[slot] + 7'd1;
+        end
+        if (flush || release_now[slot]) begin
+          drop_end[slot] <= split_tail[slot];
+        end else if (split_advance[slot] && split_head[slot] == drop_end[slot]) begin
+          drop_end[slot] <= split_head[slot] + 7'd1;
+        end
+        if (record_write[slot]) begin
+          recorded[slot][record_page[slot]] <= 1'b1;
+        end
+        if (walker_busy && walker_slot == 1'(slot)) begin
+          recorded[slot][split_head[slot][5:0]] <= 1'b0;
+        end
+      end
+      if (beat_valid && issue_xlat) begin
+        waiting_response[issue_xlat_slot][issue_xlat_page] <= 1'b1;
+      end
+      if (response_match) begin
+        waiting_response[response_slot][response_index] <= 1'b0;
+      end
+    end
+  end
+
+  // ======================================================================
+  // CHECKS
+  // ======================================================================
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(emap_write && !emap_free[emap_write_slot]));
+      assert (!(fault_write && !fault_free[fault_write_slot]));
+      assert (!(line_reserve && line_reserve_count > line_free_count[line_reserve_slot]));
+      assert (!(beat_valid && credits == '0));
+      assert (7'(split_tail[0] - split_head[0]) <= 7'd64);
+      assert (7'(split_tail[1] - split_head[1]) <= 7'd64);
+    end
+  end
+
+endmodule
