@@ -26,25 +26,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vlu_tb",
-    "files": ["tb/vlu_model_pkg.sv", "tb/vlu_tb.sv"],
+    "files": [
+      "tb/vlu_model_pkg.sv",
+      "tb/vlu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=unit_stride +seed=1",
+      "+test=strided +seed=1",
+      "+test=indexed +seed=1",
+      "+test=faults +seed=1",
+      "+test=reorder +seed=1",
+      "+test=flush +seed=1",
+      "+test=credits +seed=1",
+      "+test=rings +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=fabric_reset +seed=1",
+      "+test=registers +seed=1",
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vlu_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x21", "fakeram7_64x28", "fakeregfile_128x64", "fakeram_32x46"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x21",
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vlu_func.sdc"]},
-  "goal": {"figure": "unit_stride_elements_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vlu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "unit_stride_elements_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,8 +25,8 @@ Review of the plan
      - serious
      - v0 is applied at the write port from the load's copy in the index buffer. A page whose
        elements are all inactive is neither translated, read nor faulted.
-     - bench runs ``mask`` (alternating and sparse masks, a masked page crossing into an unmapped
-       page)
+     - bench runs ``unit_stride`` and ``strided`` (alternating and sparse masks, a masked page
+       crossing into an unmapped page)
    * - O2
      - A ``vluxei64`` with byte indices {0, 40, 8, 16, 56, 24, 48, 32} forms one run, and the
        extract takes element ``k`` from byte ``8k``.
@@ -80,7 +80,7 @@ Review of the plan
        entries that are not reserved are dropped and counted; ``dispatch_ready`` and ``req_valid``
        fall with the asynchronous reset; flushed bursts keep their entries, discarded, until their
        lines return.
-     - bench run ``resets`` (core reset in mid-traffic with returns during and after it, a
+     - bench run ``core_reset`` (core reset in mid-traffic with returns during and after it, a
        dispatch in the first cycle after it), bench run ``flush``; ``credit_link.m``
    * - L5
      - After scan shift, registers behind a clock gate whose enable comes from reset-to-idle logic
@@ -169,19 +169,19 @@ Review of the specification
      - serious
      - A core reset ends every load without a report, and the register file sends no beat of a
        load dispatched before it.
-     - bench run ``resets``
+     - bench run ``core_reset``
    * - R6
      - A fabric reset clears the CONTROL word while the core samples it under a request that is
        still synchronized high; a core reset changes 15 bits of a Gray counter at once.
      - minor
      - The handshake data words have no reset and change only when a request starts; a read that
        overlaps a core reset is undefined, as the interface note says.
-     - bench run ``resets`` (fabric reset during a CONTROL write)
+     - bench run ``fabric_reset`` (fabric reset during a CONTROL write)
    * - R7
      - With ``q = 60`` the first rule read bank 7 from line ``L + 1``.
      - minor
      - Bank ``k`` reads line ``L`` when ``k`` is at least ``q / 8``.
-     - bench run ``unit`` (bases at every offset in a line)
+     - bench run ``unit_stride`` (bases at many offsets in a line)
    * - R8
      - A misaligned unit-stride base with vl 0 raised a fault.
      - minor

@@ -1,0 +1,2493 @@
+module vlu_tb;
+
+  import vlu_model_pkg::*;
+
+  // DESIGN PORTS
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hclk = 1'b0;
+  logic         hresetn = 1'b1;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  logic         dispatch_valid = 1'b0;
+  logic         dispatch_ready;
+  logic [1:0]   dispatch_kind = '0;
+  logic         dispatch_fof = 1'b0;
+  logic         dispatch_masked = 1'b0;
+  logic [1:0]   dispatch_width = '0;
+  logic [1:0]   dispatch_index_width = '0;
+  logic [47:0]  dispatch_base = '0;
+  logic [47:0]  dispatch_stride = '0;
+  logic [10:0]  dispatch_vl = '0;
+  logic [4:0]   dispatch_vd = '0;
+  logic [5:0]   dispatch_tag = '0;
+
+  logic         index_valid = 1'b0;
+  logic [255:0] index_data = '0;
+
+  logic         rf_valid;
+  logic [5:0]   rf_row;
+  logic [511:0] rf_data;
+  logic [63:0]  rf_be;
+  logic [5:0]   rf_tag;
+
+  logic         req_valid;
+  logic         req_burst;
+  logic [41:0]  req_line_addr;
+  logic [5:0]   req_lines;
+  logic [6:0]   req_tag;
+  logic         req_xlat;
+  logic [35:0]  req_xlat_vpn;
+  logic [6:0]   req_xlat_tag;
+  logic         req_credit = 1'b0;
+
+  logic         line_valid = 1'b0;
+  logic [6:0]   line_tag = '0;
+  logic [511:0] line_data = '0;
+
+  logic         xlat_valid = 1'b0;
+  logic [6:0]   xlat_tag = '0;
+  logic         xlat_fault = 1'b0;
+  logic         xlat_cause = 1'b0;
+  logic         xlat_device = 1'b0;
+
+  logic         commit_oldest_valid = 1'b0;
+  logic [5:0]   commit_oldest_tag = '0;
+  logic         commit_retire = 1'b0;
+  logic [5:0]   commit_retire_tag = '0;
+  logic         commit_flush = 1'b0;
+  logic         commit_busy;
+
+  logic         fault_valid;
+  logic         fault_ready = 1'b0;
+  logic [1:0]   fault_kind;
+  logic [5:0]   fault_tag;
+  logic [9:0]   fault_element;
+  logic [1:0]   fault_cause;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  // Single subordinate on the bus
+  assign ahb_hready = ahb_hreadyout !== 1'b0;
+
+  vlu dut (.*);
+
+  // RUN CONTROL
+
+  localparam real HCLK_PERIOD = 2.5;
+  localparam int LOG_LIMIT = 10;
+  localparam int STOP_LIMIT = 25;
+
+  localparam logic [11:0] REG_CONTROL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ERROR = 12'h008;
+  localparam logic [11:0] REG_LOADS = 12'h00C;
+  localparam logic [11:0] REG_BURSTS = 12'h010;
+  localparam logic [11:0] REG_DEVICE_PAGES = 12'h014;
+  localparam logic [11:0] REG_ID = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h564C_0008;
+
+  localparam int MASK_ALL = 0;
+  localparam int MASK_ALTERNATE = 1;
+  localparam int MASK_SPARSE = 2;
+  localparam int MASK_RANDOM = 3;
+  localparam int MASK_NONE = 4;
+
+  string test_name = "unit_stride";
+  int unsigned seed = 1;
+  real clk_period = 1.176;
+  int max_cycles = 40000;
+  int model_failures = 0;
+  int test_failures = 0;
+  int cycle = 0;
+
+  // RANDOM NUMBERS
+
+  // Own generators give both simulators one sequence for each seed.
+  longint unsigned model_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned model_long();
+    model_state ^= model_state << 13;
+    model_state ^= model_state >> 7;
+    model_state ^= model_state << 17;
+    return model_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int unsigned model_random(int unsigned range);
+    longint unsigned value = model_long();
+    return range == 0 ? 0 : int'((value >> 16) % longint'(range));
+  endfunction
+
+  // CLOCKS
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    /* verilator lint_off ZERODLY */
+    forever #(clk_period / 2.0) clk = ~clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  initial begin
+    #0.37;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // BENCH STATE
+
+  vlu_page_table page_table = new();
+  vlu_load pending[$];
+  vlu_load offered;
+  vlu_load rob[$];
+  vlu_load by_tag[int];
+  vlu_load dispatched[$];
+  vlu_load draining[$];
+  logic [511:0] register_file [64];
+  logic [255:0] stream_data[$];
+
+  bit tag_busy [64];
+  int tag_free_cycle [64];
+  int tag_cursor = 0;
+
+  int page_refs [longint unsigned];
+  vlu_load page_release_load[$];
+  int page_release_cycle[$];
+
+  // Core model knobs
+  int dispatch_gap_max = 2;
+  int stream_gap_percent = 20;
+  int ready_low_percent = 10;
+  int retire_delay_max = 3;
+  int oldest_delay_max = 3;
+  bit replay_dropped = 1'b1;
+  bit hold_ready = 1'b0;
+  bit flush_with_retire = 1'b0;
+  int flush_requests = 0;
+  int flush_served = 0;
+  int stray_retire_requests = 0;
+  int stray_retire_served = 0;
+  int enable_off_from = -1;
+
+  // Core model state
+  bit core_in_reset = 1'b0;
+  bit core_active = 1'b0;
+  int core_reset_edge = -1;
+  int core_release_edge = -1;
+  int release_count = 0;
+  int core_generation = 0;
+  int fault_flush_cycle = -1;
+  int report_offered_cycle = -1;
+  int first_dispatch_after_release = -1;
+  int busy_change_cycle = 0;
+  bit busy_expected = 1'b0;
+  int dispatch_wait = 0;
+  vlu_load oldest_target;
+  int oldest_wait = 0;
+  vlu_load retire_target;
+  int retire_wait = 0;
+
+  // Memory model knobs
+  int l2_latency = 20;
+  int tlb_latency = 6;
+  int credit_limit = 15;
+  bit credit_on_complete = 1'b0;
+  bit line_shuffle = 1'b0;
+  bit xlat_shuffle = 1'b0;
+  int line_extra_min = 0;
+  int line_extra_max = 0;
+  int xlat_extra_max = 0;
+  bit lines_gated = 1'b0;
+  bit xlat_gated = 1'b0;
+  int stray_line_requests = 0;
+  int stray_line_served = 0;
+  int stray_xlat_requests = 0;
+  int stray_xlat_served = 0;
+  bit duplicate_next_line = 1'b0;
+  bit duplicate_next_xlat = 1'b0;
+
+  // Memory model state
+  typedef struct {
+    int ready;
+    int slot;
+    int entry;
+    longint unsigned line_address;
+    int beat;
+    int generation;
+    bit corrupt;
+  } line_return_t;
+
+  typedef struct {
+    int ready;
+    int slot;
+    int entry;
+    longint unsigned vpn;
+    int beat;
+    int generation;
+    bit corrupt;
+  } xlat_return_t;
+
+  line_return_t line_queue[$];
+  xlat_return_t xlat_queue[$];
+  bit line_pending [2][64];
+  bit xlat_pending [2][64];
+  int translated [longint unsigned];
+  int beat_outstanding [int];
+  int beats_in_flight = 0;
+  int beat_serial = 0;
+  int credit_unused = 0;
+  bit credit_open = 1'b0;
+  int credit_open_cycle = 0;
+
+  // Expected ERROR bits (0 clear, 1 set, 2 either)
+  int error_line_state = 0;
+  int error_xlat_state = 0;
+
+  // Counts since the last core reset
+  int loads_done = 0;
+  int bursts_seen = 0;
+  int device_seen = 0;
+
+  // Run totals
+  int total_done = 0;
+  int total_trim = 0;
+  int total_fault = 0;
+  int total_dropped = 0;
+  int total_flushes = 0;
+  int total_core_resets = 0;
+  int total_bursts = 0;
+  int total_lines = 0;
+  int total_translations = 0;
+  int first_write_cycle = -1;
+  int last_write_cycle = -1;
+  longint elements_written = 0;
+
+  // FAILURE REPORTING
+
+  task automatic finish_run();
+    $display("SUMMARY %s seed %0d: %0d loads dispatched, %0d DONE, %0d TRIM, %0d FAULT, %0d dropped, %0d flushes, %0d core resets, %0d bursts, %0d lines, %0d translations, %0d cycles",
+             test_name, seed, dispatched.size(), total_done, total_trim, total_fault, total_dropped,
+             total_flushes, total_core_resets, total_bursts, total_lines, total_translations, cycle);
+    if (model_failures + test_failures == 0) begin
+      $display("BENCH PASS");
+      $finish(0);
+    end else begin
+      $display("BENCH FAIL %0d check(s) failed", model_failures + test_failures);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  task automatic model_fail(string message);
+    model_failures++;
+    if (model_failures + test_failures <= LOG_LIMIT) begin
+      $display("BENCH FAIL %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+    if (model_failures + test_failures >= STOP_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic test_fail(string message);
+    test_failures++;
+    if (model_failures + test_failures <= LOG_LIMIT) begin
+      $display("BENCH FAIL %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+    if (model_failures + test_failures >= STOP_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  // TAGS AND PAGES
+
+  function automatic int take_tag();
+    int candidate;
+    for (int i = 0; i < 64; i++) begin
+      candidate = (tag_cursor + i) % 64;
+      if (!tag_busy[candidate] && cycle > tag_free_cycle[candidate] + 4) begin
+        tag_busy[candidate] = 1'b1;
+        tag_cursor = (candidate + 1) % 64;
+        return candidate;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void give_tag(int tag);
+    tag_busy[tag] = 1'b0;
+    tag_free_cycle[tag] = cycle;
+  endfunction
+
+  function automatic void hold_pages(vlu_load load);
+    foreach (load.pages[i]) begin
+      if (page_refs.exists(load.pages[i])) begin
+        page_refs[load.pages[i]]++;
+      end else begin
+        page_refs[load.pages[i]] = 1;
+      end
+    end
+  endfunction
+
+  // Pages stay touched for eight cycles after a drop, because a request already leaving may still reach the L2.
+  function automatic void schedule_page_release(vlu_load load);
+    page_release_load.push_back(load);
+    page_release_cycle.push_back(cycle + 8);
+  endfunction
+
+  function automatic void release_pages();
+    vlu_load load;
+    while (page_release_cycle.size() > 0 && page_release_cycle[0] <= cycle) begin
+      load = page_release_load.pop_front();
+      void'(page_release_cycle.pop_front());
+      foreach (load.pages[i]) begin
+        if (page_refs.exists(load.pages[i])) begin
+          page_refs[load.pages[i]]--;
+          if (page_refs[load.pages[i]] <= 0) begin
+            page_refs.delete(load.pages[i]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit page_touched(longint unsigned vpn);
+    return page_refs.exists(vpn);
+  endfunction
+
+  // CORE MODEL
+
+  always @(posedge clk) begin
+    model_step();
+  end
+
+  task automatic model_step();
+    cycle++;
+
+    if (core_active) begin
+      check_known_outputs();
+      check_write();
+      check_report();
+      note_oldest();
+      take_dispatch();
+      take_retire();
+      take_flush();
+      take_beat();
+      take_credit();
+      check_busy();
+    end
+
+    track_core_reset();
+    check_reset_outputs();
+    release_pages();
+    while (draining.size() > 0 && draining[0].drop_cycle < cycle - 2) begin
+      void'(draining.pop_front());
+    end
+
+    drive_core();
+    drive_memory();
+
+    if (cycle > max_cycles) begin
+      watchdog();
+    end
+  endtask
+
+  task automatic watchdog();
+    int shown = 0;
+    model_fail($sformatf("watchdog: test '%s' did not finish within %0d cycles", test_name, max_cycles));
+    foreach (rob[i]) begin
+      if (shown < 4) begin
+        $display("  unfinished %s, state %0d, %0d report(s) taken, last element written %0d",
+                 rob[i].describe(), rob[i].state, rob[i].reports_taken, rob[i].last_element);
+        shown++;
+      end
+    end
+    $display("  %0d micro-op(s) never dispatched, %0d line(s) and %0d translation(s) held in the L2",
+             pending.size() + (offered != null ? 1 : 0), line_queue.size(), xlat_queue.size());
+    finish_run();
+  endtask
+
+  task automatic check_known_outputs();
+    if ($isunknown({dispatch_ready, rf_valid, req_valid, fault_valid, commit_busy})) begin
+      model_fail($sformatf("unknown control output: dispatch_ready %b rf_valid %b req_valid %b fault_valid %b commit_busy %b",
+                           dispatch_ready, rf_valid, req_valid, fault_valid, commit_busy));
+    end
+  endtask
+
+  // WRITE CHECK
+
+  task automatic check_write();
+    vlu_load load;
+    int row;
+    int tag;
+    int w;
+    int element;
+    int lowest;
+    int highest;
+    int count;
+    string why;
+    bit reported;
+
+    if (rf_valid !== 1'b1) begin
+      return;
+    end
+    if ($isunknown({rf_row, rf_be, rf_tag})) begin
+      model_fail($sformatf("register-file write with unknown row %h, enables %h or tag %h", rf_row, rf_be, rf_tag));
+      return;
+    end
+    row = int'(rf_row);
+    tag = int'(rf_tag);
+
+    if (!by_tag.exists(tag)) begin
+      model_fail($sformatf("register-file write to row %0d with tag %0d that no load holds", row, tag));
+    end else begin
+      load = by_tag[tag];
+      if (load.state == LOAD_DROPPED && cycle > load.drop_cycle + 1) begin
+        model_fail($sformatf("%s: register-file write %0d cycles after the flush or reset that dropped it",
+                             load.describe(), cycle - load.drop_cycle));
+      end else if (load.state == LOAD_DONE || load.state == LOAD_RETIRED) begin
+        model_fail($sformatf("%s: register-file write to row %0d after its DONE", load.describe(), row));
+      end else begin
+        w = int'(load.width_bytes());
+        lowest = -1;
+        highest = -1;
+        count = 0;
+        reported = 1'b0;
+        for (int j = 0; j < ROW_BYTES; j++) begin
+          if (rf_be[j] !== 1'b1) begin
+            continue;
+          end
+          why = load.write_rule(row, j, rf_data[8*j +: 8]);
+          if (why != "" && !reported) begin
+            model_fail($sformatf("%s: bad write: %s", load.describe(), why));
+            reported = 1'b1;
+          end
+          if (why != "") begin
+            continue;
+          end
+          element = load.element_of(row, j);
+          if (lowest < 0) begin
+            lowest = element;
+          end
+          highest = element;
+
+          // Read as: every element is written whole, never split over two writes.
+          if (j % w == 0) begin
+            count++;
+            for (int b = 1; b < w; b++) begin
+              if (rf_be[j + b] !== 1'b1 && !reported) begin
+                model_fail($sformatf("%s: element %0d written with only part of its bytes enabled (rf_be %h)",
+                                     load.describe(), element, rf_be));
+                reported = 1'b1;
+              end
+            end
+          end
+        end
+
+        // Read as: no element is written twice, and none after a higher one.
+        if (lowest >= 0 && lowest <= load.last_element && !reported) begin
+          model_fail($sformatf("%s: element %0d written after element %0d, not in ascending order",
+                               load.describe(), lowest, load.last_element));
+        end
+        if (highest > load.last_element) begin
+          load.last_element = highest;
+        end
+        elements_written += longint'(count);
+        if (first_write_cycle < 0) begin
+          first_write_cycle = cycle;
+        end
+        last_write_cycle = cycle;
+      end
+    end
+
+    for (int j = 0; j < ROW_BYTES; j++) begin
+      if (rf_be[j] === 1'b1) begin
+        register_file[row][8*j +: 8] = rf_data[8*j +: 8];
+      end
+    end
+  endtask
+
+  // Completeness at the first offer of a report
+  task automatic check_written(vlu_load load, string report_name);
+    int limit;
+    int w;
+    int row;
+    int position;
+    logic [7:0] expected;
+    logic [7:0] actual;
+
+    limit = load.written_limit();
+    w = int'(load.width_bytes());
+    for (int k = 0; k < limit; k++) begin
+      if (!load.active[k]) begin
+        continue;
+      end
+      for (int b = 0; b < w; b++) begin
+        row = load.row_of(k);
+        position = load.byte_of(k) + b;
+        expected = memory_byte(load.address[k] + longint'(b));
+        actual = register_file[row][8*position +: 8];
+        if (actual !== expected) begin
+          model_fail($sformatf("%s: %s offered before element %0d was written (row %0d byte %0d: expected %02h, register file holds %02h)",
+                               load.describe(), report_name, k, row, position, expected, actual));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // REPORT CHECK
+
+  function automatic string report_name(int kind);
+    case (kind)
+      REPORT_DONE: return "DONE";
+      REPORT_FAULT: return "FAULT";
+      REPORT_TRIM: return "TRIM";
+      default: return $sformatf("kind %0d", kind);
+    endcase
+  endfunction
+
+  task automatic check_report();
+    vlu_load load;
+    int tag;
+    int kind;
+    int index;
+
+    if (fault_valid !== 1'b1) begin
+      return;
+    end
+    report_offered_cycle = cycle;
+    if ($isunknown({fault_kind, fault_tag, fault_element, fault_cause})) begin
+      model_fail($sformatf("report with unknown fields: kind %b tag %b element %b cause %b",
+                           fault_kind, fault_tag, fault_element, fault_cause));
+      return;
+    end
+    tag = int'(fault_tag);
+    kind = int'(fault_kind);
+
+    if (!by_tag.exists(tag)) begin
+      model_fail($sformatf("%s report for tag %0d that no load holds", report_name(kind), tag));
+      return;
+    end
+    load = by_tag[tag];
+    if (load.state == LOAD_DROPPED) begin
+      if (cycle > load.drop_cycle) begin
+        model_fail($sformatf("%s: %s report still offered %0d cycle(s) after the flush or reset that dropped it",
+                             load.describe(), report_name(kind), cycle - load.drop_cycle));
+      end
+      return;
+    end
+    if (load.state != LOAD_LIVE) begin
+      model_fail($sformatf("%s: %s report after the load's DONE", load.describe(), report_name(kind)));
+      return;
+    end
+
+    index = load.reports_taken;
+    if (index >= load.report_kind.size()) begin
+      model_fail($sformatf("%s: unexpected %s report after its last expected one", load.describe(), report_name(kind)));
+      return;
+    end
+    if (load.reports_checked == index) begin
+      load.reports_checked = index + 1;
+      if (kind != load.report_kind[index]) begin
+        model_fail($sformatf("%s: expected %s (element %0d, cause %0d), got %s (element %0d, cause %0d)",
+                             load.describe(), report_name(load.report_kind[index]), load.report_element[index],
+                             load.report_cause[index], report_name(kind), fault_element, fault_cause));
+      end else if (kind == REPORT_FAULT &&
+                   (int'(fault_element) != load.report_element[index] || int'(fault_cause) != load.report_cause[index])) begin
+        model_fail($sformatf("%s: expected FAULT at element %0d with cause %0d, got element %0d with cause %0d",
+                             load.describe(), load.report_element[index], load.report_cause[index],
+                             fault_element, fault_cause));
+      end else if (kind == REPORT_TRIM && int'(fault_element) != load.report_element[index]) begin
+        model_fail($sformatf("%s: expected TRIM to %0d, got TRIM to %0d",
+                             load.describe(), load.report_element[index], fault_element));
+      end
+      if (kind == REPORT_FAULT && load.oldest_cycle < 0) begin
+        model_fail($sformatf("%s: FAULT offered before commit_oldest_valid named the load", load.describe()));
+      end
+      check_written(load, report_name(kind));
+    end
+
+    if (fault_ready !== 1'b1) begin
+      return;
+    end
+    load.reports_taken++;
+    case (kind)
+      REPORT_DONE: begin
+        load.state = LOAD_DONE;
+        load.done_cycle = cycle;
+        loads_done++;
+        total_done++;
+      end
+      REPORT_FAULT: begin
+        load.flush_on_fault = 1'b1;
+        total_fault++;
+        if (fault_flush_cycle < 0) begin
+          fault_flush_cycle = cycle + 1 + int'(model_random(4));
+        end
+      end
+      default: begin
+        total_trim++;
+      end
+    endcase
+  endtask
+
+  task automatic note_oldest();
+    if (commit_oldest_valid && rob.size() > 0 && 6'(rob[0].tag) == commit_oldest_tag && rob[0].oldest_cycle < 0) begin
+      rob[0].oldest_cycle = cycle;
+    end
+  endtask
+
+  // DISPATCH, RETIRE AND FLUSH
+
+  task automatic take_dispatch();
+    vlu_load load;
+    beat_queue_t beats;
+
+    if (enable_off_from >= 0 && cycle >= enable_off_from && dispatch_ready === 1'b1) begin
+      model_fail("dispatch_ready high while CONTROL.ENABLE is clear in the core");
+    end
+
+    if (dispatch_valid !== 1'b1 || dispatch_ready !== 1'b1 || offered == null) begin
+      return;
+    end
+    load = offered;
+    offered = null;
+    load.state = LOAD_LIVE;
+    rob.push_back(load);
+    by_tag[int'(load.tag)] = load;
+    dispatched.push_back(load);
+    beats = load.stream_beats();
+    foreach (beats[i]) begin
+      stream_data.push_back(beats[i]);
+    end
+    hold_pages(load);
+    if (first_dispatch_after_release < 0) begin
+      first_dispatch_after_release = cycle;
+    end
+  endtask
+
+  task automatic take_retire();
+    vlu_load load;
+    if (commit_retire !== 1'b1) begin
+      return;
+    end
+    foreach (rob[i]) begin
+      load = rob[i];
+      if (6'(load.tag) == commit_retire_tag && load.state == LOAD_DONE && load.done_cycle < cycle) begin
+        load.state = LOAD_RETIRED;
+        rob.delete(i);
+        give_tag(int'(load.tag));
+        schedule_page_release(load);
+        return;
+      end
+    end
+  endtask
+
+  task automatic drop_all();
+    vlu_load load;
+    vlu_load replays[$];
+    foreach (rob[i]) begin
+      load = rob[i];
+      load.state = LOAD_DROPPED;
+      load.drop_cycle = cycle;
+      draining.push_back(load);
+      give_tag(int'(load.tag));
+      schedule_page_release(load);
+      total_dropped++;
+      if (replay_dropped && !load.flush_on_fault && load.replays < 3) begin
+        replays.push_back(load.copy());
+      end
+    end
+    rob.delete();
+    stream_data.delete();
+    if (offered != null) begin
+      give_tag(int'(offered.tag));
+      pending.push_front(offered);
+      offered = null;
+    end
+    for (int i = replays.size() - 1; i >= 0; i--) begin
+      maker.serial++;
+      replays[i].serial = maker.serial;
+      pending.push_front(replays[i]);
+    end
+    fault_flush_cycle = -1;
+    oldest_target = null;
+    retire_target = null;
+  endtask
+
+  task automatic take_flush();
+    if (commit_flush !== 1'b1) begin
+      return;
+    end
+    total_flushes++;
+    drop_all();
+  endtask
+
+  task automatic check_busy();
+    bit expected;
+    expected = rob.size() > 0;
+    if (expected != busy_expected) begin
+      busy_expected = expected;
+      busy_change_cycle = cycle;
+    end
+
+    // commit_busy may lag a retire or flush by six cycles (input, table and output registers).
+    if (rst_n === 1'b1 && cycle - busy_change_cycle >= 6 && cycle - core_release_edge >= 6 &&
+        commit_busy !== busy_expected) begin
+      model_fail($sformatf("commit_busy is %b with %0d unretired load(s) in the unit for six cycles",
+                           commit_busy, rob.size()));
+      busy_change_cycle = cycle;
+    end
+  endtask
+
+  // CORE RESET
+
+  task automatic track_core_reset();
+    if (rst_n === 1'b0) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_reset_edge = cycle;
+        if (core_active) begin
+          drop_all();
+          total_core_resets++;
+        end
+        core_active = 1'b0;
+        core_generation++;
+        credit_open = 1'b0;
+        credit_unused = 0;
+        translated.delete();
+        loads_done = 0;
+        bursts_seen = 0;
+        device_seen = 0;
+
+        // ERROR is core state, taken to clear with the core reset like the counters.
+        error_line_state = 0;
+        error_xlat_state = 0;
+      end
+      release_count = 0;
+    end else if (core_in_reset) begin
+      release_count++;
+      if (release_count == 2) begin
+        core_in_reset = 1'b0;
+        core_active = 1'b1;
+        core_release_edge = cycle;
+        first_dispatch_after_release = -1;
+        dispatch_wait = 0;
+      end
+    end
+  endtask
+
+  task automatic check_reset_outputs();
+    if (!core_in_reset) begin
+      return;
+    end
+    if (dispatch_ready !== 1'b0 || req_valid !== 1'b0) begin
+      model_fail($sformatf("dispatch_ready %b or req_valid %b not low during core reset", dispatch_ready, req_valid));
+    end
+    if (cycle > core_reset_edge && (rf_valid !== 1'b0 || fault_valid !== 1'b0)) begin
+      model_fail($sformatf("rf_valid %b or fault_valid %b not low during core reset", rf_valid, fault_valid));
+    end
+  endtask
+
+  // CORE DRIVE
+
+  function automatic bit overlaps_in_flight(vlu_load load);
+    foreach (rob[i]) begin
+      if (load.rows_overlap(rob[i])) begin
+        return 1'b1;
+      end
+    end
+    foreach (draining[i]) begin
+      if (load.rows_overlap(draining[i])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic try_offer();
+    vlu_load load;
+    int tag;
+    if (pending.size() == 0) begin
+      return;
+    end
+    if (dispatch_wait > 0) begin
+      dispatch_wait--;
+      return;
+    end
+    load = pending[0];
+    if (overlaps_in_flight(load)) begin
+      return;
+    end
+    tag = take_tag();
+    if (tag < 0) begin
+      return;
+    end
+    void'(pending.pop_front());
+    load.tag = tag;
+    load.evaluate(page_table);
+    offered = load;
+    dispatch_wait = int'(model_random(dispatch_gap_max + 1));
+  endtask
+
+  task automatic drive_core();
+    bit flush_next;
+    bit retire_next;
+    int retire_tag_next;
+
+    if (!core_active) begin
+      dispatch_valid <= 1'b0;
+      index_valid <= 1'b0;
+      commit_oldest_valid <= 1'b0;
+      commit_retire <= 1'b0;
+      commit_flush <= 1'b0;
+      fault_ready <= 1'b0;
+      return;
+    end
+
+    // Retire
+    retire_next = 1'b0;
+    retire_tag_next = int'(model_random(64));
+    if (rob.size() > 0 && rob[0].state == LOAD_DONE) begin
+      if (retire_target != rob[0]) begin
+        retire_target = rob[0];
+        retire_wait = int'(model_random(retire_delay_max + 1));
+      end
+      if (retire_wait > 0) begin
+        retire_wait--;
+      end else begin
+        retire_next = 1'b1;
+        retire_tag_next = int'(rob[0].tag);
+      end
+    end
+    if (!retire_next && stray_retire_requests > stray_retire_served) begin
+      for (int i = rob.size() - 1; i >= 0; i--) begin
+        if (rob[i].state == LOAD_LIVE) begin
+          retire_next = 1'b1;
+          retire_tag_next = int'(rob[i].tag);
+          stray_retire_served++;
+          break;
+        end
+      end
+    end
+
+    // Flush
+    flush_next = 1'b0;
+    if (fault_flush_cycle >= 0 && cycle + 1 >= fault_flush_cycle) begin
+      flush_next = 1'b1;
+    end
+    if (flush_requests > flush_served && (!flush_with_retire || retire_next)) begin
+      flush_next = 1'b1;
+      flush_served++;
+    end
+
+    // Oldest
+    if (rob.size() > 0) begin
+      if (oldest_target != rob[0]) begin
+        oldest_target = rob[0];
+        oldest_wait = int'(model_random(oldest_delay_max + 1));
+      end
+      if (oldest_wait > 0) begin
+        oldest_wait--;
+        commit_oldest_valid <= 1'b0;
+        commit_oldest_tag <= 6'(model_random(64));
+      end else begin
+        commit_oldest_valid <= 1'b1;
+        commit_oldest_tag <= 6'(rob[0].tag);
+      end
+    end else begin
+      commit_oldest_valid <= 1'b0;
+      commit_oldest_tag <= 6'(model_random(64));
+    end
+
+    commit_retire <= retire_next;
+    commit_retire_tag <= 6'(retire_tag_next);
+    commit_flush <= flush_next;
+    fault_ready <= !hold_ready && model_random(100) >= ready_low_percent;
+
+    // Dispatch
+    // A micro-op offered with the flush is dropped with the other loads if it transfers on that edge,
+    // so half of the flush cycles offer one.
+    if (fault_flush_cycle >= 0 || (flush_next && model_random(2) == 0)) begin
+      dispatch_valid <= 1'b0;
+    end else begin
+      if (offered == null) begin
+        try_offer();
+      end
+      if (offered != null) begin
+        dispatch_valid <= 1'b1;
+        dispatch_kind <= 2'(offered.kind);
+        dispatch_fof <= offered.fof;
+        dispatch_masked <= offered.masked;
+        dispatch_width <= 2'(offered.width_code);
+        dispatch_index_width <= 2'(offered.index_code);
+        dispatch_base <= 48'(offered.base);
+        dispatch_stride <= 48'(offered.stride);
+        dispatch_vl <= 11'(offered.vl);
+        dispatch_vd <= 5'(offered.vd);
+        dispatch_tag <= 6'(offered.tag);
+      end else begin
+        dispatch_valid <= 1'b0;
+      end
+    end
+
+    // Index and v0 beats
+    if (!flush_next && stream_data.size() > 0 && model_random(100) >= stream_gap_percent) begin
+      index_valid <= 1'b1;
+      index_data <= stream_data.pop_front();
+    end else begin
+      index_valid <= 1'b0;
+    end
+  endtask
+
+  // L2 AND TLB MODEL
+
+  function automatic bit old_returns_waiting();
+    foreach (line_queue[i]) begin
+      if (line_queue[i].generation < core_generation) begin
+        return 1'b1;
+      end
+    end
+    foreach (xlat_queue[i]) begin
+      if (xlat_queue[i].generation < core_generation) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void beat_part_done(int beat);
+    if (beat < 0 || !beat_outstanding.exists(beat)) begin
+      return;
+    end
+    beat_outstanding[beat]--;
+    if (beat_outstanding[beat] == 0) begin
+      beat_outstanding.delete(beat);
+      beats_in_flight--;
+    end
+  endfunction
+
+  task automatic take_credit();
+    if (req_credit === 1'b1) begin
+      credit_unused++;
+    end
+  endtask
+
+  task automatic take_beat();
+    int slot;
+    int first;
+    int lines;
+    int entry;
+    int outstanding;
+    int serial;
+    longint unsigned vpn;
+    longint unsigned key;
+    line_return_t line;
+    xlat_return_t response;
+
+    if (req_valid !== 1'b1) begin
+      return;
+    end
+    if ($isunknown({req_burst, req_xlat}) ||
+        (req_burst === 1'b1 && $isunknown({req_line_addr, req_lines, req_tag})) ||
+        (req_xlat === 1'b1 && $isunknown({req_xlat_vpn, req_xlat_tag}))) begin
+      model_fail("request beat with unknown fields");
+      return;
+    end
+    if (credit_unused <= 0) begin
+      model_fail("request beat sent without a credit");
+    end else begin
+      credit_unused--;
+    end
+    if (!req_burst && !req_xlat) begin
+      model_fail("request beat carries neither a burst nor a translation request");
+    end
+
+    serial = beat_serial;
+    beat_serial++;
+    outstanding = 0;
+
+    if (req_burst) begin
+      slot = int'(req_tag[6]);
+      first = int'(req_tag[5:0]);
+      lines = int'(req_lines) + 1;
+      vpn = longint'(req_line_addr[41:6]);
+      key = (longint'(slot) << 36) | vpn;
+      bursts_seen++;
+      total_bursts++;
+      if (int'(req_line_addr[5:0]) + lines > 64) begin
+        model_fail($sformatf("burst of %0d lines from line 0x%011h crosses a page", lines, req_line_addr));
+      end
+      if (!page_touched(vpn)) begin
+        model_fail($sformatf("burst to page 0x%09h, which holds no active element of a load in the unit", vpn));
+      end
+      if (page_table.is_fault(vpn)) begin
+        model_fail($sformatf("burst to faulting page 0x%09h", vpn));
+      end
+      if (!translated.exists(key) || translated[key] >= cycle) begin
+        model_fail($sformatf("burst to page 0x%09h of slot %0d before a fault-free translation response for it", vpn, slot));
+      end
+      for (int j = 0; j < lines; j++) begin
+        entry = (first + j) % 64;
+        if (line_pending[slot][entry]) begin
+          model_fail($sformatf("burst reserves line-ring entry %0d of slot %0d while its previous line is still out", entry, slot));
+        end
+        line_pending[slot][entry] = 1'b1;
+        line.ready = cycle + l2_latency + j + line_extra_min + int'(model_random(line_extra_max - line_extra_min + 1));
+        line.slot = slot;
+        line.entry = entry;
+        line.line_address = longint'(req_line_addr) + longint'(j);
+        line.beat = serial;
+        line.generation = core_generation;
+        line.corrupt = 1'b0;
+        line_queue.push_back(line);
+        outstanding++;
+      end
+    end
+
+    if (req_xlat) begin
+      slot = int'(req_xlat_tag[6]);
+      entry = int'(req_xlat_tag[5:0]);
+      vpn = longint'(req_xlat_vpn);
+      total_translations++;
+      if (xlat_pending[slot][entry]) begin
+        model_fail($sformatf("translation request reuses split-list entry %0d of slot %0d while it waits for a response", entry, slot));
+      end
+      if (!page_touched(vpn)) begin
+        model_fail($sformatf("translation request for page 0x%09h, which holds no active element of a load in the unit", vpn));
+      end
+      xlat_pending[slot][entry] = 1'b1;
+      response.ready = cycle + tlb_latency + int'(model_random(xlat_extra_max + 1));
+      response.slot = slot;
+      response.entry = entry;
+      response.vpn = vpn;
+      response.beat = serial;
+      response.generation = core_generation;
+      response.corrupt = 1'b0;
+      xlat_queue.push_back(response);
+      outstanding++;
+    end
+
+    if (outstanding > 0) begin
+      beat_outstanding[serial] = outstanding;
+      beats_in_flight++;
+    end
+  endtask
+
+  function automatic int choose_line();
+    int candidates[$];
+    if (lines_gated) begin
+      return -1;
+    end
+    foreach (line_queue[i]) begin
+      if (line_queue[i].ready <= cycle + 1) begin
+        if (!line_shuffle) begin
+          return i;
+        end
+        candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    return candidates[model_random(candidates.size())];
+  endfunction
+
+  function automatic int choose_xlat();
+    int candidates[$];
+    if (xlat_gated) begin
+      return -1;
+    end
+    foreach (xlat_queue[i]) begin
+      if (xlat_queue[i].ready <= cycle + 1) begin
+        if (!xlat_shuffle) begin
+          return i;
+        end
+        candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    return candidates[model_random(candidates.size())];
+  endfunction
+
+  // Old returns are strays after the release, and either way in the first two cycles after it.
+  function automatic int stray_state(int state, int generation);
+    if (generation >= core_generation || !core_active) begin
+      return state;
+    end
+    if (cycle >= core_release_edge + 2) begin
+      return 1;
+    end
+    return state == 0 ? 2 : state;
+  endfunction
+
+  task automatic drive_memory();
+    int pick;
+    bit grant;
+    line_return_t line;
+    xlat_return_t response;
+    line_return_t copy_line;
+    xlat_return_t copy_response;
+
+    // Credits
+    if (core_active && !credit_open && !old_returns_waiting()) begin
+      credit_open = 1'b1;
+      credit_open_cycle = cycle + 2;
+    end
+    grant = credit_open && cycle >= credit_open_cycle &&
+            credit_unused + (credit_on_complete ? beats_in_flight : 0) < credit_limit;
+    req_credit <= grant;
+
+    // Line return
+    pick = choose_line();
+    if (pick >= 0) begin
+      line = line_queue[pick];
+      line_queue.delete(pick);
+      line_valid <= 1'b1;
+      line_tag <= {1'(line.slot), 6'(line.entry)};
+      line_data <= line.corrupt ? ~memory_line(line.line_address) : memory_line(line.line_address);
+      if (line.beat >= 0) begin
+        line_pending[line.slot][line.entry] = 1'b0;
+        beat_part_done(line.beat);
+        total_lines++;
+        error_line_state = stray_state(error_line_state, line.generation);
+        if (duplicate_next_line && line.generation == core_generation) begin
+          duplicate_next_line = 1'b0;
+          copy_line = line;
+          copy_line.ready = cycle + 4;
+          copy_line.beat = -1;
+          copy_line.corrupt = 1'b1;
+          line_queue.push_back(copy_line);
+        end
+      end else begin
+        error_line_state = 1;
+      end
+    end else if (stray_line_requests > stray_line_served) begin
+      stray_line_served++;
+      error_line_state = 1;
+      line_valid <= 1'b1;
+      line_tag <= {1'b0, 6'd37};
+      line_data <= ~memory_line(64'h123);
+    end else begin
+      line_valid <= 1'b0;
+    end
+
+    // Translation response
+    pick = choose_xlat();
+    if (pick >= 0) begin
+      response = xlat_queue[pick];
+      xlat_queue.delete(pick);
+      xlat_valid <= 1'b1;
+      xlat_tag <= {1'(response.slot), 6'(response.entry)};
+      if (response.corrupt) begin
+        xlat_fault <= 1'b1;
+        xlat_cause <= 1'b1;
+        xlat_device <= 1'b0;
+      end else begin
+        xlat_fault <= page_table.is_fault(response.vpn);
+        xlat_cause <= page_table.cause_of(response.vpn) == 1;
+        xlat_device <= page_table.is_device(response.vpn);
+      end
+      if (response.beat >= 0) begin
+        xlat_pending[response.slot][response.entry] = 1'b0;
+        beat_part_done(response.beat);
+        error_xlat_state = stray_state(error_xlat_state, response.generation);
+        if (response.generation == core_generation && !page_table.is_fault(response.vpn)) begin
+          if (!translated.exists((longint'(response.slot) << 36) | response.vpn)) begin
+            translated[(longint'(response.slot) << 36) | response.vpn] = cycle + 1;
+          end
+          if (page_table.is_device(response.vpn)) begin
+            device_seen++;
+          end
+        end
+        if (duplicate_next_xlat && response.generation == core_generation) begin
+          duplicate_next_xlat = 1'b0;
+          copy_response = response;
+          copy_response.ready = cycle + 4;
+          copy_response.beat = -1;
+          copy_response.corrupt = 1'b1;
+          xlat_queue.push_back(copy_response);
+        end
+      end else begin
+        error_xlat_state = 1;
+      end
+    end else if (stray_xlat_requests > stray_xlat_served) begin
+      stray_xlat_served++;
+      error_xlat_state = 1;
+      xlat_valid <= 1'b1;
+      xlat_tag <= {1'b1, 6'd21};
+      xlat_fault <= 1'b0;
+      xlat_cause <= 1'b0;
+      xlat_device <= 1'b0;
+    end else begin
+      xlat_valid <= 1'b0;
+    end
+  endtask
+
+  // AHB-LITE MANAGER
+
+  int ahb_requests = 0;
+  int ahb_completed = 0;
+  int ahb_phase = 0;
+  bit ahb_request_write = 1'b0;
+  logic [11:0] ahb_request_address = '0;
+  logic [2:0] ahb_request_size = 3'd2;
+  logic [31:0] ahb_request_data = '0;
+  logic [31:0] ahb_read_data = '0;
+  real ahb_completed_time = 0.0;
+  real ahb_data_phase_time = 0.0;
+
+  // Driven and sampled on falling edges, away from the rising edge.
+  always @(negedge hclk) begin
+    if (ahb_phase == 3) begin
+      ahb_completed++;
+      ahb_completed_time = $realtime;
+      ahb_phase = 0;
+    end
+
+    case (ahb_phase)
+      0: begin
+        if (ahb_requests > ahb_completed) begin
+          ahb_hsel = 1'b1;
+          ahb_haddr = ahb_request_address;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = ahb_request_write;
+          ahb_hsize = ahb_request_size;
+          ahb_phase = ahb_hreadyout === 1'b1 ? 2 : 1;
+        end
+      end
+      1: begin
+        if (ahb_hreadyout === 1'b1) begin
+          ahb_phase = 2;
+        end
+      end
+      default: begin
+        if (ahb_phase == 2) begin
+          ahb_data_phase_time = $realtime;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'b0;
+          ahb_hwdata = ahb_request_data;
+        end
+        if (ahb_hresp !== 1'b0) begin
+          test_fail($sformatf("hresp %b in an access to 0x%03h", ahb_hresp, ahb_request_address));
+        end
+        if (ahb_hreadyout === 1'b1) begin
+          ahb_read_data = ahb_hrdata;
+          ahb_phase = 3;
+        end else begin
+          ahb_phase = 4;
+        end
+      end
+    endcase
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] data, output logic [31:0] read_data);
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_size = size;
+    ahb_request_data = data;
+    ahb_requests++;
+    wait (ahb_completed == ahb_requests);
+    read_data = ahb_read_data;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 3'd2, 32'h0, data);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    ahb_transfer(1'b1, address, 3'd2, data, ignored);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      test_fail($sformatf("%s: register 0x%03h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic set_enable(bit value);
+    real deadline;
+    int wait_for;
+    if (value) begin
+      enable_off_from = -1;
+    end
+    ahb_write(REG_CONTROL, {31'b0, value});
+
+    // CONTROL reaches the core within 12 hclk cycles, and two clk cycles cover the ready register.
+    if (!value) begin
+      @(negedge clk);
+      deadline = ahb_data_phase_time + 13.0 * HCLK_PERIOD;
+      wait_for = deadline > $realtime ? int'((deadline - $realtime) / clk_period) + 1 : 0;
+      enable_off_from = cycle + wait_for + 2;
+    end
+  endtask
+
+  // TEST HELPERS
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return pending.size() == 0 && offered == null && rob.size() == 0 && fault_flush_cycle < 0;
+  endfunction
+
+  task automatic wait_quiet();
+    while (!quiet()) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_returns();
+    while (line_queue.size() > 0 || xlat_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  // STIMULUS
+
+  localparam longint unsigned RANDOM_REGION = 64'h0000_7A55_0000;
+
+  // Kept in a class because module functions are copied into every caller, which made the build slow.
+  class load_maker;
+    longint unsigned state;
+    int serial;
+    int vd_cursor;
+
+    function new(int unsigned start);
+      state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(start) * 64'h0000_0100_0000_0101);
+      serial = 0;
+      vd_cursor = 0;
+    endfunction
+
+    function longint unsigned long();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int unsigned random(int unsigned range);
+      longint unsigned value = long();
+      return range == 0 ? 0 : int'((value >> 16) % longint'(range));
+    endfunction
+
+    function vlu_load new_load(int unsigned kind, int unsigned width_code, longint unsigned base,
+                                         int unsigned vl, string label);
+      vlu_load load = new();
+      serial++;
+      load.serial = serial;
+      load.kind = kind;
+      load.width_code = width_code;
+      load.base = base & ADDRESS_MASK;
+      load.vl = vl;
+      load.label = label;
+      load.index_value = new[vl];
+
+      // Fields the kind does not take carry junk.
+      load.stride = long() & ADDRESS_MASK;
+      load.index_code = random(4);
+      load.fof = (kind == 1 || kind == 2) ? random(2) == 1 : 1'b0;
+      load.junk = long();
+      for (int i = 0; i < 16; i++) begin
+        load.v0[64*i +: 64] = long();
+      end
+      return load;
+    endfunction
+
+    function vlu_load unit_load(int unsigned width_code, longint unsigned base, int unsigned vl, string label);
+      return new_load(0, width_code, base, vl, label);
+    endfunction
+
+    function vlu_load strided_load(int unsigned width_code, longint unsigned base, longint stride,
+                                             int unsigned vl, string label);
+      vlu_load load = new_load(1, width_code, base, vl, label);
+      load.stride = longint'(stride) & ADDRESS_MASK;
+      return load;
+    endfunction
+
+    function vlu_load indexed_load(int unsigned width_code, int unsigned index_code, longint unsigned base,
+                                             int unsigned vl, string label);
+      vlu_load load = new_load(2, width_code, base, vl, label);
+      load.index_code = index_code;
+      return load;
+    endfunction
+
+    // Bits at and above vl stay random.
+    function void set_mask(vlu_load load, int pattern);
+      load.masked = 1'b1;
+      for (int k = 0; k < int'(load.vl); k++) begin
+        case (pattern)
+          MASK_ALL: load.v0[k] = 1'b1;
+          MASK_ALTERNATE: load.v0[k] = k % 2 == 0;
+          MASK_SPARSE: load.v0[k] = k % 13 == 1;
+          MASK_NONE: load.v0[k] = 1'b0;
+          default: load.v0[k] = random(2) == 1;
+        endcase
+      end
+    endfunction
+
+    function void set_mask_range(vlu_load load, int low, int high);
+      load.masked = 1'b1;
+      for (int k = 0; k < int'(load.vl); k++) begin
+        load.v0[k] = k >= low && k < high;
+      end
+    endfunction
+
+    function void assign_vd(vlu_load load);
+      int registers;
+      int group;
+      int vd;
+      registers = (int'(load.row_count()) + 1) / 2;
+      group = 1;
+      while (group < registers) begin
+        group *= 2;
+      end
+      vd = (vd_cursor + group - 1) / group * group;
+      if (load.masked && vd == 0) begin
+        vd = group;
+      end
+      if (vd + group > 32) begin
+        vd = load.masked && group < 32 ? group : 0;
+      end
+      load.vd = vd;
+      vd_cursor = (vd + group) % 32;
+    endfunction
+
+    function void random_pages(bit faults);
+      longint unsigned vpn = RANDOM_REGION >> 12;
+      page_table.clear();
+      page_table.set_device(vpn + 5);
+      page_table.set_device(vpn + 12);
+      if (faults) begin
+        page_table.set_fault(vpn + 3, CAUSE_PAGE);
+        page_table.set_fault(vpn + 9, CAUSE_ACCESS);
+      end
+    endfunction
+
+    function vlu_load random_load(bit faults);
+      vlu_load load;
+      int unsigned choice;
+      int unsigned kind;
+      int unsigned width_code;
+      int unsigned index_code;
+      int unsigned wb;
+      int unsigned vl;
+      int unsigned vl_max;
+      longint unsigned base;
+      longint stride;
+      longint strides[$];
+      int unsigned page;
+      int unsigned offset;
+
+      choice = random(10);
+      kind = choice < 4 ? (choice == 3 ? 3 : 0) : (choice < 7 ? 1 : 2);
+      width_code = random(4);
+      wb = 1 << width_code;
+      index_code = random(4);
+      vl_max = 1024 / wb;
+      if (kind == 2 && 1024 / (1 << index_code) < vl_max) begin
+        vl_max = 1024 / (1 << index_code);
+      end
+
+      choice = random(20);
+      if (choice == 0) begin
+        vl = 0;
+      end else if (choice < 13) begin
+        vl = 1 + random(32);
+      end else if (choice < 18) begin
+        vl = 1 + random(vl_max / 2);
+      end else begin
+        vl = vl_max;
+      end
+      if (vl > vl_max) begin
+        vl = vl_max;
+      end
+
+      page = random(16);
+      offset = random(4096 / wb);
+      base = RANDOM_REGION + longint'(page) * 4096 + longint'(offset) * longint'(wb);
+      if (faults && width_code > 0 && random(25) == 0) begin
+        base = base + 1;
+      end
+
+      if (kind == 1) begin
+        strides = '{0, longint'(wb), 2 * longint'(wb), 3 * longint'(wb), 64, 72, -longint'(wb), -64,
+                    4096, -4096, 4160, 3 * 4096 + 5 * longint'(wb)};
+        stride = strides[random(strides.size())];
+        if ((stride >= 4096 || stride <= -4096) && vl > 48) begin
+          vl = 48;
+        end
+        if (faults && width_code > 0 && random(25) == 0) begin
+          stride = stride + 1;
+        end
+        load = strided_load(width_code, base, stride, vl, "random strided");
+      end else if (kind == 2) begin
+        load = indexed_load(width_code, index_code, base, vl, "random indexed");
+        for (int k = 0; k < int'(vl); k++) begin
+          load.index_value[k] = longint'(random(index_code == 0 ? 256 / wb : 16384 / wb)) * longint'(wb);
+          if (faults && width_code > 0 && random(200) == 0) begin
+            load.index_value[k] += 1;
+          end
+        end
+      end else begin
+        load = new_load(kind, width_code, base, vl, kind == 3 ? "random kind 3" : "random unit-stride");
+        load.fof = random(4) == 0;
+      end
+
+      if (random(10) < 3) begin
+        set_mask(load, int'(random(4)));
+      end
+      return load;
+    endfunction
+  endclass
+
+  load_maker maker;
+
+  task automatic queue_load(vlu_load load);
+    maker.assign_vd(load);
+    pending.push_back(load);
+  endtask
+
+  // END OF TEST
+
+  task automatic final_checks();
+    wait_quiet();
+    wait_returns();
+    hold_ready = 1'b0;
+
+    if (pending.size() != 0 || offered != null) begin
+      test_fail("micro-ops left undispatched at the end of the test");
+    end
+    foreach (dispatched[i]) begin
+      if (dispatched[i].state != LOAD_RETIRED && dispatched[i].state != LOAD_DROPPED) begin
+        test_fail($sformatf("%s never finished", dispatched[i].describe()));
+      end
+    end
+    if (commit_busy !== 1'b0) begin
+      test_fail("commit_busy high with every load retired");
+    end
+
+    // Snapshots are at most 24 hclk cycles old
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_STATUS, 32'h7, 32'h1, "STATUS at the end of the test");
+    if (error_line_state != 2 && error_xlat_state != 2) begin
+      ahb_expect(REG_ERROR, 32'h7, {30'b0, error_xlat_state == 1, error_line_state == 1}, "ERROR at the end of the test");
+    end
+    ahb_expect(REG_LOADS, 32'hFFFF, 32'(loads_done), "LOADS at the end of the test");
+    ahb_expect(REG_BURSTS, 32'hFFFF, 32'(bursts_seen), "BURSTS at the end of the test");
+
+    // DEVICE_PAGES is checked only without drops, because a dropped load's records may never retire.
+    if (total_dropped == 0) begin
+      ahb_expect(REG_DEVICE_PAGES, 32'hFFFF, 32'(device_seen), "DEVICE_PAGES at the end of the test");
+    end
+  endtask
+
+  // RESETS
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    #0.05;
+    if (dispatch_ready !== 1'b0 || req_valid !== 1'b0) begin
+      test_fail($sformatf("dispatch_ready %b or req_valid %b did not fall with the asynchronous core reset",
+                          dispatch_ready, req_valid));
+    end
+  endtask
+
+  task automatic initial_reset();
+    #0.2;
+    hresetn = 1'b0;
+    assert_core_reset();
+    repeat (5) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    while (!core_active) begin
+      @(negedge clk);
+    end
+    repeat (4) @(posedge hclk);
+    wait_cycles(4);
+  endtask
+
+  // TESTS
+
+  localparam longint unsigned UNIT_REGION = 64'h0000_1230_0000;
+
+  task automatic test_unit_stride();
+    vlu_load load;
+    longint unsigned base;
+    longint unsigned page;
+    int unsigned wb;
+
+    dispatch_gap_max = 3;
+    stream_gap_percent = 25;
+    ready_low_percent = 15;
+
+    for (int unsigned w = 0; w < 4; w++) begin
+      wb = 1 << w;
+      base = UNIT_REGION + longint'(w) * 64'h10000;
+      queue_load(maker.unit_load(w, base + 64'h40, 128 / wb, "m1"));
+      queue_load(maker.unit_load(w, base + 64'h2E00, 1024 / wb, "m8 across a page"));
+      queue_load(maker.unit_load(w, base + 64'h5038, 37, "short odd vl"));
+      queue_load(maker.unit_load(w, base + 64'h7000 - 3 * longint'(wb), 9, "page tail"));
+      queue_load(maker.unit_load(w, base + 64'h8000 - 64'h100, 512 / wb, "page cross at line 4"));
+      load = maker.unit_load(w, base + 64'h9000, 192 / wb, "alternate mask");
+      maker.set_mask(load, MASK_ALTERNATE);
+      queue_load(load);
+      load = maker.unit_load(w, base + 64'hA010, 1024 / wb, "sparse mask");
+      maker.set_mask(load, MASK_SPARSE);
+      queue_load(load);
+      load = maker.unit_load(w, base + 64'hC000 + 8 * longint'(wb), 100, "random mask");
+      maker.set_mask(load, MASK_RANDOM);
+      queue_load(load);
+      load = maker.unit_load(w, base + 64'hD000 + 64'h80, 128 / wb, "fof without fault");
+      load.fof = 1'b1;
+      queue_load(load);
+    end
+
+    queue_load(maker.new_load(3, 1, UNIT_REGION + 64'h4_0010, 50, "kind 3"));
+    queue_load(maker.new_load(3, 3, UNIT_REGION + 64'h4_1FC0, 16, "kind 3 across a page"));
+    queue_load(maker.unit_load(2, UNIT_REGION + 64'h4_2000, 0, "vl 0"));
+    load = maker.unit_load(0, UNIT_REGION + 64'h4_3000, 0, "masked vl 0");
+    maker.set_mask(load, MASK_ALL);
+    queue_load(load);
+
+    // Masked page crossings
+    page = (UNIT_REGION + 64'h5_0000) >> 12;
+    page_table.set_fault(page + 1, CAUSE_PAGE);
+    load = maker.unit_load(3, ((page + 1) << 12) - 64, 32, "masked crossing into an unmapped page");
+    maker.set_mask_range(load, 0, 8);
+    queue_load(load);
+    load = maker.unit_load(0, ((page + 1) << 12) - 200, 1000, "masked byte load ending before an unmapped page");
+    maker.set_mask_range(load, 0, 200);
+    load.v0[5] = 1'b0;
+    queue_load(load);
+
+    page = (UNIT_REGION + 64'h6_0000) >> 12;
+    page_table.set_fault(page, CAUSE_ACCESS);
+    load = maker.unit_load(2, ((page + 1) << 12) - 64, 48, "masked starting in a faulting page");
+    maker.set_mask_range(load, 16, 48);
+    queue_load(load);
+    load = maker.unit_load(1, (page << 12) + 64'h100, 300, "every element masked off in a faulting page");
+    maker.set_mask(load, MASK_NONE);
+    queue_load(load);
+
+    wait_quiet();
+  endtask
+
+  localparam longint unsigned STRIDE_REGION = 64'h0000_4560_0000;
+
+  task automatic test_strided();
+    vlu_load load;
+    longint strides[$];
+    longint stride;
+    longint unsigned base;
+    int unsigned wb;
+    int unsigned vl;
+
+    dispatch_gap_max = 2;
+    stream_gap_percent = 20;
+    ready_low_percent = 10;
+
+    for (int unsigned w = 0; w < 4; w++) begin
+      wb = 1 << w;
+      strides = '{0, longint'(wb), 2 * longint'(wb), 3 * longint'(wb), 40 * longint'(wb), 64, 64 + longint'(wb),
+                  -longint'(wb), -64, -5 * longint'(wb), 4096, -4096, 4096 + 8 * longint'(wb),
+                  64'h10_0000 + longint'(wb), 64'h7FFF_0000_0000, -64'h3_0000};
+      foreach (strides[i]) begin
+        stride = strides[i];
+        base = STRIDE_REGION + longint'(w) * 64'h100_0000 + longint'(i) * 64'h4_0000 + 64'h2_0000 + 64'h40;
+        if (stride >= -64 && stride <= 64) begin
+          vl = 1024 / wb > 150 ? 150 : 1024 / wb;
+        end else if (stride < 4096 && stride > -4096) begin
+          vl = 60;
+        end else begin
+          vl = 24;
+        end
+        queue_load(maker.strided_load(w, base, stride, vl, $sformatf("stride %0d", stride)));
+      end
+
+      load = maker.strided_load(w, STRIDE_REGION + longint'(w) * 64'h100_0000 + 64'h80_0000, 3 * longint'(wb), 90, "masked small stride");
+      maker.set_mask(load, MASK_ALTERNATE);
+      queue_load(load);
+      load = maker.strided_load(w, STRIDE_REGION + longint'(w) * 64'h100_0000 + 64'h90_0000, 4096, 40, "masked page stride");
+      maker.set_mask(load, MASK_SPARSE);
+      queue_load(load);
+      load = maker.strided_load(w, STRIDE_REGION + longint'(w) * 64'h100_0000 + 64'hA0_0000, 0, 64, "masked zero stride");
+      maker.set_mask(load, MASK_RANDOM);
+      queue_load(load);
+    end
+
+    // Wrap at 2^48
+    queue_load(maker.strided_load(3, 64'hFFFF_FFFF_FE00, 64, 20, "wrap upwards"));
+    queue_load(maker.strided_load(2, 64'h0000_0000_0100, -64, 12, "wrap downwards"));
+    queue_load(maker.strided_load(0, STRIDE_REGION + 64'h33, 63, 200, "stride 63 bytes"));
+    queue_load(maker.strided_load(0, STRIDE_REGION + 64'h1_0033, 65, 200, "stride 65 bytes"));
+    queue_load(maker.strided_load(3, STRIDE_REGION + 64'h2_0000, 64, 128, "stride 64, eight-byte elements"));
+    queue_load(maker.strided_load(1, STRIDE_REGION + 64'h3_0000, 0, 0, "vl 0"));
+
+    wait_quiet();
+  endtask
+
+  localparam longint unsigned INDEX_REGION = 64'h0000_3330_0000;
+
+  task automatic test_indexed();
+    vlu_load load;
+    longint unsigned page;
+    int unsigned wb;
+    int unsigned ib;
+    int unsigned vl_max;
+    int unsigned vl;
+    int unsigned count;
+    int unsigned order[$];
+    int unsigned swap_with;
+    int unsigned value;
+    int unsigned combination;
+    int unsigned offset;
+
+    dispatch_gap_max = 2;
+    stream_gap_percent = 30;
+    ready_low_percent = 10;
+
+    for (int unsigned iw = 0; iw < 4; iw++) begin
+      for (int unsigned w = 0; w < 4; w++) begin
+        wb = 1 << w;
+        ib = 1 << iw;
+        vl_max = 1024 / (wb > ib ? wb : ib);
+        combination = iw * 4 + w;
+        page = INDEX_REGION + longint'(combination) * 64'h1_0000;
+
+        // Permuted within a line, then within the next line
+        count = 64 / wb;
+        vl = 2 * count > vl_max ? vl_max : 2 * count;
+        load = maker.indexed_load(w, iw, page + 64'h40, vl, "permuted within a line");
+        order.delete();
+        for (int unsigned i = 0; i < count; i++) begin
+          order.push_back(i);
+        end
+        for (int unsigned i = count - 1; i > 0; i--) begin
+          swap_with = maker.random(i + 1);
+          value = order[i];
+          order[i] = order[swap_with];
+          order[swap_with] = value;
+        end
+        for (int unsigned k = 0; k < vl; k++) begin
+          offset = order[k % count] * wb + (k / count) * 64;
+          load.index_value[k] = longint'(offset);
+        end
+        queue_load(load);
+
+        // Repeated indices
+        vl = vl_max < 24 ? vl_max : 24;
+        load = maker.indexed_load(w, iw, page + 64'h1000, vl, "repeated indices");
+        for (int unsigned k = 0; k < vl; k++) begin
+          load.index_value[k] = longint'(((k * 5) % 7) * wb);
+        end
+        queue_load(load);
+
+        // Back and forth across a page boundary
+        vl = vl_max < 32 ? vl_max : 32;
+        load = maker.indexed_load(w, iw, page + 64'h3000 - 64'h80, vl, "crossing pages back and forth");
+        for (int unsigned k = 0; k < vl; k++) begin
+          load.index_value[k] = longint'((k % 2 == 0 ? 0 : 64'h80) + (k * wb) % 64'h80);
+        end
+        queue_load(load);
+
+        // Consecutive indices
+        vl = vl_max < 40 ? vl_max : 40;
+        if (iw == 0 && vl > 256 / wb - 16) begin
+          vl = 256 / wb - 16;
+        end
+        load = maker.indexed_load(w, iw, page + 64'h4000 + 64'h10 * wb, vl, "consecutive indices");
+        for (int unsigned k = 0; k < vl; k++) begin
+          load.index_value[k] = longint'(k * wb);
+        end
+        queue_load(load);
+
+        // Masked, random indices
+        vl = vl_max < 48 ? vl_max : 48;
+        load = maker.indexed_load(w, iw, page + 64'h5000, vl, "masked random indices");
+        for (int unsigned k = 0; k < vl; k++) begin
+          load.index_value[k] = longint'(maker.random(iw == 0 ? 256 / wb : 12288 / wb) * wb);
+        end
+        maker.set_mask(load, MASK_RANDOM);
+        queue_load(load);
+      end
+    end
+
+    // High index bits
+    load = maker.indexed_load(3, 3, INDEX_REGION + 64'h40_0000, 16, "indices with high bits");
+    for (int unsigned k = 0; k < 16; k++) begin
+      load.index_value[k] = 64'hABCD_0000_0000_0000 | longint'(k * 8 * 9);
+    end
+    queue_load(load);
+    load = maker.indexed_load(2, 1, 64'hFFFF_FFFF_FF00, 40, "indices wrapping past 2^48");
+    for (int unsigned k = 0; k < 40; k++) begin
+      load.index_value[k] = longint'((k * 12) % 64'h300) & ~64'h3;
+    end
+    queue_load(load);
+    load = maker.indexed_load(1, 3, INDEX_REGION + 64'h41_0000, 20, "eight-byte indices with bit 47");
+    for (int unsigned k = 0; k < 20; k++) begin
+      load.index_value[k] = 64'h0000_8000_0000_0000 + longint'(k * 2);
+    end
+    queue_load(load);
+    queue_load(maker.indexed_load(2, 2, INDEX_REGION + 64'h42_0000, 0, "vl 0"));
+    load = maker.indexed_load(0, 0, INDEX_REGION + 64'h43_0000, 1024, "1024 byte indices");
+    for (int unsigned k = 0; k < 1024; k++) begin
+      load.index_value[k] = longint'(maker.random(256));
+    end
+    queue_load(load);
+
+    wait_quiet();
+  endtask
+
+  localparam longint unsigned FAULT_REGION = 64'h0000_0BAD_0000;
+
+  task automatic test_faults();
+    vlu_load load;
+    longint unsigned page;
+
+    dispatch_gap_max = 6;
+    stream_gap_percent = 20;
+    ready_low_percent = 10;
+    oldest_delay_max = 6;
+    page = FAULT_REGION >> 12;
+
+    // Faulting pages +1, +3, +7, +9 and device page +5
+    page_table.set_fault(page + 1, CAUSE_PAGE);
+    page_table.set_fault(page + 3, CAUSE_ACCESS);
+    page_table.set_device(page + 5);
+    page_table.set_fault(page + 7, CAUSE_PAGE);
+    page_table.set_fault(page + 9, CAUSE_ACCESS);
+
+    queue_load(maker.unit_load(2, ((page + 1) << 12) - 40 * 4, 64, "page fault at element 40"));
+    queue_load(maker.unit_load(3, ((page + 3) << 12) - 8 * 8, 32, "access fault at element 8"));
+    queue_load(maker.unit_load(2, (page << 12) + 64'h102, 20, "misaligned base"));
+    load = maker.unit_load(3, (page << 12) + 64'h204, 20, "masked misaligned base, element 0 off");
+    maker.set_mask_range(load, 1, 20);
+    queue_load(load);
+    queue_load(maker.strided_load(2, (page << 12) + 64'h300, 6, 20, "misaligned stride"));
+    queue_load(maker.strided_load(1, ((page + 4) << 12) + 64'h400, 4096, 12, "strided into a page fault at element 3"));
+
+    load = maker.indexed_load(2, 1, (page << 12) + 64'h500, 10, "misaligned index at element 5");
+    for (int k = 0; k < 10; k++) begin
+      load.index_value[k] = longint'(k * 8 + (k == 5 ? 2 : 0));
+    end
+    queue_load(load);
+
+    load = maker.indexed_load(3, 2, page << 12, 10, "page fault at element 3 before a misaligned element 5");
+    for (int k = 0; k < 10; k++) begin
+      load.index_value[k] = longint'(k == 3 ? 64'h1008 : (k == 5 ? 64'h604 : k * 8));
+    end
+    queue_load(load);
+
+    // First fault by element order
+    load = maker.indexed_load(1, 2, page << 12, 8, "first fault by element order");
+    for (int k = 0; k < 8; k++) begin
+      load.index_value[k] = longint'(k == 2 ? 64'h3010 : (k == 6 ? 64'h1010 : k * 2));
+    end
+    queue_load(load);
+
+    // A misaligned element in a faulting page reports cause 2, as it is never translated.
+    load = maker.indexed_load(2, 2, page << 12, 4, "misaligned element in a faulting page");
+    for (int k = 0; k < 4; k++) begin
+      load.index_value[k] = longint'(k == 0 ? 64'h3002 : k * 4);
+    end
+    queue_load(load);
+
+    // Good pages after a fault
+    load = maker.indexed_load(0, 2, page << 12, 30, "fault at element 2 with later good pages");
+    for (int k = 0; k < 30; k++) begin
+      load.index_value[k] = longint'(k == 2 ? 64'h7100 : 64'h5000 + k * 67);
+    end
+    queue_load(load);
+
+    // Fault-only-first
+    load = maker.unit_load(1, (page + 1) << 12, 40, "fof fault on element 0");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.unit_load(3, ((page + 1) << 12) - 8, 16, "fof element 1 faults, element 0 active");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.unit_load(3, ((page + 3) << 12) - 8, 16, "fof element 1 faults, element 0 masked off");
+    load.fof = 1'b1;
+    maker.set_mask_range(load, 1, 16);
+    queue_load(load);
+    load = maker.unit_load(2, ((page + 7) << 12) - 64, 64, "fof every element masked off");
+    load.fof = 1'b1;
+    maker.set_mask(load, MASK_NONE);
+    queue_load(load);
+    load = maker.unit_load(0, (page + 1) << 12, 0, "fof vl 0");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.unit_load(0, ((page + 1) << 12) - 700, 1000, "fof trim at element 700");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.unit_load(1, (page << 12) + 64'h801, 30, "fof misaligned base");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.unit_load(2, (page << 12) + 64'h902, 30, "fof masked misaligned, element 0 off");
+    load.fof = 1'b1;
+    maker.set_mask_range(load, 1, 30);
+    queue_load(load);
+    load = maker.new_load(3, 0, ((page + 9) << 12) - 5, 20, "fof kind 3 trim at element 5");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.strided_load(2, (page << 12) + 64'h40, 4096, 6, "fof ignored on a strided load");
+    load.fof = 1'b1;
+    queue_load(load);
+    load = maker.indexed_load(3, 1, (page << 12), 6, "fof ignored on an indexed load");
+    load.fof = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      load.index_value[k] = longint'(k == 2 ? 64'h9000 : k * 8);
+    end
+    queue_load(load);
+    queue_load(maker.unit_load(3, (page + 5) << 12, 128, "device page"));
+    wait_quiet();
+
+    // FAULT behind a long load
+    oldest_delay_max = 20;
+    queue_load(maker.unit_load(0, (page << 12) + 64'hA000, 1024, "long load ahead of a fault"));
+    queue_load(maker.unit_load(2, (page << 12) + 64'h2, 8, "misaligned behind a long load"));
+    queue_load(maker.unit_load(0, (page << 12) + 64'hC000, 1024, "long load ahead of a page fault"));
+    queue_load(maker.unit_load(3, ((page + 7) << 12), 8, "page fault behind a long load"));
+    wait_quiet();
+  endtask
+
+  task automatic test_reorder();
+    dispatch_gap_max = 2;
+    stream_gap_percent = 40;
+    ready_low_percent = 30;
+    retire_delay_max = 5;
+    oldest_delay_max = 5;
+    line_shuffle = 1'b1;
+    xlat_shuffle = 1'b1;
+    line_extra_max = 40;
+    xlat_extra_max = 12;
+    maker.random_pages(1'b1);
+    for (int i = 0; i < 60; i++) begin
+      queue_load(maker.random_load(1'b1));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic request_flush();
+    int served;
+    served = flush_requests + 1;
+    flush_requests++;
+    while (flush_served < served) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_flush();
+    int flavour;
+    int waited;
+
+    dispatch_gap_max = 1;
+    stream_gap_percent = 20;
+    ready_low_percent = 10;
+    line_extra_min = 10;
+    line_extra_max = 50;
+    xlat_extra_max = 8;
+    line_shuffle = 1'b1;
+    maker.random_pages(1'b0);
+    for (int i = 0; i < 50; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+
+    for (int round = 0; round < 10; round++) begin
+      waited = 0;
+      while ((line_queue.size() < 3 || rob.size() == 0) && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(int'(maker.random(12)));
+      flavour = round % 4;
+      case (flavour)
+        0: request_flush();
+        1: begin
+          stray_retire_requests++;
+          wait_cycles(3);
+          request_flush();
+        end
+        2: begin
+          flush_with_retire = 1'b1;
+          waited = 0;
+          flush_requests++;
+          while (flush_served < flush_requests && waited < 300) begin
+            @(negedge clk);
+            waited++;
+          end
+          flush_with_retire = 1'b0;
+          while (flush_served < flush_requests) begin
+            @(negedge clk);
+          end
+        end
+        default: begin
+          hold_ready = 1'b1;
+          waited = 0;
+          while (report_offered_cycle < cycle - 1 && waited < 300) begin
+            @(negedge clk);
+            waited++;
+          end
+          request_flush();
+          wait_cycles(3);
+          hold_ready = 1'b0;
+        end
+      endcase
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_credits();
+    dispatch_gap_max = 1;
+    stream_gap_percent = 10;
+    ready_low_percent = 5;
+    maker.random_pages(1'b0);
+
+    credit_on_complete = 1'b1;
+    credit_limit = 1;
+    for (int i = 0; i < 14; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+    wait_quiet();
+
+    credit_limit = 2;
+    line_shuffle = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+    wait_quiet();
+
+    credit_on_complete = 1'b0;
+    credit_limit = 1;
+    for (int i = 0; i < 10; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+    wait_quiet();
+  endtask
+
+  localparam longint unsigned RING_REGION = 64'h0000_2000_0000;
+
+  task automatic test_rings();
+    vlu_load load;
+    longint unsigned page;
+
+    dispatch_gap_max = 0;
+    stream_gap_percent = 5;
+    ready_low_percent = 5;
+    line_extra_min = 70;
+    line_extra_max = 90;
+
+    queue_load(maker.strided_load(3, RING_REGION + 64'h18, 4096, 128, "stride 4096, vl 128"));
+    queue_load(maker.strided_load(0, RING_REGION + 64'h100_0005, 4096, 1024, "1024 pages"));
+    queue_load(maker.strided_load(0, RING_REGION + 64'h200_0000 + 64'h7, 64, 1024, "1024 elements, one per line"));
+    queue_load(maker.unit_load(0, RING_REGION + 64'h300_0F00, 1024, "1024 elements, unit-stride"));
+    load = maker.indexed_load(0, 1, RING_REGION + 64'h400_0000, 512, "512 scattered indices");
+    for (int k = 0; k < 512; k++) begin
+      load.index_value[k] = longint'(maker.random(16 * 4096));
+    end
+    queue_load(load);
+    load = maker.strided_load(0, RING_REGION + 64'h500_0000, -4096, 1024, "masked 1024 pages");
+    maker.set_mask(load, MASK_SPARSE);
+    queue_load(load);
+    wait_quiet();
+
+    // Fault ring filled by alternate faulting pages
+    page = (RING_REGION + 64'h600_0000) >> 12;
+    for (int i = 0; i < 128; i++) begin
+      if (i % 2 == 1) begin
+        page_table.set_fault(page + longint'(i), CAUSE_PAGE);
+      end
+    end
+    queue_load(maker.strided_load(3, (page << 12) + 64'h40, 4096, 128, "alternate faulting pages"));
+    load = maker.unit_load(0, (page << 12) + 64'h100, 1000, "fof behind a full fault ring");
+    load.fof = 1'b1;
+    queue_load(load);
+    wait_quiet();
+  endtask
+
+  task automatic test_core_reset();
+    int waited;
+    int released_at;
+    real rise_time;
+    real write_done;
+
+    dispatch_gap_max = 1;
+    line_extra_min = 20;
+    line_extra_max = 60;
+    xlat_extra_max = 20;
+    maker.random_pages(1'b0);
+    for (int i = 0; i < 16; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+
+    waited = 0;
+    while (line_queue.size() < 6 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    set_enable(1'b0);
+    waited = 0;
+    while (line_queue.size() < 4 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (line_queue.size() == 0) begin
+      test_fail("no burst outstanding when the core reset was applied");
+    end
+
+    // Core reset in mid-traffic, returns arriving during it
+    @(negedge clk);
+    #0.13;
+    assert_core_reset();
+    enable_off_from = -1;
+    wait_cycles(10);
+    lines_gated = 1'b1;
+    xlat_gated = 1'b1;
+    ahb_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL fabric copy during a core reset");
+    if (line_queue.size() == 0) begin
+      test_fail("no line left to return after the core reset");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // Dispatch right after the release
+    while (!core_active) begin
+      @(negedge clk);
+    end
+    released_at = core_release_edge;
+    wait_cycles(6);
+    // Read as: dispatch_ready rises within two register stages of the release.
+    if (first_dispatch_after_release < 0 || first_dispatch_after_release > released_at + 4) begin
+      test_fail($sformatf("no micro-op taken within four cycles of the core reset's release (release edge %0d, first dispatch %0d)",
+                          released_at, first_dispatch_after_release));
+    end
+
+    // Old returns after the release
+    wait_cycles(6);
+    lines_gated = 1'b0;
+    xlat_gated = 1'b0;
+    wait_quiet();
+    wait_returns();
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.LINE after lines returned past a core reset");
+    if (error_xlat_state == 1) begin
+      ahb_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.XLAT after responses past a core reset");
+    end
+    ahb_write(REG_ERROR, 32'h3);
+    @(negedge clk);
+    error_line_state = 0;
+    error_xlat_state = 0;
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR after a write of ones");
+    ahb_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL fabric copy after a core reset alone");
+
+    // More traffic with the core's own ENABLE back at 1
+    for (int i = 0; i < 8; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+    wait_quiet();
+    set_enable(1'b1);
+
+    // CONTROL write during a core reset
+    @(negedge clk);
+    assert_core_reset();
+    wait_cycles(4);
+    ahb_request_write = 1'b1;
+    ahb_request_address = REG_CONTROL;
+    ahb_request_size = 3'd2;
+    ahb_request_data = 32'h1;
+    ahb_requests++;
+    wait_cycles(30);
+    rise_time = $realtime;
+    rst_n = 1'b1;
+    wait (ahb_completed == ahb_requests);
+    write_done = ahb_completed_time;
+    if (write_done < rise_time) begin
+      test_fail($sformatf("CONTROL write ended at %0.3f ns, during the core reset that ended at %0.3f ns", write_done, rise_time));
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_fabric_reset();
+    int waited;
+    logic [31:0] data;
+
+    dispatch_gap_max = 2;
+    line_extra_min = 10;
+    line_extra_max = 40;
+    maker.random_pages(1'b0);
+    for (int i = 0; i < 30; i++) begin
+      queue_load(maker.random_load(1'b0));
+    end
+
+    waited = 0;
+    while (line_queue.size() < 4 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    set_enable(1'b0);
+    if (rob.size() == 0) begin
+      test_fail("no load in flight when the fabric reset was applied");
+    end
+
+    // Fabric reset with loads in flight
+    @(negedge hclk);
+    #0.21;
+    hresetn = 1'b0;
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+
+    // The fabric reset ends on the second rising edge after the port rises, and the ID read starts in the next cycle.
+    @(posedge hclk);
+    @(posedge hclk);
+    ahb_read(REG_ID, data);
+    if (data !== ID_VALUE) begin
+      test_fail($sformatf("ID reads %08h in the first access after a fabric reset, expected %08h", data, ID_VALUE));
+    end
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL fabric copy after a fabric reset alone");
+    wait_cycles(200);
+    if (pending.size() == 0) begin
+      test_fail("no micro-op left waiting to show that the core kept ENABLE clear");
+    end
+
+    while (rob.size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_STATUS, 32'h7, 32'h1, "STATUS with the unit drained and ENABLE clear");
+    ahb_expect(REG_LOADS, 32'hFFFF, 32'(loads_done), "LOADS across a fabric reset");
+
+    set_enable(1'b1);
+    wait_quiet();
+  endtask
+
+  localparam longint unsigned REGISTER_REGION = 64'h0000_5550_0000;
+
+  task automatic test_registers();
+    vlu_load load;
+    logic [31:0] data;
+    longint unsigned page;
+    int waited;
+
+    dispatch_gap_max = 0;
+    page = REGISTER_REGION >> 12;
+    page_table.set_device(page + 2);
+    page_table.set_device(page + 3);
+
+    // Reset values
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after reset");
+    ahb_expect(REG_STATUS, 32'h7, 32'h1, "STATUS after reset");
+    ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR after reset");
+    ahb_expect(REG_LOADS, 32'hFFFF, 32'h0, "LOADS after reset");
+    ahb_expect(REG_BURSTS, 32'hFFFF, 32'h0, "BURSTS after reset");
+    ahb_expect(REG_DEVICE_PAGES, 32'hFFFF, 32'h0, "DEVICE_PAGES after reset");
+
+    // Unmapped addresses and read-only registers
+    ahb_expect(12'h01C, 32'hFFFF_FFFF, 32'h0, "unmapped 0x01C");
+    ahb_expect(12'h100, 32'hFFFF_FFFF, 32'h0, "unmapped 0x100");
+    ahb_expect(12'hFFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFFC");
+    ahb_write(12'h01C, 32'hFFFF_FFFF);
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_LOADS, 32'hFFFF);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after writes");
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after a write to an unmapped address");
+    ahb_expect(REG_LOADS, 32'hFFFF, 32'h0, "LOADS after a write");
+
+    // Halfword read of a whole word
+    ahb_transfer(1'b0, REG_ID, 3'd1, 32'h0, data);
+    if (data !== ID_VALUE) begin
+      test_fail($sformatf("halfword read of ID returns %08h, expected the whole word %08h", data, ID_VALUE));
+    end
+
+    // ENABLE stops dispatch
+    set_enable(1'b0);
+    ahb_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after writing 0");
+    queue_load(maker.unit_load(2, REGISTER_REGION + 64'h40, 32, "held by ENABLE"));
+    wait_cycles(150);
+    if (dispatched.size() != 0) begin
+      test_fail("a micro-op was taken with CONTROL.ENABLE clear");
+    end
+
+    // Back-to-back writes, the second waiting for the first to cross
+    enable_off_from = -1;
+    ahb_transfer(1'b1, REG_CONTROL, 3'd2, 32'h0, data);
+    ahb_transfer(1'b1, REG_CONTROL, 3'd2, 32'h1, data);
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after two writes");
+    wait_quiet();
+
+    // STATUS with two loads held by their lines
+    lines_gated = 1'b1;
+    queue_load(maker.unit_load(3, REGISTER_REGION + 64'h1000, 64, "held load one"));
+    queue_load(maker.unit_load(3, REGISTER_REGION + 64'h1800, 64, "held load two"));
+    waited = 0;
+    while ((line_queue.size() < 16 || pending.size() > 0 || offered != null) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (25) @(posedge hclk);
+
+    // Read as: consecutive loads take alternate slots, and a slot holding an unretired load reads busy.
+    ahb_expect(REG_STATUS, 32'h7, 32'h6, "STATUS with a held load in each slot");
+    lines_gated = 1'b0;
+    wait_quiet();
+
+    // Device pages
+    queue_load(maker.unit_load(3, ((page + 3) << 12) - 64'h100, 128, "two device pages"));
+    load = maker.strided_load(0, ((page + 2) << 12) + 64'h10, 4096, 3, "device pages by stride");
+    queue_load(load);
+    wait_quiet();
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_DEVICE_PAGES, 32'hFFFF, 32'(device_seen), "DEVICE_PAGES after device loads");
+    ahb_expect(REG_LOADS, 32'hFFFF, 32'(loads_done), "LOADS");
+    ahb_expect(REG_BURSTS, 32'hFFFF, 32'(bursts_seen), "BURSTS");
+
+    // Stray returns and write-one-to-clear
+    stray_line_requests++;
+    wait_cycles(4);
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h1, "ERROR after a stray line");
+    stray_xlat_requests++;
+    wait_cycles(4);
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h3, "ERROR after a stray translation response");
+    ahb_write(REG_ERROR, 32'h1);
+    @(negedge clk);
+    error_line_state = 0;
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h2, "ERROR after clearing LINE");
+    ahb_write(REG_ERROR, 32'h6);
+    @(negedge clk);
+    error_xlat_state = 0;
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR after clearing XLAT");
+
+    // Duplicated returns
+    duplicate_next_line = 1'b1;
+    duplicate_next_xlat = 1'b1;
+    queue_load(maker.unit_load(2, REGISTER_REGION + 64'h2000, 16, "load with duplicated returns"));
+    wait_quiet();
+    wait_returns();
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h3, "ERROR after duplicated returns");
+    ahb_write(REG_ERROR, 32'h3);
+    @(negedge clk);
+    error_line_state = 0;
+    error_xlat_state = 0;
+
+    // More counted loads
+    for (int i = 0; i < 20; i++) begin
+      queue_load(maker.unit_load(i % 4, REGISTER_REGION + 64'h3000 + longint'(i) * 64'h200, 16, "counted"));
+    end
+    wait_quiet();
+  endtask
+
+  localparam longint unsigned WORKLOAD_REGION = 64'h0000_6660_0000;
+
+  task automatic test_workload();
+    logic [31:0] id;
+    int unsigned wb;
+    int lanes;
+    longint unsigned base;
+    real rate;
+
+    dispatch_gap_max = 0;
+    stream_gap_percent = 0;
+    ready_low_percent = 0;
+    retire_delay_max = 0;
+    oldest_delay_max = 0;
+    base = WORKLOAD_REGION;
+
+    for (int unsigned w = 0; w < 4; w++) begin
+      wb = 1 << w;
+      for (int i = 0; i < 4; i++) begin
+        queue_load(maker.unit_load(w, base, 1024 / wb, "workload m8"));
+        base += 64'h400 + 64'h40;
+        queue_load(maker.unit_load(w, base, 128 / wb, "workload m1"));
+        base += 64'h80 + 64'h40;
+      end
+    end
+    first_write_cycle = -1;
+    last_write_cycle = -1;
+    elements_written = 0;
+    wait_quiet();
+
+    ahb_read(REG_ID, id);
+    lanes = int'(id[15:0]);
+    rate = real'(elements_written) / real'(last_write_cycle - first_write_cycle + 1);
+    $display("WORKLOAD %0d elements written from cycle %0d to %0d", elements_written, first_write_cycle, last_write_cycle);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE unit_stride_elements_per_cycle %0.4f", rate);
+  endtask
+
+  // PROGRAM
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model_state ^= longint'(seed) * 64'h0000_0001_0000_0001;
+    maker = new(seed);
+    for (int r = 0; r < 64; r++) begin
+      for (int j = 0; j < ROW_BYTES; j++) begin
+        register_file[r][8*j +: 8] = 8'(r * 7 + j * 13 + 5);
+      end
+    end
+    for (int t = 0; t < 64; t++) begin
+      tag_busy[t] = 1'b0;
+      tag_free_cycle[t] = -100;
+      for (int slot = 0; slot < 2; slot++) begin
+        line_pending[slot][t] = 1'b0;
+        xlat_pending[slot][t] = 1'b0;
+      end
+    end
+    offered = null;
+    oldest_target = null;
+    retire_target = null;
+    $display("TEST %s seed %0d", test_name, seed);
+
+    initial_reset();
+    case (test_name)
+      "unit_stride": test_unit_stride();
+      "strided": test_strided();
+      "indexed": test_indexed();
+      "faults": test_faults();
+      "reorder": test_reorder();
+      "flush": test_flush();
+      "credits": test_credits();
+      "rings": test_rings();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "registers": test_registers();
+      "workload": test_workload();
+      default: test_fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
