@@ -1,0 +1,261 @@
+Floorplan and clocking
+======================
+
+The load unit is closed flat in one rectangle, taller than wide, with the data flowing from west to
+east and back. Dispatch, index beats and the register-file writes sit on the west edge, the L2 and
+TLB traffic on the east edge, and commit, faults, configuration and scan on the south edge. The
+index buffers feed the address generators from the west, the splitter with its split lists and
+element maps sits at the centre, and the line banks with the extract crossbar take the east side.
+The write port's output register returns the rows to the west edge.
+
+All sizes below come from the first full synthesis of the RTL (52,893 cells) and its first
+placement. The layout is built in three stages, each starting from the previous stage's database.
+
+Outline
+-------
+
+Utilization is the area of the standard cells (scan flops, spares, ties and taps included) plus the
+macros, over the core area, on the placed design before the clock tree. We sized the core for 52%
+from the areas below.
+
+=============================================== ========= =====================================
+Item                                            Area um2  Note
+=============================================== ========= =====================================
+Synthesized cells                               7,302.5   52,893 cells, macros excluded
+Scan swap                                       752.0     10,315 flops, 0.073 um2 each
+Tie cells, one for each tied input              99.1      2,265 cells, most of them on spares
+Placement repair                                249.5     3,233 buffers and resized cells
+Taps and end caps                               174.4     5,982 cells
+Macros                                          5,794.5   16 memories, by their LEF outlines
+Placed total                                    14,372.0
+=============================================== ========= =====================================
+
+The core area is 14,372 / 0.52 = 27,638 um2. At 1.5:1 that gives a width of 135.74 um, which we
+round to 2,514 sites (135.756 um), and a height of 754 rows (203.58 um). A margin of 2.16 um (eight
+rows) on every side gives a die of 140.076 x 207.900 um. The placed design measures 52.0%.
+
+The outline is now fixed. A later netlist changes the utilization, not the outline, and the
+floorplan check fails once it moves more than 1.5 points from 52%.
+
+Pins
+----
+
+Each interface keeps to one edge, so that its registers sit at the edge they serve.
+
+============================ ======= ====== ============== ===========
+Ports                        Edge    Pins   Average pitch  Slots used
+============================ ======= ====== ============== ===========
+``dispatch_``, ``index_``,   west    976    0.21 um        26%
+``rf_``, ``clk``, ``rst_n``
+``req_``, ``line_``,         east    633    0.33 um        17%
+``xlat_``
+``commit_``, ``fault_``,     south   159    0.88 um        6%
+``ahb_``, ``scan_``,
+``hclk``, ``hresetn``
+============================ ======= ====== ============== ===========
+
+- West and east pins use M4 and M6, south pins M5 and M7. At two tracks between pins an edge offers
+  18 places a micron, so even the west edge is only a quarter full.
+- ``clk`` and ``rst_n`` sit on the west edge and ``hclk`` and ``hresetn`` on the south edge, each
+  within 12 um of the southwest corner.
+- The AHB-Lite pins keep to the first 55 um of the south edge, which puts the fabric side of the
+  configuration unit beside its clock pin.
+- The scan pins stand in pairs (``scan_in`` then ``scan_out``) at a pitch of 7.0 um along the south
+  edge, west to east. Chain 15, the fabric chain, is westmost, followed by chains 0 to 14.
+
+Macros
+------
+
+Every memory has its pins on one vertical edge, on M4. R0 keeps them on the west edge and MY turns
+them to the east. Positions are lower-left corners in die coordinates, on a grid of 0.432 um (sites
+and M5 tracks) by 2.16 um (rows and M4 tracks).
+
+============================ ============== =========== ======================================
+Instances                    Orientation    Position    Placement
+============================ ============== =========== ======================================
+``u_index_buffer[0:1]``      MY             12.096,     West, one above the other about
+                                            51.840 and  mid-height, pins facing east to the
+                                            108.000     address generators
+``u_split_list[0:1]``        R0             69.984,     Centre, one stack with the element
+                                            82.080 and  maps, pins facing west to the splitter
+                                            97.200
+``u_element_map[0:1]``       R0             69.984,     Centre, above the split lists
+                                            112.320 and
+                                            120.960
+``u_line_bank[0:3]``         R0             104.112,    East, west column, banks 0 to 3 from
+                                            36.720 up   the bottom, 34.56 um apart
+``u_line_bank[4:7]``         R0             119.664,    East, east column, banks 4 to 7
+                                            36.720 up
+``u_fault_queue[0:1]``       R0             61.344 and  South, side by side
+                                            73.008,
+                                            15.120
+============================ ============== =========== ======================================
+
+Channels and keep-outs
+----------------------
+
+- The west channel (9.9 um) carries the wires of the west pins past the index buffers, and the
+  9.4 um channel between the two buffers lets the address generators reach the west edge.
+- The bank columns stand 7.2 um apart, so the pins of the east column face a channel of their own.
+  The east channel is 9.9 um and the south channel 13.0 um.
+- Rows are cut 1.08 um around every macro.
+- Every pin edge keeps a strip of rows under a soft blockage, which global placement leaves empty
+  for the hold buffers of the memory inputs (50 ps of hold at every corner). A strip is deep enough
+  for five BUFx2 an input pin at 60% fill, and at least 1.08 um.
+
+===================== ============ ============= ===========
+Memory                Input pins   Pin edge      Strip depth
+===================== ============ ============= ===========
+fakeram7_64x256       265          46.8 um       4.13 um
+fakeregfile_128x64    144          33.6 um       3.12 um
+fakeram7_64x28        36           6.0 um        4.38 um
+fakeram_32x46         53           11.2 um       3.45 um
+fakeram7_64x21        29           11.2 um       1.89 um
+===================== ============ ============= ===========
+
+After placement the fullest strip is 4% taken, by cells that legalization pushed in.
+
+Power grid
+----------
+
+=========== ========= ========= ============================================================
+Layer       Width um  Pitch um  Role
+=========== ========= ========= ============================================================
+M1, M2      0.018     0.27      Rails on every row edge
+M5          0.12      5.4       Straps, a pair every 20 rows
+M6          0.288     5.4       Straps
+M7          0.544     10.8      Under the M9 straps, to lift M6 to M8
+M8          1.6       10.8      Mesh
+M9          1.6       10.8      Mesh, and the block's supply pins
+M5 (macro)  0.12      1.08      Over every memory, to its M4 supply bars
+=========== ========= ========= ============================================================
+
+M6 and M8 both run horizontally, so M8 cannot land on M6 directly. We added M7 straps under the
+M9 straps to carry the lower grid up to the mesh. They take 11% of the M7 tracks. The M6 to M7 vias
+use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, as the kit's spacing rules and the GDS
+merge need. M8 and M9 take the resistance of the extraction rules (8.4e-3 and 8.9e-3 per um),
+because the platform gives them none.
+
+We chose the pitches by the static drop that the router reports on the placed design, with every
+memory at 2 mW as in the locked limits and inputs toggling at 0.2 a cycle (112 mW in all). The
+limit is 3%.
+
+======================================================= ========= =========
+Grid                                                    VDD drop  VSS drop
+======================================================= ========= =========
+Mesh at 21.6 um, memories on the core M5 straps only    3.26%     3.43%
+Mesh at 21.6 um, dense M5 over the memories             2.68%     2.81%
+Mesh at 10.8 um, dense M5 over the memories (adopted)   1.12%     1.15%
+======================================================= ========= =========
+
+The worst drop sat on the small memories at the centre and the south, whose current had to travel
+along M6 to the next M7 strap. The sign-off run takes the workload's activity, so these figures
+are an estimate.
+
+Placement and timing
+--------------------
+
+- A first global placement, without timing, gives the spares and the scan chains their places.
+- Spare groups are then fixed, each input gets its own tie cell, and the chains are stitched.
+- A timing-driven and routability-driven pass at a target density of 0.60 follows, then design
+  repair and legalization.
+- ``scan_en`` stays free during placement and repair, so that it gets a buffer tree, and is held
+  at 0 again for the reports.
+
+=============================== ==================
+Placed figure (SS, func)        Value
+=============================== ==================
+Utilization                     52.0%
+Worst setup slack               +82.9 ps
+Total negative slack            0
+Slew, capacitance, fanout       no violations
+Global route overflow           3 gcell edges by 3 tracks, all with free tracks
+Wire length, global route       466 mm, M3 and M4 23% and 22%
+=============================== ==================
+
+The worst path runs through the adder of an address generator. Between runs with small script changes
+the worst slack moved between +21 and +83 ps, well inside the budget of -60 ps. Clocks are ideal
+here, so hold is not judged yet.
+
+Scan chains
+-----------
+
+- After the floorplan, every plain flop with a scan twin is rebuilt as that twin under its own
+  name, with its enable on ``scan_en``. Only the four flops of the two reset synchronizers stay
+  plain, because no scan flop has an asynchronous reset.
+- After the first placement the 10,153 core flops are cut into 15 vertical stripes of equal count.
+  Each chain walks up the west half of its stripe and down the east half, so it starts and ends
+  near its pin pair. The 162 fabric flops make chain 15.
+- The scan flops have only QN, so every chain inverts at each flop.
+- A synchronizer's first stage never ends a chain. Where the walk would end on one, the last flop
+  of the chain that is none moves to the end.
+
+============= ======== ===========
+Chains        Clock    Flops each
+============= ======== ===========
+0 to 14       clk      676 or 677
+15            hclk     162
+============= ======== ===========
+
+Spare cells
+-----------
+
+A spare group is one scan flop and six gates (0.79 um2), and each of its 13 inputs has a tie cell
+beside it. The package gives 120 core groups on ``clk`` and 8 fabric groups on ``hclk``.
+
+- One core group sits beside the splitter's issue register. The other 119 stand on an even grid
+  over the whole core, the macros included, in 13 rows of 9 or 10. The pitch is about 15.7 um
+  upwards and 13.6 to 15.1 um across. A point over a macro is served by the groups around it.
+- The farthest point of the core lies 21.8 um from the far end of a core group, which is inside
+  the 25 um reach.
+- One fabric group sits beside the STATUS register of the fabric side, and the other seven ring the
+  fabric registers at their mean distance from its centre.
+- The 128 groups hold 101 um2, which is 1.25% of the cell area after the scan swap (8,055 um2), or
+  2.1% with their tie cells. Two percent of the cell area is 161 um2, and counting the groups alone
+  that takes 205 of them. The grid follows the count, so only the package constants change.
+
+Clocking plan
+-------------
+
+- ``clk`` enters on the west edge within 12 um of the southwest corner. Its 10,155 flops and the
+  16 memory clock pins centre at (63.6, 97.7) um.
+- The trunk runs north up the west channel to the channel between the index buffers and then east
+  through it to that centre, about 160 um on M6 and M7 at double width and spacing. The tree is
+  built from the end of the trunk.
+- The memory clock pins hang on the register tree, not on a tree of their own, so that memories and
+  flops are clocked together. The design review allows 350 ps of insertion and 80 ps of skew over
+  all sinks.
+- ``hclk`` enters on the south edge within 12 um of the corner. Its 164 registers centre at
+  (17.6, 7.8) um beside the pin, so it gets a small tree of its own and no trunk.
+
+Running the flow
+----------------
+
+Each stage runs from the repository root as one call of the router on its script, and writes a
+database and a DEF under the layout folder.
+
+================ ===================================== ==========================================
+Stage            Script                                Writes
+================ ===================================== ==========================================
+Floorplan        ``flow/floorplan.tcl``                ``1_floorplan``
+Power grid       ``flow/pdn.tcl``                      ``2_pdn``
+Placement        ``flow/place.tcl``, with              ``3_place`` and its netlist ``3_place.v``
+                 ``flow/spares.tcl`` and
+                 ``flow/scan.tcl``
+Check            ``scripts/check_floorplan.tcl``       verdicts, exit 1 on any failure
+================ ===================================== ==========================================
+
+==================== ================================== ======================================
+Variable             Default                            Meaning
+==================== ================================== ======================================
+``VLU_NETLIST``      ``build/synth/vlu.v``              Synthesized netlist
+``VLU_SDC``          ``constraints/vlu_func.sdc``       Functional constraints
+``VLU_LAYOUT_DIR``   ``build/layout``                   Databases, DEFs and reports
+``VLU_CHECK_LAYOUT`` ``3_place.odb`` in the layout      Database that the check reads
+                     folder
+==================== ================================== ======================================
+
+On four threads the floorplan takes 3 s, the power grid 2 s and placement 37 s. The check holds
+the placed design to the utilization, the macro orientations, the keep-outs, the pin edges, the
+routing layers, the chains and the spare reach. The case ``tests/cases/floorplan_bad`` damages a
+placed design in five of these ways, and the check must fail on each.

@@ -1,0 +1,137 @@
+# PATHS
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set netlist [env_or VLU_NETLIST build/synth/vlu.v]
+set sdc_file [env_or VLU_SDC constraints/vlu_func.sdc]
+set layout_dir [env_or VLU_LAYOUT_DIR build/layout]
+set report_dir $layout_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $report_dir
+
+set_thread_count 4
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set macro_cells {fakeram7_64x256 fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64 fakeram_32x46}
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+}
+foreach macro $macro_cells {
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+
+# Scan flops are placed by the scan swap only, and the weak xp sizes stay barred as in synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+proc load_stage {odb} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_db $odb
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops drop analysis, so the mesh takes the
+  # extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+  write_db $::layout_dir/$name.odb
+  write_def $::layout_dir/$name.def
+}
+
+# FLOORPLAN
+# Outline from the first full synthesis, derived in Floorplan and clocking, Outline
+set site asap7sc7p5t
+set core_width 135.756        ;# 2514 sites
+set core_height 203.58        ;# 754 rows
+set core_margin 2.16
+set utilization_target 52.0
+set utilization_tolerance 1.5
+
+set macro_halo 1.08           ;# rows cut around every macro
+set macro_x_grid 0.432        ;# sites and M5 tracks
+set macro_y_grid 2.16         ;# rows and M4 tracks
+set west_channel 10.0         ;# pin edge to index buffers
+set east_channel 10.0         ;# pin edge to line banks
+set south_channel 12.0        ;# pin edge to fault queues
+set bank_gap 7.0              ;# between the bank columns, the east one's hold strip
+
+# Each pin edge of a memory keeps a strip of rows free of logic for its hold buffers, deep enough for
+# five buffers an input pin at 60% fill.
+set hold_buffers_per_pin 5
+set hold_buffer_area 0.0875   ;# BUFx2
+set hold_strip_fill 0.6
+set hold_strip_least 1.08
+
+# Orientation by instance pattern: R0 has the pins on the west edge, MY on the east edge.
+set macro_orientation {
+  *u_index_buffer* MY
+  *u_split_list*   R0
+  *u_element_map*  R0
+  *u_line_bank*    R0
+  *u_fault_queue*  R0
+}
+
+# Pins by interface prefix and edge, in microns along the edge. The AHB-Lite pins keep to the west
+# part of the south edge, so that the fabric side of the configuration unit sits by its clock.
+set pin_regions {
+  dispatch_* left:*
+  index_*    left:*
+  rf_*       left:*
+  req_*      right:*
+  line_*     right:*
+  xlat_*     right:*
+  commit_*   bottom:*
+  fault_*    bottom:*
+  ahb_*      bottom:0-55
+  scan_*     bottom:*
+}
+set corner_pins {clk rst_n hclk hresetn}
+set corner_reach 12.0         ;# clock and reset pins from the southwest corner
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25           ;# the kit allows 30 um along a well
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 10.8 offset 4.528}
+set mesh_strap {width 1.6 pitch 10.8 offset 4.0}
+set macro_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set via_cut_pitch_m6_m7 0.078
+set via_cut_pitch_m8_m9 0.114
+set macro_power 0.002         ;# W a memory, as the sign-off limits take
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# PLACEMENT
+set place_density 0.60
+
+# SPARES
+set spare_pattern u_spare*
+set spare_reach 25.0
+set spare_issue_anchor {u_splitter.issue*}
+set spare_status_anchor {u_config.*status*}
+
+# SCAN
+set scan_chains 16
+set scan_fabric_chain 15      ;# the constraints give chain 15 the fabric clock
+set scan_enable scan_en

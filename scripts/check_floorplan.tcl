@@ -1,0 +1,426 @@
+source flow/settings.tcl
+
+set layout [env_or VLU_CHECK_LAYOUT $layout_dir/3_place.odb]
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $layout
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set passed 0
+set failed 0
+
+proc verdict {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc examples {items} {
+  if {$items eq ""} {
+    return ""
+  }
+  return " ([join [lrange $items 0 2] {, }])"
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns [expr {round($dbu)}]
+}
+
+proc box_of {object} {
+  set box [$object getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {max(0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0, min($ay1, $by1) - max($ay0, $by0))}
+}
+
+set halo [ord::microns_to_dbu $macro_halo]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+    lappend cells $inst
+  }
+}
+
+# UTILIZATION
+set area 0.0
+foreach inst [concat $cells $macros] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.1f%% of the core (target %.1f%%, %d cells and %d macros)" \
+    $utilization $utilization_target [llength $cells] [llength $macros]]
+
+# MACROS
+set wrong {}
+set outside {}
+foreach inst $macros {
+  set expected ""
+  foreach {pattern orientation} $macro_orientation {
+    if {$expected eq "" && [string match $pattern [$inst getName]]} {
+      set expected $orientation
+    }
+  }
+  if {[$inst getOrient] ne $expected} {
+    lappend wrong "[$inst getName] [$inst getOrient] not $expected"
+  }
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {![$inst isFixed] || $x0 < [$core xMin] || $y0 < [$core yMin]
+      || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+}
+verdict macros [expr {[llength $macros] == 16 && $wrong eq "" && $outside eq ""}] \
+  "[llength $macros] macros, [llength $wrong] in the wrong orientation[examples $wrong],\
+   [llength $outside] loose or outside the core[examples $outside]"
+
+# KEEP-OUTS
+# Every macro keeps its halo free of cells, and a soft blockage on its pin edge that placement left
+# mostly empty for the hold buffers.
+set strips {}
+set missing {}
+foreach inst $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set pins_east [expr {[$inst getOrient] in {MY R180}}]
+  set strip {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    lassign [box_of $blockage] bx0 by0 bx1 by1
+    set edge [expr {$pins_east ? $bx0 - $x1 : $x0 - $bx1}]
+    if {abs($edge - $halo) <= 1 && $by0 <= $y0 && $by1 >= $y1
+        && $bx1 - $bx0 >= [ord::microns_to_dbu $hold_strip_least]} {
+      set strip [list $bx0 $by0 $bx1 $by1]
+    }
+  }
+  if {$strip eq ""} {
+    lappend missing [$inst getName]
+  } else {
+    dict set strips [$inst getName] $strip
+  }
+}
+set halo_boxes {}
+foreach macro $macros {
+  lassign [box_of $macro] x0 y0 x1 y1
+  lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
+    [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+}
+set in_halo {}
+set strip_use {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [box_of $inst]
+  foreach zone $halo_boxes {
+    if {[overlap $box $zone] > 0} {
+      lappend in_halo [$inst getName]
+    }
+  }
+  if {[$inst isFixed] || [string match *TIE* [$master getType]]} {
+    continue
+  }
+  dict for {name strip} $strips {
+    set used [overlap $box $strip]
+    if {$used > 0} {
+      dict incr strip_use $name $used
+    }
+  }
+}
+set fullest 0.0
+set fullest_name ""
+dict for {name strip} $strips {
+  set used 0.0
+  if {[dict exists $strip_use $name]} {
+    set used [expr {double([dict get $strip_use $name]) / [overlap $strip $strip]}]
+  }
+  if {$used >= $fullest} {
+    set fullest $used
+    set fullest_name $name
+  }
+}
+verdict keepouts [expr {$in_halo eq "" && $missing eq "" && $fullest <= 1 - $hold_strip_fill}] \
+  [format "%d cells in macro halos%s, %d pin edges without a hold strip%s, fullest strip %.0f%% taken (%s)" \
+    [llength $in_halo] [examples $in_halo] [llength $missing] [examples $missing] [expr {100 * $fullest}] \
+    $fullest_name]
+
+# PIN SIDES
+proc edge_of {bterm} {
+  lassign [box_of $bterm] x0 y0 x1 y1
+  set die $::die
+  if {$x0 <= [$die xMin]} {
+    return left
+  } elseif {$x1 >= [$die xMax]} {
+    return right
+  } elseif {$y0 <= [$die yMin]} {
+    return bottom
+  } elseif {$y1 >= [$die yMax]} {
+    return top
+  }
+  return inside
+}
+
+set misplaced {}
+set checked 0
+set reach [ord::microns_to_dbu $corner_reach]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr checked
+  set edge [edge_of $bterm]
+  if {$name in $corner_pins} {
+    lassign [box_of $bterm] x0 y0 x1 y1
+    if {$edge ni {left bottom} || max($x1 - [$die xMin], $y1 - [$die yMin]) > $reach} {
+      lappend misplaced "$name $edge"
+    }
+    continue
+  }
+  set want ""
+  foreach {pattern region} $pin_regions {
+    if {[string match $pattern $name]} {
+      set want [lindex [split $region :] 0]
+    }
+  }
+  if {$edge ne $want} {
+    lappend misplaced "$name on $edge, not [expr {$want eq "" ? "any" : $want}]"
+  }
+}
+verdict pins [expr {$misplaced eq ""}] \
+  "$checked signal pins, [llength $misplaced] on the wrong edge[examples $misplaced]"
+
+# ROUTING LAYERS
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set layer_faults {}
+foreach range [list $signal_layers $clock_layers] {
+  lassign [split $range -] low high
+  if {$high ne $top_signal_layer || [[$tech findLayer $low] getRoutingLevel] < 1} {
+    lappend layer_faults "setting $range"
+  }
+}
+if {[$block getMaxRoutingLayer] != $top_level || [$block getMinRoutingLayer] < 1} {
+  lappend layer_faults "design routes M[$block getMinRoutingLayer]-M[$block getMaxRoutingLayer]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend layer_faults "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict layers [expr {$layer_faults eq ""}] \
+  "signals up to $top_signal_layer, [llength $layer_faults] faults[examples $layer_faults]"
+
+# SCAN CHAINS
+set domain {}
+foreach clock {clk hclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+
+proc single_input {inst} {
+  set inputs 0
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      incr inputs
+    }
+  }
+  expr {$inputs == 1 && ![[$inst getMaster] isSequential]}
+}
+
+# Scan inputs and scan outputs reached from a net, through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {$nets ne ""} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[single_input $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        lappend found [list port $port]
+      }
+    }
+  }
+  return $found
+}
+
+# The register or port that launches the value on a pin, through buffers and inverters
+proc source_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [list port $port]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![single_input $driver]} {
+      return [list cell $driver]
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set chain_faults {}
+set lengths {}
+set enable_port [$block findBTerm $scan_enable]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set finish "scan_out\[$chain\]"
+  if {$start eq "NULL" || [$start getNet] eq "NULL"} {
+    lappend chain_faults "chain $chain has no scan_in"
+    continue
+  }
+  set net [$start getNet]
+  set flops {}
+  set clocks {}
+  set ended ""
+  while {$ended eq ""} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set ended "[llength $loads] scan loads after [llength $flops] flops"
+      break
+    }
+    lassign [lindex $loads 0] kind next
+    if {$kind eq "port"} {
+      set ended [expr {[$next getName] eq $finish ? "done" : "ends at [$next getName]"}]
+      break
+    }
+    set name [$next getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name] > 0} {
+      set ended "reaches $name again or off the scan flops"
+      break
+    }
+    dict set scan_flops $name 1
+    lappend flops $next
+    lappend clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
+    if {[source_of [$next findITerm SE]] ne [list port $enable_port]} {
+      lappend chain_faults "$name is not enabled by $scan_enable"
+    }
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$ended ne "done"} {
+    lappend chain_faults "chain $chain $ended"
+    continue
+  }
+  set want [expr {$chain == $scan_fabric_chain ? "hclk" : "clk"}]
+  if {[lsort -unique $clocks] ne $want} {
+    lappend chain_faults "chain $chain clocks [lsort -unique $clocks] (want $want)"
+  }
+  lassign [source_of [[lindex $flops end] findITerm D]] kind source
+  if {$kind eq "cell" && [dict exists $domain [$source getName]]
+      && [dict get $domain [$source getName]] ne $want} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+  lappend lengths [llength $flops]
+}
+set loose [llength [lsearch -all [dict values $scan_flops] 0]]
+set lengths [lsort -integer $lengths]
+verdict chains [expr {$chain_faults eq "" && $loose == 0}] \
+  "[llength $lengths] of $scan_chains chains traced, [lindex $lengths 0] to [lindex $lengths end] flops,\
+   $loose scan flops off the chains[examples $chain_faults]"
+
+# SPARE REACH
+set groups {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match $spare_pattern $name]} {
+    dict lappend groups [regsub {\.[^.]*$} $name ""] $inst
+  }
+}
+set core_boxes {}
+dict for {group insts} $groups {
+  set fabric 0
+  foreach inst $insts {
+    if {[dict exists $domain [$inst getName]] && [dict get $domain [$inst getName]] eq "hclk"} {
+      set fabric 1
+    }
+  }
+  if {!$fabric} {
+    set box [box_of [lindex $insts 0]]
+    foreach inst $insts {
+      lassign [box_of $inst] x0 y0 x1 y1
+      set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+        [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+    }
+    lappend core_boxes $box
+  }
+}
+set worst 0.0
+set step [ord::microns_to_dbu 2.0]
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+    set nearest Inf
+    foreach box $core_boxes {
+      lassign $box x0 y0 x1 y1
+      set nearest [expr {min($nearest, hypot(max($x - $x0, $x1 - $x), max($y - $y0, $y1 - $y)))}]
+    }
+    set worst [expr {max($worst, $nearest)}]
+  }
+}
+verdict spares [expr {$core_boxes ne "" && [microns $worst] <= $spare_reach}] \
+  [format "%d groups, %d on the core clock, every point within %.1f um of a core group (at most %.1f)" \
+    [dict size $groups] [llength $core_boxes] [microns [expr {min($worst, 1e9)}]] $spare_reach]
+
+puts "floorplan: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
