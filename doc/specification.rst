@@ -52,8 +52,10 @@ A load flows through the unit as follows.
 7. When the load's last element is written, commit reports DONE; the core retires the load, which
    frees its load table entry.
 
-A slot's front end is released when the load's last burst is issued, so that the next load of the
-slot can start while the previous one drains.
+A slot's front end is released in the cycle after its walk has formed the load's last run. The
+runs then wait in the slot's run queue for their translation and for issue, while the next load of
+the slot is walked. A load's front end is done when its walk is finished and none of its runs is
+left in the queue or in issue.
 
 Units
 -----
@@ -87,9 +89,10 @@ loads of one slot finish in dispatch order inside the unit, because the slot's r
 order; the extract and commit find the load of each entry by the entry counts.
 
 Eight loads per slot are needed for throughput: a load holds its entry from dispatch to retire,
-about 40 cycles at the stated latencies (translation 6, L2 20, the data path 6, and the dispatch,
-issue and report registers), so sixteen loads in flight carry sixteen-element loads at about six
-elements a cycle while larger loads reach the full rate.
+about 40 cycles at the stated latencies (the first translation request 4 cycles after dispatch,
+translation 6, the burst 3 cycles after the response, L2 20, the data path 6, and the report and
+retire registers), so sixteen loads in flight carry sixteen-element loads at about six elements a
+cycle while larger loads reach the full rate.
 
 The derived element step ``s`` of a load decides how runs form and how the extract reads them:
 
@@ -126,7 +129,7 @@ times stride, or base plus the zero-extended index, modulo 2^48), whether it is 
 and for a masked load its v0 bit set), and whether it is misaligned (address not a multiple of
 ``w``). A group takes one cycle, or two with 64-bit indices, where a group needs two index rows.
 The generators serve one slot at a time, in dispatch order: a load never takes them while an
-older load of the other slot has not finished its front end. This keeps a younger load that is
+older load of the other slot has not finished its walk. This keeps a younger load that is
 held at issue (the respin's device hold) from starving an older one.
 
 Page splitter
@@ -168,9 +171,11 @@ misaligned
 
 A translated run becomes a burst: one request beat, line-ring entries reserved, and an element-map
 entry. A faulting run becomes a fault marker in the element map and a fault entry. A translation
-request rides on the next beat; a beat without a burst is sent for it when no burst is ready.
+request goes into the request register in the cycle it is chosen, on the same beat as a burst or
+on a beat of its own. The first run of every load opens its own page.
 
-When issue reaches the first run of the next page, or the load's front end is released, it writes
+When issue reaches the first run of the next page, or one cycle after the load's front end is
+done, it writes
 the finished page's record into the split list. The record walker reads the oldest closed record,
 adds a page that is device memory and has no fault to DEVICE_PAGES, and frees the entry, so that
 the ring turns over while a load is still issuing. Two runs of one slot issue at least one cycle
@@ -322,8 +327,8 @@ Faults, masks and fault-only-first
 - Faulting runs are not read. For a load that is not fault-only-first, the issue stage goes on
   with its later runs, so later elements may still be written (the interface note allows it) and
   later faults still fill the fault ring. For a fault-only-first load, the first fault run ends
-  the load: its later runs are dropped and its front end finishes, so that its DONE never waits
-  on a held run.
+  the load: its walk stops, and its runs still in the run queue are dropped one a cycle instead of
+  issuing, so that its DONE never waits on a held run.
 - A fault-only-first load whose first fault is element 0 raises it like any load. A later first
   fault trims vl to the faulting element.
 - v0 is applied at the write port, from the load's own copy in the index buffer.
@@ -382,8 +387,8 @@ moved, and with the clock tree and chains unchanged.
 
 1. Issue holds a burst of a device page until its load is the oldest at commit and has no
    recorded fault. The base keeps, beside the issue logic, each waiting run's device bit, a
-   register per slot that compares ``commit_oldest_tag`` with the slot's issuing load, and the
-   slot's fault-recorded flag.
+   register per slot that compares ``commit_oldest_tag`` with the tag of the load whose run is at
+   the head of the slot's run queue, and that load's fault-recorded flag.
 2. ERROR bit 2 becomes FQ_FULL, set when a fault ring fills and cleared by writing 1 over AHB-Lite.
    The base has the ring-full event in the core, the clear mask bit in the core, and the snapshot
    flop of the bit, whose input is tied low.

@@ -190,29 +190,35 @@ module vlu_dispatch
   end
 
   // WALK FIELDS
-  // Kept per slot, fixed while the front end is busy
+  // Kept per slot, fixed while the front end is busy. A unit-stride load walks with its element
+  // width as the stride.
   logic [1:0][1:0]  slot_kind;
   logic [1:0][1:0]  slot_index_width;
   logic [1:0][47:0] slot_base;
   logic [1:0][47:0] slot_stride;
+  logic [47:0]      input_walk_stride;
+
+  assign input_walk_stride = input_kind == KIND_UNIT ? 48'd1 << input_width : input_stride;
 
   always_ff @(posedge clk) begin
     if (input_valid) begin
       slot_kind[input_slot] <= input_kind;
       slot_index_width[input_slot] <= input_index_width;
       slot_base[input_slot] <= input_base;
-      slot_stride[input_slot] <= input_stride;
+      slot_stride[input_slot] <= input_walk_stride;
     end
   end
 
   // FRONT ENDS
   // Walks go in dispatch order. The younger front end waits for the older one's walk even
-  // when its own stream is complete first.
+  // when its own stream is complete first. A walk can start in the cycle in which its load
+  // enters the table, with the walk fields taken from the input register.
   logic [1:0] started;
   logic [1:0] walked;
   logic       first_front;
   logic [1:0] start;
   logic [1:0] unwalked;
+  logic       fresh;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -256,12 +262,13 @@ module vlu_dispatch
   // Oldest unwalked front end
   always_comb begin
     walk_slot = unwalked[0] && unwalked[1] ? first_front : unwalked[1];
-    walk_valid = unwalked[walk_slot] && started[walk_slot];
+    walk_valid = unwalked[walk_slot] && (started[walk_slot] || start[walk_slot]);
     walk_load = front_load[walk_slot];
-    walk_kind = slot_kind[walk_slot];
-    walk_index_width = slot_index_width[walk_slot];
-    walk_base = slot_base[walk_slot];
-    walk_stride = slot_stride[walk_slot];
+    fresh = input_valid && input_slot == walk_slot;
+    walk_kind = fresh ? input_kind : slot_kind[walk_slot];
+    walk_index_width = fresh ? input_index_width : slot_index_width[walk_slot];
+    walk_base = fresh ? input_base : slot_base[walk_slot];
+    walk_stride = fresh ? input_walk_stride : slot_stride[walk_slot];
   end
 
   // SLOT CHOICE

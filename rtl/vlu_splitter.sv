@@ -116,6 +116,7 @@ module vlu_splitter
   // Formed run in the new-run register
   typedef struct packed {
     logic [2:0]  load;            // load number in the slot
+    logic        fof;
     logic        misaligned;
     logic [9:0]  first;
     logic [9:0]  last;
@@ -127,6 +128,7 @@ module vlu_splitter
   // Run waiting for issue
   typedef struct packed {
     logic [2:0]  load;
+    logic        fof;
     logic        misaligned;
     logic [9:0]  first;
     logic [9:0]  count;           // elements minus one
@@ -183,38 +185,64 @@ module vlu_splitter
 
   logic        current_slot;
   logic [2:0]  current_load;
-  logic        current_direct;
+  logic        current_unit;
   logic [1:0]  current_mode;
   logic [1:0]  current_width;
   logic [1:0]  current_index_width;
   logic        current_masked;
+  logic        current_fof;
   logic [10:0] current_vl;
   logic [47:0] current_base;
   logic [47:0] current_stride;
 
-  logic        take_unit;
   logic        take_short_stride;
-  logic [1:0]  take_width;
-  logic        take_masked;
+  logic [10:0] setup_vl;
+  logic [1:0]  setup_width;
+  logic        setup_masked;
+  logic        setup_fof;
+  logic        setup_direct;
+  logic        setup_step;
+  logic        setup_done;                // the direct walk ends with its first run
 
   assign walk_take = state == WALK_IDLE && walk_valid && !flush;
-  assign take_width = load_width[walk_slot][walk_load];
-  assign take_masked = load_masked[walk_slot][walk_load];
-  assign take_unit = walk_kind != KIND_STRIDED && walk_kind != KIND_INDEXED;
   assign take_short_stride = walk_stride[47:7] == '0 && walk_stride[6:0] <= 7'd64;
+
+  // A walk can be taken in the cycle in which dispatch writes the load's table entry, so the
+  // table fields are read in the setup cycle. The stride of a unit-stride load comes resolved.
+  assign setup_vl = load_vl[current_slot][current_load];
+  assign setup_width = load_width[current_slot][current_load];
+  assign setup_masked = load_masked[current_slot][current_load];
+  assign setup_fof = load_fof[current_slot][current_load];
+  assign setup_direct = current_unit && !setup_masked;
+
+  // The base's page is measured at the take, with the width of a unit-stride load read from
+  // its stride, so that the setup cycle only compares and adds vl.
+  logic [1:0]  start_width;
+  logic        start_misaligned;
+  logic [12:0] start_room;                // elements from the base to the end of its page
+  logic [13:0] start_before;              // one element before the base
+  logic [1:0]  take_width;
+
+  assign take_width = {walk_stride[3] || walk_stride[2], walk_stride[3] || walk_stride[1]};
+
+  always_ff @(posedge clk) begin
+    if (walk_take) begin
+      start_width <= take_width;
+      start_misaligned <= |(walk_base[2:0] & 3'(walk_stride[2:0] - 3'd1));
+      start_room <= ({1'b0, ~walk_base[11:0]} >> take_width) + 13'd1;
+      start_before <= {2'b00, walk_base[11:0]} - 14'(walk_stride[3:0]);
+    end
+  end
 
   // Walk fields
   always_ff @(posedge clk) begin
     if (walk_take) begin
       current_slot <= walk_slot;
       current_load <= walk_load;
-      current_direct <= take_unit && !take_masked;
-      current_width <= take_width;
+      current_unit <= walk_kind != KIND_STRIDED && walk_kind != KIND_INDEXED;
       current_index_width <= walk_index_width;
-      current_masked <= take_masked;
-      current_vl <= load_vl[walk_slot][walk_load];
       current_base <= walk_base;
-      current_stride <= take_unit ? 48'd1 << take_width : walk_stride;
+      current_stride <= walk_stride;
       if (walk_kind == KIND_INDEXED) begin
         current_mode <= MODE_INDEXED;
       end else if (walk_kind == KIND_STRIDED && !take_short_stride) begin
@@ -222,6 +250,12 @@ module vlu_splitter
       end else begin
         current_mode <= MODE_THROUGH;
       end
+    end
+    if (state == WALK_SETUP) begin
+      current_width <= setup_width;
+      current_masked <= setup_masked;
+      current_fof <= setup_fof;
+      current_vl <= setup_vl;
     end
   end
 
@@ -246,12 +280,12 @@ module vlu_splitter
           end
         end
         WALK_SETUP: begin
-          if (current_vl == '0) begin
+          if (setup_vl == '0) begin
             state <= WALK_IDLE;
-          end else if (current_direct) begin
-            state <= WALK_DIRECT;
-          end else begin
+          end else if (!setup_direct) begin
             state <= WALK_GROUPS;
+          end else if (setup_step) begin
+            state <= setup_done ? WALK_IDLE : WALK_DIRECT;
           end
         end
         default: begin
@@ -267,51 +301,74 @@ module vlu_splitter
   // DIRECT PATH
   // ======================================================================
 
-  // The last element of the current page is kept as an index, so that a run's end needs only
-  // a compare and a select.
-  logic        direct_misaligned;
+  // The setup cycle forms the first run from the table fields, and the walk goes on from the
+  // next page. The last element of the current page is kept as an index, so that a later run's
+  // end needs only a compare and a select.
+  logic [10:0] setup_final;
+  logic        setup_in_page;
+  logic [5:0]  setup_end;                 // line of the last element in its page
+  logic [12:0] setup_page_last;
+  logic [35:0] setup_next_page;
+  formed_t     setup_run;
+
   logic [9:0]  direct_element;
   logic [12:0] direct_page_last;
   logic [10:0] direct_final;
   logic [35:0] direct_page;
-  logic [11:0] direct_offset;
   logic [5:0]  direct_final_line;
   logic        direct_last;
   logic        direct_step;
   formed_t     direct_run;
+
+  assign setup_final = setup_vl - 11'd1;
+  assign setup_in_page = 13'(setup_vl) <= start_room;
+  assign setup_end = 6'((start_before + (14'(setup_vl) << start_width)) >> 6);
+  assign setup_page_last = start_room - 13'd1;
+  assign setup_next_page = current_base[47:12] + 36'd1;
+  assign setup_step = state == WALK_SETUP && setup_direct && setup_vl != '0 && !stall;
+  assign setup_done = start_misaligned || setup_in_page;
+
+  always_comb begin
+    setup_run.load = current_load;
+    setup_run.fof = setup_fof;
+    setup_run.misaligned = start_misaligned;
+    setup_run.first = '0;
+    setup_run.last = setup_in_page ? setup_final[9:0] : setup_page_last[9:0];
+    setup_run.line = current_base[47:6];
+    setup_run.offset = current_base[5:0];
+    setup_run.last_line = setup_in_page ? setup_end : 6'd63;
+    if (start_misaligned) begin
+      setup_run.last = '0;
+      setup_run.last_line = current_base[11:6];
+    end
+  end
 
   assign direct_last = 13'(direct_final) <= direct_page_last;
   assign direct_step = state == WALK_DIRECT && !stall;
 
   always_comb begin
     direct_run.load = current_load;
-    direct_run.misaligned = direct_misaligned;
+    direct_run.fof = current_fof;
+    direct_run.misaligned = 1'b0;
     direct_run.first = direct_element;
     direct_run.last = direct_last ? direct_final[9:0] : direct_page_last[9:0];
-    direct_run.line = {direct_page, direct_offset[11:6]};
-    direct_run.offset = direct_offset[5:0];
+    direct_run.line = {direct_page, 6'd0};
+    direct_run.offset = '0;
     direct_run.last_line = direct_last ? direct_final_line : 6'd63;
-    if (direct_misaligned) begin
-      direct_run.last = '0;
-      direct_run.last_line = direct_offset[11:6];
-    end
   end
 
-  // Start and next page
+  // Second page and next page
   always_ff @(posedge clk) begin
-    if (state == WALK_SETUP) begin
-      direct_misaligned <= |(current_base[2:0] & 3'((4'd1 << current_width) - 4'd1));
-      direct_element <= '0;
-      direct_page_last <= ((13'd4096 - 13'(current_base[11:0])) >> current_width) - 13'd1;
-      direct_final <= current_vl - 11'd1;
-      direct_page <= current_base[47:12];
-      direct_offset <= current_base[11:0];
-      direct_final_line <= 6'((current_base[11:0] + 12'(14'(current_vl - 11'd1) << current_width)) >> 6);
+    if (setup_step) begin
+      direct_element <= start_room[9:0];
+      direct_page_last <= setup_page_last + (13'd4096 >> start_width);
+      direct_final <= setup_final;
+      direct_page <= setup_next_page;
+      direct_final_line <= setup_end;
     end else if (direct_step) begin
       direct_element <= 10'(direct_page_last + 13'd1);
       direct_page_last <= direct_page_last + (13'd4096 >> current_width);
       direct_page <= direct_page + 36'd1;
-      direct_offset <= '0;
     end
   end
 
@@ -426,11 +483,11 @@ module vlu_splitter
   // Row counters
   always_ff @(posedge clk) begin
     if (state == WALK_SETUP) begin
-      last_group <= 7'((current_vl - 11'd1) >> 3);
+      last_group <= 7'((setup_vl - 11'd1) >> 3);
       index_next_row <= '0;
       v0_next_row <= '0;
       index_more <= current_mode == MODE_INDEXED;
-      v0_more <= current_masked;
+      v0_more <= setup_masked;
     end else begin
       if (generator_grant && !v0_want) begin
         index_next_row <= index_next_row + 6'd1;
@@ -654,8 +711,10 @@ module vlu_splitter
     loop_emit = 1'b0;
     group_done = 1'b0;
     walk_finish = 1'b0;
-    if (state == WALK_DIRECT) begin
-      walk_finish = direct_step && (direct_last || direct_misaligned);
+    if (state == WALK_SETUP) begin
+      walk_finish = setup_step && setup_done;
+    end else if (state == WALK_DIRECT) begin
+      walk_finish = direct_step && direct_last;
     end else if (loop_step) begin
       if (run_open) begin
         loop_emit = any_break || head.last;
@@ -675,6 +734,7 @@ module vlu_splitter
 
   always_comb begin
     loop_run.load = current_load;
+    loop_run.fof = current_fof;
     loop_run.misaligned = loop_fault;
     loop_run.first = run_open ? run_first : {head.number, start_lane};
     loop_run.line = run_open ? run_line : head.address[start_lane][47:6];
@@ -727,9 +787,11 @@ module vlu_splitter
   formed_t [1:0]    formed;
   logic [1:0]       formed_leave;
   logic [1:0]       formed_new_page;
+  logic [1:0]       formed_drop;
   waiting_t [1:0]   formed_entry;
 
   logic [1:0]       page_valid;
+  logic [1:0][2:0]  page_load;
   logic [1:0][35:0] page_number;
   logic [1:0][5:0]  page_index;
   logic [1:0]       page_translated;
@@ -750,21 +812,27 @@ module vlu_splitter
   logic [1:0][6:0]  split_tail;
   logic [1:0]       split_room;
   logic [1:0]       cut;
+  logic [2:0]       cut_load;
+  logic [1:0]       formed_request;
 
   assign stall = formed_valid[current_slot] && !formed_leave[current_slot];
 
+  // A page belongs to one load, so the first run of every load opens a page of its own
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic page_match;
       logic page_answer;
 
-      page_match = page_valid[slot] && page_number[slot] == formed[slot].line[41:6];
+      page_match = page_valid[slot] && page_load[slot] == formed[slot].load
+                && page_number[slot] == formed[slot].line[41:6];
       page_answer = response_match && response_slot == 1'(slot) && response_index == page_index[slot];
       formed_new_page[slot] = !formed[slot].misaligned && !page_match;
       formed_leave[slot] = formed_valid[slot] && !flush && !cut[slot] && queue_count[slot] != 3'd4
                         && (!formed_new_page[slot] || split_room[slot]);
+      formed_drop[slot] = cut[slot] && formed[slot].load == cut_load;
 
       formed_entry[slot].load = formed[slot].load;
+      formed_entry[slot].fof = formed[slot].fof;
       formed_entry[slot].misaligned = formed[slot].misaligned;
       formed_entry[slot].first = formed[slot].first;
       formed_entry[slot].count = formed[slot].last - formed[slot].first;
@@ -781,33 +849,41 @@ module vlu_splitter
     end
   end
 
+  // A run of a younger load that the walk forms while an older load is cut is kept
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (core_reset || flush || cut[slot]) begin
+      if (core_reset || flush) begin
         formed_valid[slot] <= 1'b0;
       end else if (current_slot == 1'(slot) && !stall) begin
-        formed_valid[slot] <= direct_step || loop_emit;
-      end else if (formed_leave[slot]) begin
+        formed_valid[slot] <= (setup_step || direct_step || loop_emit) && !walk_cut;
+      end else if (formed_leave[slot] || formed_drop[slot]) begin
         formed_valid[slot] <= 1'b0;
       end
       if (current_slot == 1'(slot) && !stall) begin
-        formed[slot] <= state == WALK_DIRECT ? direct_run : loop_run;
+        if (state == WALK_SETUP) begin
+          formed[slot] <= setup_run;
+        end else if (state == WALK_DIRECT) begin
+          formed[slot] <= direct_run;
+        end else begin
+          formed[slot] <= loop_run;
+        end
       end
     end
   end
 
-  // A new walk of the slot forgets the page. The slot's previous load has no run left in the
-  // new-run register by then.
+  // The page is forgotten once its load has left the table, so that a later load with the same
+  // number never finds it.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (core_reset || flush) begin
         page_valid[slot] <= 1'b0;
       end else if (formed_leave[slot] && formed_new_page[slot]) begin
         page_valid[slot] <= 1'b1;
-      end else if (walk_take && walk_slot == 1'(slot)) begin
+      end else if (!load_valid[slot][page_load[slot]]) begin
         page_valid[slot] <= 1'b0;
       end
       if (formed_leave[slot] && formed_new_page[slot]) begin
+        page_load[slot] <= formed[slot].load;
         page_number[slot] <= formed[slot].line[41:6];
         page_index[slot] <= split_tail[slot][5:0];
         page_translated[slot] <= 1'b0;
@@ -861,6 +937,7 @@ module vlu_splitter
   logic        issue_slot;
   logic        issue_marker;
   logic [2:0]  issue_load;
+  logic        issue_fof;
   logic        issue_misaligned;
   logic [9:0]  issue_first;
   logic [9:0]  issue_count;
@@ -871,16 +948,17 @@ module vlu_splitter
   logic        issue_fault;
   logic        issue_device;
   logic [1:0]  issue_cause;
-  logic        issue_beat;
-  logic        issue_xlat;
-  logic        issue_xlat_slot;
-  logic [5:0]  issue_xlat_page;
-  logic [35:0] issue_xlat_vpn;
+  logic        issue_sends;
 
   // Issue choice
   // Flags of the other units do not yet count the run in the issue register, so its slot
   // waits a cycle.
   logic [1:0]      lines_fit;
+  logic [1:0]      head_answer;
+  logic [1:0]      head_translated;
+  logic [1:0]      head_fault;
+  logic [1:0]      head_cause;
+  logic [1:0]      head_device;
   logic [1:0]      burst_ready;
   logic [1:0]      marker_ready;
   logic [1:0]      ready;
@@ -888,41 +966,39 @@ module vlu_splitter
   logic            pick;
   logic            pick_go;
   logic            pick_burst;
-  logic [1:0]      request_want;
-  logic [1:0][1:0] request_entry;
-  logic            request_slot;
-  logic            request_go;
-  logic [5:0]      request_page;
-  logic [35:0]     request_vpn;
+  logic [1:0]      cut_hold;               // runs of a cut load may lead the queue
+  logic [1:0][2:0] cut_number;
+  logic [1:0]      drop_pop;               // the head run belongs to a cut load
+  logic [1:0]      pop;
 
-  assign credit_ok = credits > 4'(issue_beat);
+  // A response for the head run is used in the cycle it is registered. An untranslated head
+  // run always opens its page, so once its request is out a response with its page index is
+  // its own and needs no lookup.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      head_answer[slot] = response_valid && response_slot == 1'(slot) && queue_count[slot] != '0
+                       && queue[slot][0].requested && !queue[slot][0].translated
+                       && queue[slot][0].page == response_index;
+      head_translated[slot] = queue[slot][0].translated || head_answer[slot];
+      head_fault[slot] = head_answer[slot] ? response_fault : queue[slot][0].fault;
+      head_cause[slot] = head_answer[slot] ? response_cause : queue[slot][0].cause;
+      head_device[slot] = head_answer[slot] ? response_device : queue[slot][0].device;
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic free_here;
-      logic translated;
-      logic fault;
       logic misaligned;
 
-      free_here = queue_count[slot] != '0 && emap_free[slot]
+      free_here = queue_count[slot] != '0 && emap_free[slot] && !drop_pop[slot]
                && !(issue_valid && issue_slot == 1'(slot));
-      translated = queue[slot][0].translated;
-      fault = queue[slot][0].fault;
       misaligned = queue[slot][0].misaligned;
-      burst_ready[slot] = free_here && translated && !fault && !misaligned && credit_ok
-                       && lines_fit[slot];
-      marker_ready[slot] = free_here && (misaligned || (translated && fault)) && fault_free[slot];
+      burst_ready[slot] = free_here && head_translated[slot] && !head_fault[slot] && !misaligned
+                       && credit_ok && lines_fit[slot];
+      marker_ready[slot] = free_here && (misaligned || (head_translated[slot] && head_fault[slot]))
+                        && fault_free[slot];
       ready[slot] = burst_ready[slot] || marker_ready[slot];
-
-      request_want[slot] = 1'b0;
-      request_entry[slot] = '0;
-      for (int entry = 3; entry >= 0; entry--) begin
-        if (3'(entry) < queue_count[slot] && queue[slot][entry].page_new
-            && !queue[slot][entry].requested) begin
-          request_want[slot] = 1'b1;
-          request_entry[slot] = 2'(entry);
-        end
-      end
     end
   end
 
@@ -930,34 +1006,107 @@ module vlu_splitter
   assign pick = ready[older] ? older : !older;
   assign pick_go = |ready;
   assign pick_burst = pick_go && burst_ready[pick];
-  assign request_slot = request_want[older] ? older : !older;
-  assign request_go = |request_want && credit_ok;
-  assign request_page = queue[request_slot][request_entry[request_slot]].page;
-  assign request_vpn = queue[request_slot][request_entry[request_slot]].line[41:6];
+
+  // TRANSLATION REQUESTS
+  // A request goes straight to the request register. The oldest unrequested page of the queues
+  // goes first, else a page that opens as its run enters the queue. A request without a burst
+  // takes a credit of its own, and a request from the new-run register waits for a second
+  // credit so that the burst choice above never depends on it.
+  logic [1:0]      queue_want;
+  logic [1:0][1:0] queue_entry;
+  logic [1:0]      formed_want;
+  logic            queue_slot;
+  logic            formed_slot;
+  logic            queue_go;
+  logic            formed_go;
+  logic            xlat_go;
+  logic            xlat_slot;
+  logic [5:0]      xlat_page;
+  logic [35:0]     xlat_vpn;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      queue_want[slot] = 1'b0;
+      queue_entry[slot] = '0;
+      for (int entry = 3; entry >= 0; entry--) begin
+        if (3'(entry) < queue_count[slot] && queue[slot][entry].page_new
+            && !queue[slot][entry].requested
+            && !(cut_hold[slot] && queue[slot][entry].load == cut_number[slot])) begin
+          queue_want[slot] = 1'b1;
+          queue_entry[slot] = 2'(entry);
+        end
+      end
+      formed_want[slot] = formed_leave[slot] && formed_new_page[slot];
+    end
+  end
+
+  assign issue_sends = issue_valid && !issue_marker;
+  assign queue_slot = queue_want[older] ? older : !older;
+  assign formed_slot = formed_want[older] ? older : !older;
+  assign queue_go = |queue_want && (issue_sends || credits != '0) && !flush;
+  assign formed_go = !(|queue_want) && |formed_want && (issue_sends || credits > 4'd1) && !flush;
+  assign xlat_go = queue_go || formed_go;
+  assign xlat_slot = queue_go ? queue_slot : formed_slot;
+  assign xlat_page = queue_go ? queue[queue_slot][queue_entry[queue_slot]].page
+                              : split_tail[formed_slot][5:0];
+  assign xlat_vpn = queue_go ? queue[queue_slot][queue_entry[queue_slot]].line[41:6]
+                             : formed[formed_slot].line[41:6];
+  assign credit_ok = credits > 4'(issue_sends || queue_go);
+  assign formed_request[0] = formed_go && !formed_slot;
+  assign formed_request[1] = formed_go && formed_slot;
+
+  // FAULT-ONLY-FIRST END
+  // The first fault run of a fault-only-first load ends it. Its walk stops, a run of it in the
+  // new-run register is dropped at once, and its runs in the queue, which lead the queue, are
+  // dropped one a cycle in place of issue. Pages that they opened are freed like those of a
+  // flush. Runs of younger loads of the slot stay.
+  assign cut_load = issue_load;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      cut[slot] = issue_valid && !flush && issue_marker && issue_fof && issue_slot == 1'(slot);
+      drop_pop[slot] = cut_hold[slot] && queue_count[slot] != '0
+                    && queue[slot][0].load == cut_number[slot];
+      pop[slot] = (pick_go && pick == 1'(slot)) || drop_pop[slot];
+    end
+  end
+
+  assign walk_cut = state != WALK_IDLE && cut[current_slot] && current_load == cut_load;
 
   always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      cut_hold <= '0;
+    end else begin
+      cut_hold <= cut | drop_pop;
+    end
     for (int slot = 0; slot < 2; slot++) begin
-      logic pop;
-      logic push;
-
-      pop = pick_go && pick == 1'(slot);
-      push = formed_leave[slot];
-      if (core_reset || flush || cut[slot]) begin
-        queue_count[slot] <= '0;
-      end else begin
-        queue_count[slot] <= queue_count[slot] - 3'(pop) + 3'(push);
+      if (cut[slot]) begin
+        cut_number[slot] <= cut_load;
       end
     end
   end
 
-  // Response, request mark, pop, push
+  // Queue count
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (core_reset || flush) begin
+        queue_count[slot] <= '0;
+      end else begin
+        queue_count[slot] <= queue_count[slot] - 3'(pop[slot]) + 3'(formed_leave[slot]);
+      end
+    end
+  end
+
+  // Response, request mark, then a pop and a push. The pop comes late, so it selects between
+  // two finished queues.
   waiting_t [1:0][3:0] queue_next;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       waiting_t [3:0] next;
-      logic           pop;
-      logic [1:0]     push_place;
+      waiting_t [3:0] held;
+      waiting_t [3:0] shifted;
+      waiting_t       entering;
 
       next = queue[slot];
       for (int entry = 0; entry < 4; entry++) begin
@@ -969,21 +1118,20 @@ module vlu_splitter
           next[entry].device = response_device;
         end
       end
-      if (request_go && request_slot == 1'(slot)) begin
-        next[request_entry[slot]].requested = 1'b1;
+      if (queue_go && queue_slot == 1'(slot)) begin
+        next[queue_entry[slot]].requested = 1'b1;
       end
 
-      pop = pick_go && pick == 1'(slot);
-      push_place = 2'(queue_count[slot] - 3'(pop));
-      if (pop) begin
-        next[0] = next[1];
-        next[1] = next[2];
-        next[2] = next[3];
-      end
+      entering = formed_entry[slot];
+      entering.requested = formed_request[slot];
+      held = next;
+      shifted = {next[3], next[3:1]};
       if (formed_leave[slot]) begin
-        next[push_place] = formed_entry[slot];
+        held[2'(queue_count[slot])] = entering;
+        shifted[2'(queue_count[slot] - 3'd1)] = entering;
       end
-      queue_next[slot] = next;
+
+      queue_next[slot] = pop[slot] ? shifted : held;
     end
   end
 
@@ -991,17 +1139,28 @@ module vlu_splitter
     queue <= queue_next;
   end
 
-  // The line room of the next head run is judged a cycle ahead. The free count does not yet
-  // show a reservation that leaves the issue register in this cycle, so it is taken off here.
+  // The line room of the next head run is judged a cycle ahead, for each run that can become
+  // the head, and the pop picks one at the end. The free count does not yet show a
+  // reservation that leaves the issue register in this cycle, so it is taken off here.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       logic [6:0] room;
+      logic       fit_first;
+      logic       fit_second;
+      logic       fit_formed;
 
       room = line_free_count[slot];
       if (line_reserve && line_reserve_slot == 1'(slot)) begin
         room = room - line_reserve_count;
       end
-      lines_fit[slot] <= 7'(queue_next[slot][0].lines) < room;
+      fit_first = 7'(queue[slot][0].lines) < room;
+      fit_second = 7'(queue[slot][1].lines) < room;
+      fit_formed = 7'(formed_entry[slot].lines) < room;
+      if (pop[slot]) begin
+        lines_fit[slot] <= queue_count[slot] > 3'd1 ? fit_second : fit_formed;
+      end else begin
+        lines_fit[slot] <= queue_count[slot] != '0 ? fit_first : fit_formed;
+      end
     end
   end
 
@@ -1021,12 +1180,8 @@ module vlu_splitter
   always_ff @(posedge clk) begin
     if (core_reset || flush) begin
       issue_valid <= 1'b0;
-      issue_beat <= 1'b0;
-      issue_xlat <= 1'b0;
     end else begin
       issue_valid <= pick_go;
-      issue_beat <= pick_burst || request_go;
-      issue_xlat <= request_go;
     end
   end
 
@@ -1035,6 +1190,7 @@ module vlu_splitter
       issue_slot <= pick;
       issue_marker <= !pick_burst;
       issue_load <= queue[pick][0].load;
+      issue_fof <= queue[pick][0].fof;
       issue_misaligned <= queue[pick][0].misaligned;
       issue_first <= queue[pick][0].first;
       issue_count <= queue[pick][0].count;
@@ -1042,14 +1198,9 @@ module vlu_splitter
       issue_lines <= queue[pick][0].lines;
       issue_offset <= queue[pick][0].offset;
       issue_page <= queue[pick][0].page;
-      issue_fault <= queue[pick][0].fault;
-      issue_device <= queue[pick][0].device;
-      issue_cause <= queue[pick][0].misaligned ? CAUSE_MISALIGNED : {1'b0, queue[pick][0].cause};
-    end
-    if (request_go) begin
-      issue_xlat_slot <= request_slot;
-      issue_xlat_page <= request_page;
-      issue_xlat_vpn <= request_vpn;
+      issue_fault <= head_fault[pick];
+      issue_device <= head_device[pick];
+      issue_cause <= queue[pick][0].misaligned ? CAUSE_MISALIGNED : {1'b0, head_cause[pick]};
     end
   end
 
@@ -1076,75 +1227,73 @@ module vlu_splitter
   assign line_reserve_slot = issue_slot;
   assign line_reserve_count = 7'(issue_lines) + 7'd1;
 
-  assign beat_valid = issue_beat && !flush;
+  assign beat_valid = (issue_sends || xlat_go) && !flush;
   assign beat_burst = issue_burst;
   assign beat_line_address = issue_line;
   assign beat_lines = issue_lines;
   assign beat_tag = {issue_slot, line_tail[issue_slot]};
-  assign beat_xlat = issue_xlat;
-  assign beat_xlat_vpn = issue_xlat_vpn;
-  assign beat_xlat_tag = {issue_xlat_slot, issue_xlat_page};
-
-  // ======================================================================
-  // FAULT-ONLY-FIRST END
-  // ======================================================================
-
-  // The first fault run of a fault-only-first load ends it. Its later runs are dropped and its
-  // walk stops, and pages that they allocated are freed like those of a flush.
-  logic [1:0] slot_fof;
-
-  always_ff @(posedge clk) begin
-    if (walk_take) begin
-      slot_fof[walk_slot] <= load_fof[walk_slot][walk_load];
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      cut[slot] = issue_live && issue_marker && issue_slot == 1'(slot) && slot_fof[slot];
-    end
-  end
-
-  assign walk_cut = cut[current_slot];
+  assign beat_xlat = xlat_go;
+  assign beat_xlat_vpn = xlat_vpn;
+  assign beat_xlat_tag = {xlat_slot, xlat_page};
 
   // ======================================================================
   // FRONT-END RELEASE
   // ======================================================================
 
-  logic [1:0]      walk_done;
-  logic [1:0][2:0] walk_done_load;
+  // The front end is released once the walk has formed the load's last run. The load's front
+  // end is done once no run of it is left in the new-run register, the queue or issue.
   logic            walk_end;
+  logic [1:0]      walk_done;
   logic [1:0]      release_now;
+  logic [1:0][7:0] walk_ended;
+  logic [1:0][7:0] runs_left;
 
-  assign walk_end = walk_finish || (state == WALK_SETUP && current_vl == '0)
-                 || (state != WALK_IDLE && walk_cut);
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      release_now[slot] = walk_done[slot] && !flush && queue_count[slot] == '0
-                       && !formed_valid[slot] && !(issue_valid && issue_slot == 1'(slot));
-    end
-  end
-
-  assign front_release = release_now;
+  assign walk_end = walk_finish || (state == WALK_SETUP && setup_vl == '0) || walk_cut;
 
   always_ff @(posedge clk) begin
     if (core_reset || flush) begin
       walk_done <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (walk_end && current_slot == 1'(slot)) begin
-          walk_done[slot] <= 1'b1;
-        end else if (release_now[slot]) begin
-          walk_done[slot] <= 1'b0;
+        walk_done[slot] <= walk_end && current_slot == 1'(slot);
+      end
+    end
+  end
+
+  assign release_now = flush ? 2'b00 : walk_done;
+  assign front_release = release_now;
+
+  // Loads with runs left
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      runs_left[slot] = '0;
+      if (formed_valid[slot]) begin
+        runs_left[slot][formed[slot].load] = 1'b1;
+      end
+      for (int entry = 0; entry < 4; entry++) begin
+        if (3'(entry) < queue_count[slot]) begin
+          runs_left[slot][queue[slot][entry].load] = 1'b1;
         end
+      end
+      if (issue_valid && issue_slot == 1'(slot)) begin
+        runs_left[slot][issue_load] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_end) begin
-      walk_done_load[current_slot] <= current_load;
+    if (core_reset || flush) begin
+      walk_ended <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int number = 0; number < 8; number++) begin
+          if (!load_valid[slot][number]) begin
+            walk_ended[slot][number] <= 1'b0;
+          end else if (walk_end && current_slot == 1'(slot) && current_load == 3'(number)) begin
+            walk_ended[slot][number] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -1156,16 +1305,12 @@ module vlu_splitter
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int number = 0; number < 8; number++) begin
+          load_front_done[slot][number] <= load_valid[slot][number] && !flush
+                                           && walk_ended[slot][number] && !runs_left[slot][number];
           if (!load_valid[slot][number]) begin
-            load_front_done[slot][number] <= 1'b0;
             load_entries[slot][number] <= '0;
-          end else begin
-            if (release_now[slot] && walk_done_load[slot] == 3'(number)) begin
-              load_front_done[slot][number] <= 1'b1;
-            end
-            if (emap_write && emap_write_slot == 1'(slot) && issue_load == 3'(number)) begin
-              load_entries[slot][number] <= load_entries[slot][number] + 11'd1;
-            end
+          end else if (emap_write && emap_write_slot == 1'(slot) && issue_load == 3'(number)) begin
+            load_entries[slot][number] <= load_entries[slot][number] + 11'd1;
           end
         end
       end
@@ -1177,18 +1322,33 @@ module vlu_splitter
   // ======================================================================
 
   // Issue does not read these in this stepping. The respin holds device bursts on them, so
-  // they are kept although nothing reads them yet.
+  // they are kept although nothing reads them yet. They follow the load of the slot's head
+  // run, or the load whose run comes next when the queue is empty.
   /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic [1:0] oldest_match;
   (* keep *) logic [1:0] fault_recorded;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][2:0] head_load;
+  logic [1:0][2:0] fault_load;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (queue_count[slot] != '0) begin
+        head_load[slot] = queue[slot][0].load;
+      end else if (formed_valid[slot]) begin
+        head_load[slot] = formed[slot].load;
+      end else begin
+        head_load[slot] = front_load[slot];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       oldest_match <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
-        oldest_match[slot] <= oldest_valid && oldest_tag == load_tag[slot][front_load[slot]];
+        oldest_match[slot] <= oldest_valid && oldest_tag == load_tag[slot][head_load[slot]];
       end
     end
   end
@@ -1200,10 +1360,16 @@ module vlu_splitter
       for (int slot = 0; slot < 2; slot++) begin
         if (fault_write && fault_write_slot == 1'(slot)) begin
           fault_recorded[slot] <= 1'b1;
-        end else if (release_now[slot]) begin
+        end else if (head_load[slot] != fault_load[slot]) begin
           fault_recorded[slot] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fault_write) begin
+      fault_load[fault_write_slot] <= issue_load;
     end
   end
 
@@ -1211,15 +1377,18 @@ module vlu_splitter
   // PAGE RECORDS
   // ======================================================================
 
-  // Record written at the next page or at release
+  // Record written at the next page, or once its load's front end is done. The close is
+  // registered, so it is not taken for a record that starts in the same cycle.
   logic [1:0]       record_valid;
   logic [1:0][5:0]  record_page;
-  logic [1:0]       record_sequence;
+  logic [1:0][2:0]  record_load;
   logic [1:0][9:0]  record_first;
   logic [1:0][5:0]  record_runs;
   logic [1:0]       record_device;
   logic [1:0]       record_fault;
   logic [1:0][1:0]  record_cause;
+  logic [1:0]       record_due;
+  logic [1:0]       record_close;
   logic [1:0]       record_write;
   logic             issue_paged;
 
@@ -1230,7 +1399,19 @@ module vlu_splitter
       logic page_change;
 
       page_change = issue_paged && issue_slot == 1'(slot) && record_page[slot] != issue_page;
-      record_write[slot] = record_valid[slot] && (page_change || release_now[slot]);
+      record_close[slot] = record_valid[slot] && record_due[slot];
+      record_write[slot] = record_valid[slot] && (page_change || record_close[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      record_due <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        record_due[slot] <= record_valid[slot] && load_front_done[slot][record_load[slot]]
+                            && !(issue_paged && issue_slot == 1'(slot));
+      end
     end
   end
 
@@ -1241,7 +1422,7 @@ module vlu_splitter
       for (int slot = 0; slot < 2; slot++) begin
         if (issue_paged && issue_slot == 1'(slot)) begin
           record_valid[slot] <= 1'b1;
-        end else if (release_now[slot]) begin
+        end else if (record_close[slot]) begin
           record_valid[slot] <= 1'b0;
         end
       end
@@ -1253,7 +1434,7 @@ module vlu_splitter
       if (issue_paged && issue_slot == 1'(slot)) begin
         if (!record_valid[slot] || record_write[slot]) begin
           record_page[slot] <= issue_page;
-          record_sequence[slot] <= issue_load[0];
+          record_load[slot] <= issue_load;
           record_first[slot] <= issue_first;
           record_runs[slot] <= 6'd1;
           record_device[slot] <= issue_device;
@@ -1270,11 +1451,12 @@ module vlu_splitter
   // SPLIT-LIST RING
   // ======================================================================
 
-  // Entries that a flush or a fault-only-first end left without a record are freed without a
-  // read, but only once their translation has answered, so that a late response never meets
-  // an entry of a new load.
+  // Entries that a flush left without a record, and entries that a fault-only-first end
+  // dropped, are freed without a read, but only once their translation has answered, so that
+  // a late response never meets an entry of a new load.
   logic [1:0][6:0]  drop_end;
   logic [1:0][63:0] recorded;
+  logic [1:0][63:0] dropped;
   logic             walker_busy;
   logic             walker_slot;
   logic             walker_turn;
@@ -1295,8 +1477,9 @@ module vlu_splitter
       oldest = split_head[slot][5:0];
       can_read[slot] = split_head[slot] != split_tail[slot] && recorded[slot][oldest]
                     && !record_write[slot];
-      can_drop[slot] = split_head[slot] != drop_end[slot] && !recorded[slot][oldest]
-                    && !waiting_response[slot][oldest] && !record_write[slot];
+      can_drop[slot] = (split_head[slot] != drop_end[slot] || dropped[slot][oldest])
+                    && !recorded[slot][oldest] && !waiting_response[slot][oldest]
+                    && !record_write[slot];
     end
   end
 
@@ -1336,7 +1519,7 @@ module vlu_splitter
       split_list_write[slot] = record_write[slot];
       split_list_address[slot] = record_write[slot] ? record_page[slot] : split_head[slot][5:0];
       split_list_write_data[slot] = {
-        record_sequence[slot],
+        record_load[slot][0],
         record_first[slot],
         record_runs[slot],
         record_device[slot],
@@ -1354,6 +1537,7 @@ module vlu_splitter
       drop_end <= '0;
       split_room <= '1;
       recorded <= '0;
+      dropped <= '0;
       waiting_response <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
@@ -1365,7 +1549,7 @@ module vlu_splitter
         if (split_advance[slot]) begin
           split_head[slot] <= split_head[slot] + 7'd1;
         end
-        if (flush || release_now[slot]) begin
+        if (flush) begin
           drop_end[slot] <= split_tail[slot];
         end else if (split_advance[slot] && split_head[slot] == drop_end[slot]) begin
           drop_end[slot] <= split_head[slot] + 7'd1;
@@ -1376,9 +1560,15 @@ module vlu_splitter
         if (walker_busy && walker_slot == 1'(slot)) begin
           recorded[slot][split_head[slot][5:0]] <= 1'b0;
         end
+        if (drop_pop[slot] && queue[slot][0].page_new) begin
+          dropped[slot][queue[slot][0].page] <= 1'b1;
+        end
+        if (split_advance[slot]) begin
+          dropped[slot][split_head[slot][5:0]] <= 1'b0;
+        end
       end
-      if (beat_valid && issue_xlat) begin
-        waiting_response[issue_xlat_slot][issue_xlat_page] <= 1'b1;
+      if (beat_valid && beat_xlat) begin
+        waiting_response[xlat_slot][xlat_page] <= 1'b1;
       end
       if (response_match) begin
         waiting_response[response_slot][response_index] <= 1'b0;
@@ -1396,6 +1586,14 @@ module vlu_splitter
       assert (!(fault_write && !fault_free[fault_write_slot]));
       assert (!(line_reserve && line_reserve_count > line_free_count[line_reserve_slot]));
       assert (!(beat_valid && credits == '0));
+      assert (!(head_answer[0] && !response_match));
+      assert (!(head_answer[1] && !response_match));
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int entry = 1; entry < 4; entry++) begin
+          assert (!(cut_hold[slot] && !drop_pop[slot] && 3'(entry) < queue_count[slot]
+                    && queue[slot][entry].load == cut_number[slot]));
+        end
+      end
       assert (7'(split_tail[0] - split_head[0]) <= 7'd64);
       assert (7'(split_tail[1] - split_head[1]) <= 7'd64);
     end
