@@ -90,6 +90,9 @@ Port                Dir   Width Meaning
 ``rf_tag``          out   6     ROB tag of the load
 =================== ===== ===== ==========================================================================
 
+While ``rf_valid`` is low, ``rf_row``, ``rf_data``, ``rf_be`` and ``rf_tag`` keep the values of the
+last write, so that the bus does not toggle between writes.
+
 Element ``k`` of a load with width ``w`` goes to row ``2 * vd + (k * w) / 64``, bytes
 ``(k * w) mod 64`` upwards, little-endian. Only active elements below vl are written: an element
 of a masked load whose v0 bit is clear, and every element at or above vl, keep their old value.
