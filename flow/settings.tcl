@@ -54,8 +54,8 @@ proc save_stage {name} {
 # FLOORPLAN
 # Outline from the first full synthesis, derived in Floorplan and clocking, Outline
 set site asap7sc7p5t
-set core_width 135.756        ;# 2514 sites
-set core_height 203.58        ;# 754 rows
+set core_width 140.67         ;# 2605 sites
+set core_height 210.87        ;# 781 rows
 set core_margin 2.16
 set utilization_target 52.0
 set utilization_tolerance 1.5
