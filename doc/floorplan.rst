@@ -8,34 +8,36 @@ index buffers feed the address generators from the west, the splitter with its s
 element maps sits at the centre, and the line banks with the extract crossbar take the east side.
 The write port's output register returns the rows to the west edge.
 
-All sizes below come from the first full synthesis of the RTL (52,893 cells) and its first
-placement. The layout is built in three stages, each starting from the previous stage's database.
+All sizes below come from the synthesized netlist of the RTL as it stood before freeze (60,199
+cells, LANES = 8, 246 spare groups) and its placement. The layout is built in three stages, each
+starting from the previous stage's database.
 
 Outline
 -------
 
 Utilization is the area of the standard cells (scan flops, spares, ties and taps included) plus the
 macros, over the core area, on the placed design before the clock tree. We sized the core for 52%
-from the areas below.
+from the placed areas below, read from the placed database.
 
 =============================================== ========= =====================================
 Item                                            Area um2  Note
 =============================================== ========= =====================================
-Synthesized cells                               7,302.5   52,893 cells, macros excluded
-Scan swap                                       752.0     10,315 flops, 0.073 um2 each
-Tie cells, one for each tied input              99.1      2,265 cells, most of them on spares
-Placement repair                                249.5     3,233 buffers and resized cells
-Taps and end caps                               174.4     5,982 cells
+Logic cells                                     4,817.4   47,333 cells
+Flops, swapped for their scan twins             4,110.8   11,274 flops, spare flops included
+Spare gates                                     104.0     1,476 gates in 246 groups
+Tie cells, one for each tied input              166.2     3,799 cells, most of them on spares
+Placement repair                                285.0     3,726 buffers
+Taps and end caps                               178.0     6,103 cells
 Macros                                          5,794.5   16 memories, by their LEF outlines
-Placed total                                    14,372.0
+Placed total                                    15,455.9
 =============================================== ========= =====================================
 
-The core area is 14,372 / 0.52 = 27,638 um2. At 1.5:1 that gives a width of 135.74 um, which we
-round to 2,514 sites (135.756 um), and a height of 754 rows (203.58 um). A margin of 2.16 um (eight
-rows) on every side gives a die of 140.076 x 207.900 um. The placed design measures 52.0%.
+The core area is 15,455.9 / 0.52 = 29,723 um2. At 1.5:1 that gives a width of 140.8 um, which we
+round to 2,605 sites (140.67 um), and a height of 781 rows (210.87 um). A margin of 2.16 um (eight
+rows) on every side gives a die of 144.99 x 215.19 um. The placed design measures 52.1%.
 
-The outline is now fixed. A later netlist changes the utilization, not the outline, and the
-floorplan check fails once it moves more than 1.5 points from 52%.
+The outline is fixed at RTL freeze. A later netlist changes the utilization, not the outline, and
+the floorplan check fails once it moves more than 1.5 points from 52%.
 
 Pins
 ----
@@ -74,20 +76,20 @@ and M5 tracks) by 2.16 um (rows and M4 tracks).
 Instances                    Orientation    Position    Placement
 ============================ ============== =========== ======================================
 ``u_index_buffer[0:1]``      MY             12.096,     West, one above the other about
-                                            51.840 and  mid-height, pins facing east to the
-                                            108.000     address generators
-``u_split_list[0:1]``        R0             69.984,     Centre, one stack with the element
-                                            82.080 and  maps, pins facing west to the splitter
-                                            97.200
-``u_element_map[0:1]``       R0             69.984,     Centre, above the split lists
-                                            112.320 and
-                                            120.960
-``u_line_bank[0:3]``         R0             104.112,    East, west column, banks 0 to 3 from
-                                            36.720 up   the bottom, 34.56 um apart
-``u_line_bank[4:7]``         R0             119.664,    East, east column, banks 4 to 7
-                                            36.720 up
-``u_fault_queue[0:1]``       R0             61.344 and  South, side by side
-                                            73.008,
+                                            56.160 and  mid-height, pins facing east to the
+                                            112.320     address generators
+``u_split_list[0:1]``        R0             72.576,     Centre, one stack with the element
+                                            86.400 and  maps, pins facing west to the splitter
+                                            101.520
+``u_element_map[0:1]``       R0             72.576,     Centre, above the split lists
+                                            116.640 and
+                                            125.280
+``u_line_bank[0:3]``         R0             108.864,    East, west column, banks 0 to 3 from
+                                            41.040 up   the bottom, 34.56 um apart
+``u_line_bank[4:7]``         R0             124.416,    East, east column, banks 4 to 7
+                                            41.040 up
+``u_fault_queue[0:1]``       R0             63.504 and  South, side by side
+                                            75.168,
                                             15.120
 ============================ ============== =========== ======================================
 
@@ -165,17 +167,18 @@ Placement and timing
 =============================== ==================
 Placed figure (SS, func)        Value
 =============================== ==================
-Utilization                     52.0%
-Worst setup slack               +82.9 ps
-Total negative slack            0
-Slew, capacitance, fanout       no violations
-Global route overflow           3 gcell edges by 3 tracks, all with free tracks
-Wire length, global route       466 mm, M3 and M4 23% and 22%
+Utilization                     52.1%
+Worst setup slack               -28.9 ps
+Total negative slack            -28.9 ps, one endpoint
+Issue register of the splitter  +146.7 ps at the worst queue bit
+IR drop estimate (2 mW a macro) 7.4 mV worst, on VSS
 =============================== ==================
 
-The worst path runs through the adder of an address generator. Between runs with small script changes
-the worst slack moved between +21 and +83 ps, well inside the budget of -60 ps. Clocks are ideal
-here, so hold is not judged yet.
+The one failing endpoint is ``u_splitter.lines_fit[1]``, which compares the line-ring free count of
+the line buffer on the east side with the head run's line count a cycle ahead of issue. It lies
+inside the placement budget of -60 ps. Clocks are ideal here, so hold is not judged yet. The
+global-route overflow and wire length were read on an earlier netlist only (3 gcell edges over by 3
+tracks, 466 mm).
 
 Scan chains
 -----------
