@@ -22,7 +22,8 @@ Port            Dir   Width  Meaning
 =============== ===== ====== =======================================================================
 
 Each reset is synchronized in its own domain and released on the second rising edge of its clock
-after the port rises. While the core reset is asserted, ``dispatch_ready``, ``req_valid``,
+after the port rises. The core reset's assertion is the one path from an input port to output
+ports: it forces ``dispatch_ready`` and ``req_valid`` low through the reset synchronizer. While the core reset is asserted, ``dispatch_ready``, ``req_valid``,
 ``rf_valid`` and ``fault_valid`` are low (the first two fall with the asynchronous assertion), and
 every line return and translation response is dropped.
 

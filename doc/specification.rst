@@ -373,7 +373,8 @@ Clock gates, scan and spares
 - Clock gates are ``vlu_clock_gate`` instances around the kit's ICG, with the test enable on
   ``scan_en``. A gate is open while its domain's reset is asserted, so that every register behind
   it resets.
-- Scan: 16 chains from ``scan_in`` to ``scan_out``, each inside one clock domain. ASAP7's scan
+- Scan: 16 chains from ``scan_in`` to ``scan_out``, each inside one clock domain. Chains 0 to 14
+  hold the core's flops and chain 15 the fabric's. ASAP7's scan
   flops have only QN, so a chain inverts at each flop. The reset synchronizers' flops are not on
   chains.
 - Spare groups of one flop and several gates are placed on a grid; their flops are clocked and on

@@ -1,0 +1,89 @@
+include = "signoff/vlu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/vlu.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlu_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the synthesized netlist has none"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous core reset, released through the two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "asynchronous fabric reset, released through the two-flop reset synchronizer on hclk"
+
+[power]
+mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.control_request", "u_config.clear_request", "u_config.snapshot_acknowledge"]
+reason = "four-phase handshake flags from the fabric into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.control_acknowledge", "u_config.clear_acknowledge", "u_config.snapshot_request"]
+reason = "four-phase handshake flags from the core into the fabric clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.load_gray", "u_config.burst_gray", "u_config.device_gray"]
+reason = "Gray-coded LOADS, BURSTS and DEVICE_PAGES counters, one step per core clock at most, their skew bounded to one core period by the constraints"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.control_word", "u_config.clear_word"]
+reason = "CONTROL and ERROR clear words, held while their request is up and taken in the core only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.snapshot_status", "u_config.snapshot_error"]
+reason = "STATUS and ERROR snapshot, held while its request is up and taken in the fabric only under the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "the subordinate never signals an error, and these read-data bits are zero in every register, ID included, as the interface note's register table gives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[1:0]", "ahb_hwdata[31:3]"]
+reason = "only word accesses are decoded, NONSEQ and SEQ start alike, and only the low three bits of any register are writable"
