@@ -22,7 +22,8 @@ Port            Dir   Width  Meaning
 =============== ===== ====== =======================================================================
 
 Each reset is synchronized in its own domain and released on the second rising edge of its clock
-after the port rises. The core reset's assertion is the one path from an input port to output
+after the port rises: logic clocked by that edge is still in reset, so a transfer sampled on it is
+ignored, and one sampled on the next edge is taken. The core reset's assertion is the one path from an input port to output
 ports: it forces ``dispatch_ready`` and ``req_valid`` low through the reset synchronizer. While the core reset is asserted, ``dispatch_ready``, ``req_valid``,
 ``rf_valid`` and ``fault_valid`` are low (the first two fall with the asynchronous assertion), and
 every line return and translation response is dropped.
@@ -92,7 +93,8 @@ Port                Dir   Width Meaning
 =================== ===== ===== ==========================================================================
 
 While ``rf_valid`` is low, ``rf_row``, ``rf_data``, ``rf_be`` and ``rf_tag`` keep the values of the
-last write, so that the bus does not toggle between writes.
+last write, so that the bus does not toggle between writes. The one exception is the cycle after a
+flush, in which they may change once without a write.
 
 Element ``k`` of a load with width ``w`` goes to row ``2 * vd + (k * w) / 64``, bytes
 ``(k * w) mod 64`` upwards, little-endian. Only active elements below vl are written: an element

@@ -97,6 +97,9 @@ package vlu_model_pkg;
     int report_element[$];
     int report_cause[$];
     longint unsigned pages[$];
+    longint unsigned run_line[$];
+    int run_lines[$];
+    int run_translations;
 
     // Bench state
     int serial;
@@ -110,6 +113,7 @@ package vlu_model_pkg;
     int oldest_cycle;
     int replays;
     bit flush_on_fault;
+    bit requests_checked;
 
     function new();
       kind = 0;
@@ -137,6 +141,8 @@ package vlu_model_pkg;
       oldest_cycle = -1;
       replays = 0;
       flush_on_fault = 1'b0;
+      requests_checked = 1'b0;
+      run_translations = 0;
     endfunction
 
     function int unsigned width_bytes();
@@ -192,6 +198,7 @@ package vlu_model_pkg;
       twin.junk = junk;
       twin.label = label;
       twin.replays = replays + 1;
+      twin.requests_checked = requests_checked;
       return twin;
     endfunction
 
@@ -276,6 +283,62 @@ package vlu_model_pkg;
         report_kind.push_back(REPORT_FAULT);
         report_element.push_back(fault_element);
         report_cause.push_back(int'(fault_cause));
+      end
+    endfunction
+
+    // RUNS, BURSTS AND TRANSLATION REQUESTS
+
+    function bit misaligned(int k);
+      return address[k] % longint'(width_bytes()) != 0;
+    endfunction
+
+    function bit through_runs();
+      longint signed_stride;
+      signed_stride = longint'(stride << 16) >>> 16;
+      return effective_kind() == 0 || (effective_kind() == 1 && signed_stride >= 0 && signed_stride <= 64);
+    endfunction
+
+    // Whether element n continues the run whose last element so far is a
+    function bit joins(int a, int n);
+      if ((address[n] >> 12) != (address[a] >> 12) || misaligned(n)) begin
+        return 1'b0;
+      end
+      if (effective_kind() == 2) begin
+        return active[n] && address[n] == ((address[a] + longint'(width_bytes())) & ADDRESS_MASK);
+      end
+      return through_runs();
+    endfunction
+
+    // Bursts in issue order and the number of translation requests, for a load without a fault.
+    // Read as: a run becomes one burst from its first element's line to its last element's line,
+    // and every run whose page differs from the previous run's page asks for one translation.
+    function void evaluate_runs();
+      int last;
+      bit have_page;
+      longint unsigned page;
+      longint unsigned previous_page;
+
+      run_line.delete();
+      run_lines.delete();
+      run_translations = 0;
+      have_page = 1'b0;
+      previous_page = 0;
+      for (int k = 0; k < int'(vl); k = last + 1) begin
+        last = k;
+        if (!active[k] || misaligned(k)) begin
+          continue;
+        end
+        while (last + 1 < int'(vl) && joins(last, last + 1)) begin
+          last++;
+        end
+        page = address[k] >> 12;
+        if (!have_page || page != previous_page) begin
+          run_translations++;
+        end
+        have_page = 1'b1;
+        previous_page = page;
+        run_line.push_back(address[k] >> 6);
+        run_lines.push_back(int'((address[last] >> 6) - (address[k] >> 6)) + 1);
       end
     endfunction
 

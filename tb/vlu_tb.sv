@@ -249,6 +249,23 @@ module vlu_tb;
   bit credit_open = 1'b0;
   int credit_open_cycle = 0;
 
+  // Write port bus of the last write
+  bit rf_held = 1'b0;
+  int flush_seen_cycle = -10;
+  logic [5:0] rf_last_row;
+  logic [511:0] rf_last_data;
+  logic [63:0] rf_last_be;
+  logic [5:0] rf_last_tag;
+
+  // Load whose bursts and translation requests are checked, alone in the unit
+  vlu_load alone;
+  int alone_bursts = 0;
+  int alone_translations = 0;
+
+  // Bursts in the order sent
+  bit burst_log_on = 1'b0;
+  longint unsigned burst_log_vpn[$];
+
   // Expected ERROR bits (0 clear, 1 set, 2 either)
   int error_line_state = 0;
   int error_xlat_state = 0;
@@ -374,6 +391,7 @@ module vlu_tb;
 
     if (core_active) begin
       check_known_outputs();
+      check_held_bus();
       check_write();
       check_report();
       note_oldest();
@@ -423,6 +441,25 @@ module vlu_tb;
   endtask
 
   // WRITE CHECK
+
+  // Read as: between writes the bus keeps the last write's values; a core reset starts afresh.
+  // The edge after a flush may load the bus once with a dropped row and rf_valid low, because
+  // the flush clears the output register, so the values are taken anew there.
+  task automatic check_held_bus();
+    if (rf_valid === 1'b1 || (rf_held && cycle <= flush_seen_cycle + 2)) begin
+      rf_held = 1'b1;
+      rf_last_row = rf_row;
+      rf_last_data = rf_data;
+      rf_last_be = rf_be;
+      rf_last_tag = rf_tag;
+      return;
+    end
+    if (rf_held && {rf_row, rf_data, rf_be, rf_tag} !== {rf_last_row, rf_last_data, rf_last_be, rf_last_tag}) begin
+      model_fail($sformatf("rf_row, rf_data, rf_be or rf_tag changed with rf_valid low (row %0d tag %0d, last write row %0d tag %0d)",
+                           rf_row, rf_tag, rf_last_row, rf_last_tag));
+      rf_held = 1'b0;
+    end
+  endtask
 
   task automatic check_write();
     vlu_load load;
@@ -670,6 +707,11 @@ module vlu_tb;
       stream_data.push_back(beats[i]);
     end
     hold_pages(load);
+    if (load.requests_checked && load.fault_element < 0) begin
+      alone = load;
+      alone_bursts = 0;
+      alone_translations = 0;
+    end
     if (first_dispatch_after_release < 0) begin
       first_dispatch_after_release = cycle;
     end
@@ -709,6 +751,7 @@ module vlu_tb;
     end
     rob.delete();
     stream_data.delete();
+    alone = null;
     if (offered != null) begin
       give_tag(int'(offered.tag));
       pending.push_front(offered);
@@ -729,6 +772,7 @@ module vlu_tb;
       return;
     end
     total_flushes++;
+    flush_seen_cycle = cycle;
     drop_all();
   endtask
 
@@ -761,6 +805,7 @@ module vlu_tb;
           total_core_resets++;
         end
         core_active = 1'b0;
+        rf_held = 1'b0;
         core_generation++;
         credit_open = 1'b0;
         credit_unused = 0;
@@ -835,6 +880,9 @@ module vlu_tb;
     void'(pending.pop_front());
     load.tag = tag;
     load.evaluate(page_table);
+    if (load.requests_checked) begin
+      load.evaluate_runs();
+    end
     offered = load;
     dispatch_wait = int'(model_random(dispatch_gap_max + 1));
   endtask
@@ -1036,6 +1084,20 @@ module vlu_tb;
       if (!translated.exists(key) || translated[key] >= cycle) begin
         model_fail($sformatf("burst to page 0x%09h of slot %0d before a fault-free translation response for it", vpn, slot));
       end
+      if (burst_log_on) begin
+        burst_log_vpn.push_back(vpn);
+      end
+      if (alone != null) begin
+        if (alone_bursts >= alone.run_lines.size()) begin
+          model_fail($sformatf("%s: burst %0d (line 0x%011h, %0d lines), but its runs make only %0d bursts",
+                               alone.describe(), alone_bursts, req_line_addr, lines, alone.run_lines.size()));
+        end else if (longint'(req_line_addr) != alone.run_line[alone_bursts] || lines != alone.run_lines[alone_bursts]) begin
+          model_fail($sformatf("%s: burst %0d is line 0x%011h with %0d lines, expected line 0x%011h with %0d lines",
+                               alone.describe(), alone_bursts, req_line_addr, lines,
+                               alone.run_line[alone_bursts], alone.run_lines[alone_bursts]));
+        end
+        alone_bursts++;
+      end
       for (int j = 0; j < lines; j++) begin
         entry = (first + j) % 64;
         if (line_pending[slot][entry]) begin
@@ -1059,6 +1121,9 @@ module vlu_tb;
       entry = int'(req_xlat_tag[5:0]);
       vpn = longint'(req_xlat_vpn);
       total_translations++;
+      if (alone != null) begin
+        alone_translations++;
+      end
       if (xlat_pending[slot][entry]) begin
         model_fail($sformatf("translation request reuses split-list entry %0d of slot %0d while it waits for a response", entry, slot));
       end
@@ -1313,6 +1378,41 @@ module vlu_tb;
     ahb_transfer(1'b1, address, 3'd2, data, ignored);
   endtask
 
+  // Two writes with the second address phase in the first one's data phase. The bus is driven
+  // here directly, with the manager above idle.
+  task automatic ahb_write_pair(input logic [11:0] address, input logic [31:0] first, input logic [31:0] second);
+    int waited;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hwdata = first;
+    waited = 0;
+    while (ahb_hreadyout !== 1'b1 && waited < 400) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (ahb_hreadyout !== 1'b1) begin
+      test_fail($sformatf("the first of two pipelined writes to 0x%03h held hreadyout low for 400 hclk cycles", address));
+    end
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = second;
+    waited = 0;
+    while (ahb_hreadyout !== 1'b1 && waited < 400) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (ahb_hreadyout !== 1'b1) begin
+      test_fail($sformatf("the second of two pipelined writes to 0x%03h held hreadyout low for 400 hclk cycles", address));
+    end
+  endtask
+
   task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
     logic [31:0] data;
     ahb_read(address, data);
@@ -1353,6 +1453,24 @@ module vlu_tb;
       @(negedge clk);
     end
     wait_cycles(8);
+  endtask
+
+  // The load goes alone, and a fault-free one has its bursts and translation requests checked.
+  task automatic run_alone(vlu_load load, bit requests);
+    wait_quiet();
+    load.requests_checked = requests;
+    queue_load(load);
+    wait_quiet();
+    if (alone != null) begin
+      if (alone_bursts != alone.run_lines.size()) begin
+        model_fail($sformatf("%s: %0d bursts sent for its %0d runs", alone.describe(), alone_bursts, alone.run_lines.size()));
+      end
+      if (alone_translations != alone.run_translations) begin
+        model_fail($sformatf("%s: %0d translation requests sent, expected one for each of its %0d page changes",
+                             alone.describe(), alone_translations, alone.run_translations));
+      end
+      alone = null;
+    end
   endtask
 
   task automatic wait_returns();
@@ -1636,6 +1754,8 @@ module vlu_tb;
     longint unsigned base;
     longint unsigned page;
     int unsigned wb;
+    int unsigned width;
+    int waited;
 
     dispatch_gap_max = 3;
     stream_gap_percent = 25;
@@ -1689,7 +1809,50 @@ module vlu_tb;
     load = maker.unit_load(1, (page << 12) + 64'h100, 300, "every element masked off in a faulting page");
     maker.set_mask(load, MASK_NONE);
     queue_load(load);
+    wait_quiet();
 
+    // Loads alone, bursts and translation requests counted
+    for (int i = 0; i < 16; i++) begin
+      width = i % 4;
+      wb = 1 << width;
+      base = UNIT_REGION + 64'h8_0000 + longint'(i) * 64'h1_0000 + 64'h1000 - longint'(maker.random(100)) * longint'(wb);
+      load = maker.unit_load(width, base, 1 + maker.random(1024 / wb), "alone");
+      if (i % 2 == 1) begin
+        maker.set_mask(load, i % 4 == 1 ? MASK_SPARSE : MASK_RANDOM);
+      end
+      run_alone(load, 1'b1);
+    end
+
+    // Loads with no element-map entry between two loads of one slot. Slots alternate, so the
+    // first and the last of each round share a slot, with six empty loads of that slot between
+    // them. The lines come back only once the last load has sent its bursts, so that its first
+    // row follows the first load's last row at once. A round holds an odd number of loads, so
+    // the next one starts in the other slot, and over the rounds the empty loads take every
+    // load number of both slots.
+    dispatch_gap_max = 0;
+    stream_gap_percent = 0;
+    for (int round = 0; round < 6; round++) begin
+      wait_quiet();
+      maker.vd_cursor = 0;
+      lines_gated = 1'b1;
+      base = UNIT_REGION + 64'h20_0000 + longint'(round) * 64'h4_0000;
+      queue_load(maker.unit_load(0, base, 1024, "long load ahead of empty loads"));
+      for (int i = 0; i < 13; i++) begin
+        load = maker.unit_load(0, base + 64'h1_0000 + longint'(i) * 64'h100, 8, "every element masked off");
+        maker.set_mask(load, MASK_NONE);
+        load.v0 = '0;
+        queue_load(load);
+      end
+      load = maker.unit_load(3, base + 64'h2_0000, 64, "masked load after empty loads");
+      maker.set_mask(load, MASK_ALTERNATE);
+      queue_load(load);
+      waited = 0;
+      while ((pending.size() > 0 || offered != null || line_queue.size() < 24) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      lines_gated = 1'b0;
+    end
     wait_quiet();
   endtask
 
@@ -1702,6 +1865,7 @@ module vlu_tb;
     longint unsigned base;
     int unsigned wb;
     int unsigned vl;
+    int unsigned width;
 
     dispatch_gap_max = 2;
     stream_gap_percent = 20;
@@ -1743,8 +1907,26 @@ module vlu_tb;
     queue_load(maker.strided_load(0, STRIDE_REGION + 64'h1_0033, 65, 200, "stride 65 bytes"));
     queue_load(maker.strided_load(3, STRIDE_REGION + 64'h2_0000, 64, 128, "stride 64, eight-byte elements"));
     queue_load(maker.strided_load(1, STRIDE_REGION + 64'h3_0000, 0, 0, "vl 0"));
-
     wait_quiet();
+
+    // Loads alone, bursts and translation requests counted
+    for (int i = 0; i < 24; i++) begin
+      width = i % 4;
+      wb = 1 << width;
+      strides = '{0, longint'(wb), 2 * longint'(wb), 3 * longint'(wb), 64, 72 + 8 * longint'(wb), -longint'(wb),
+                  4096 + 8 * longint'(wb)};
+      stride = strides[(i / 3) % strides.size()];
+      base = STRIDE_REGION + 64'h600_0000 + longint'(i) * 64'h1_0000 + 64'h1000 - longint'(maker.random(48)) * longint'(wb);
+      vl = stride >= 4096 ? 20 : 40 + maker.random(80);
+      if (vl > 1024 / wb) begin
+        vl = 1024 / wb;
+      end
+      load = maker.strided_load(width, base, stride, vl, "alone");
+      if (i % 3 != 0) begin
+        maker.set_mask(load, i % 3 == 1 ? MASK_ALTERNATE : MASK_RANDOM);
+      end
+      run_alone(load, 1'b1);
+    end
   endtask
 
   localparam longint unsigned INDEX_REGION = 64'h0000_3330_0000;
@@ -1762,6 +1944,8 @@ module vlu_tb;
     int unsigned value;
     int unsigned combination;
     int unsigned offset;
+    int unsigned width;
+    int unsigned limit;
 
     dispatch_gap_max = 2;
     stream_gap_percent = 30;
@@ -1855,8 +2039,34 @@ module vlu_tb;
       load.index_value[k] = longint'(maker.random(256));
     end
     queue_load(load);
-
     wait_quiet();
+
+    // Loads alone, bursts and translation requests counted. Indices come in stretches of
+    // consecutive addresses over two pages.
+    for (int i = 0; i < 24; i++) begin
+      width = (i / 4) % 4;
+      wb = 1 << width;
+      ib = 1 << (i % 4);
+      vl_max = 1024 / (wb > ib ? wb : ib);
+      vl = 24 + maker.random(40);
+      if (vl > vl_max) begin
+        vl = vl_max;
+      end
+      limit = i % 4 == 0 ? 256 : 8192;
+      load = maker.indexed_load(width, i % 4, INDEX_REGION + 64'h50_0000 + longint'(i) * 64'h1_0000, vl, "index stretches alone");
+      offset = 0;
+      for (int unsigned k = 0; k < vl; k++) begin
+        if (k == 0 || maker.random(8) == 0 || offset + wb > limit) begin
+          offset = maker.random(limit / wb) * wb;
+        end
+        load.index_value[k] = longint'(offset);
+        offset += wb;
+      end
+      if (i % 3 == 2) begin
+        maker.set_mask(load, MASK_RANDOM);
+      end
+      run_alone(load, 1'b1);
+    end
   endtask
 
   localparam longint unsigned FAULT_REGION = 64'h0000_0BAD_0000;
@@ -1864,6 +2074,9 @@ module vlu_tb;
   task automatic test_faults();
     vlu_load load;
     longint unsigned page;
+    int unsigned width;
+    int unsigned wb;
+    int first;
 
     dispatch_gap_max = 6;
     stream_gap_percent = 20;
@@ -1970,6 +2183,33 @@ module vlu_tb;
     queue_load(maker.unit_load(0, (page << 12) + 64'hC000, 1024, "long load ahead of a page fault"));
     queue_load(maker.unit_load(3, ((page + 7) << 12), 8, "page fault behind a long load"));
     wait_quiet();
+
+    // Fault-only-first loads alone, so that trims come from every load number of both slots
+    oldest_delay_max = 3;
+    for (int i = 0; i < 20; i++) begin
+      width = i % 4;
+      wb = 1 << width;
+      first = 1 + (i * 5) % 13;
+      load = maker.unit_load(width, ((page + (i % 2 == 0 ? 1 : 3)) << 12) - longint'(first) * longint'(wb),
+                             first + 3 + i, "fof trim alone");
+      load.fof = 1'b1;
+      case (i % 3)
+        1: begin
+          maker.set_mask(load, MASK_ALL);
+          for (int k = 0; k < first; k++) begin
+            load.v0[k] = k % 2 == 1;
+          end
+          load.label = "fof trim alone, elements before it partly masked off";
+        end
+        2: begin
+          maker.set_mask_range(load, first, int'(load.vl));
+          load.label = "fof trim alone, every element before it masked off";
+        end
+        default: begin
+        end
+      endcase
+      run_alone(load, 1'b0);
+    end
   endtask
 
   task automatic test_reorder();
@@ -2059,6 +2299,9 @@ module vlu_tb;
   endtask
 
   task automatic test_credits();
+    longint unsigned older_page;
+    bit seen_younger;
+
     dispatch_gap_max = 1;
     stream_gap_percent = 10;
     ready_low_percent = 5;
@@ -2084,6 +2327,33 @@ module vlu_tb;
       queue_load(maker.random_load(1'b0));
     end
     wait_quiet();
+
+    // Older waiting runs first. Two loads of one-element runs go to the two slots, and with one
+    // credit out at a time both slots have a translated run waiting whenever a credit comes.
+    credit_on_complete = 1'b1;
+    credit_limit = 1;
+    dispatch_gap_max = 0;
+    wait_cycles(60);
+    burst_log_vpn.delete();
+    burst_log_on = 1'b1;
+    older_page = (RANDOM_REGION >> 12) + 20;
+    queue_load(maker.strided_load(3, older_page << 12, 72, 4, "older one-element runs"));
+    queue_load(maker.strided_load(3, (older_page + 1) << 12, 72, 4, "younger one-element runs"));
+    wait_quiet();
+    burst_log_on = 1'b0;
+    seen_younger = 1'b0;
+    foreach (burst_log_vpn[i]) begin
+      if (burst_log_vpn[i] == older_page + 1) begin
+        seen_younger = 1'b1;
+      end else if (burst_log_vpn[i] == older_page && seen_younger) begin
+        test_fail($sformatf("a burst of the older load went out after one of the younger load, with both slots waiting (burst %0d of %0d)",
+                            i, burst_log_vpn.size()));
+        break;
+      end
+    end
+    if (burst_log_vpn.size() != 8) begin
+      test_fail($sformatf("%0d bursts sent for two loads of four one-element runs", burst_log_vpn.size()));
+    end
   endtask
 
   localparam longint unsigned RING_REGION = 64'h0000_2000_0000;
@@ -2284,6 +2554,27 @@ module vlu_tb;
 
     set_enable(1'b1);
     wait_quiet();
+
+    // Release edge of the fabric reset. A write whose address is sampled on the second rising
+    // edge after hresetn rises meets logic still in reset and is ignored; one on the next edge is taken.
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    @(posedge hclk);
+    ahb_write(REG_CONTROL, 32'h0);
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after a write sampled on the fabric reset's release edge");
+
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    @(posedge hclk);
+    @(posedge hclk);
+    ahb_write(REG_CONTROL, 32'h0);
+    ahb_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after a write sampled on the edge after the fabric reset's release");
+    set_enable(1'b1);
+    wait_cycles(40);
   endtask
 
   localparam longint unsigned REGISTER_REGION = 64'h0000_5550_0000;
@@ -2386,6 +2677,19 @@ module vlu_tb;
     error_xlat_state = 0;
     repeat (25) @(posedge hclk);
     ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR after clearing XLAT");
+
+    // Back-to-back clears, the second address phase in the first one's waited data phase
+    stray_line_requests++;
+    stray_xlat_requests++;
+    wait_cycles(4);
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h3, "ERROR after a stray line and a stray response");
+    ahb_write_pair(REG_ERROR, 32'h1, 32'h2);
+    @(negedge clk);
+    error_line_state = 0;
+    error_xlat_state = 0;
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR after two back-to-back clears");
 
     // Duplicated returns
     duplicate_next_line = 1'b1;
