@@ -145,7 +145,7 @@ build/bench/passed: build/bench/inputs.sha256
 
 # SIGN-OFF
 signoff-function:
-	signoff run signoff/vlu.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/vlu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 signoff-early: build/layout/3_place.def
 	signoff run signoff/vlu.toml --early $< -j $(THREADS)
