@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run that decided something; its record is named in the last column. Slacks are at
+SS in ``func``; hold and DRC are filled in once the stages exist.
+
+=========== ============= ================ ======== ======== ==== ======== === ============= =====================
+Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC Area (um2)    Record
+=========== ============= ================ ======== ======== ==== ======== === ============= =====================
+``bc6a100`` synthesis     55,923 (LANES 6) -137.2   n/a      n/a  n/a      n/a 7,688 + 5,623 01-first-synthesis
+``bc6a100`` synthesis     56,566 (LANES 7) -315.4   n/a      n/a  n/a      n/a 7,800 + 5,623 01-first-synthesis
+``bc6a100`` synthesis     58,611 (LANES 8) -121.5   n/a      n/a  n/a      n/a 8,022 + 5,623 01-first-synthesis
+``bcd2773`` bench         n/a              n/a      n/a      n/a  n/a      n/a n/a           02-workload-front-end
+``fb27bca`` bench         n/a              n/a      n/a      n/a  n/a      n/a n/a           02-workload-front-end
+``8dedec2`` placement     60,304           +43.1    0        n/a  n/a      n/a about 15,400  03-placement
+``79339f6`` placement     60,199           -28.9    -28.9    n/a  n/a      n/a 15,456        03-placement
+=========== ============= ================ ======== ======== ==== ======== === ============= =====================
+
+Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
+taps, ties and macros.
