@@ -31,12 +31,12 @@ are still open.
 | Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | bench `workload`, `fb27bca` |
 | Size | about 50,000 cells, LANES 6 to 8 | 60,199 cells at LANES 8 | synthesis, `79339f6` |
 | Bench | every run passes | 12 of 12 | sign-off `bench`, `fb27bca` |
-| Mutants | 85% of 30, 70% of 20 in control | 70% and 90% | sign-off `mutants`, `fb27bca` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | sign-off `mutants`, `4f2a6ce` |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage`, `fb27bca` |
 | Equivalence | placed netlist equal to RTL | proved | `make equiv-place`, `74cfcda` |
 
-Run records and the run table are in [runs/](runs/). Open items stand in
-[signoff/pending](signoff/pending).
+Run records and the run table are in [runs/](runs/index.rst). No full sign-off run has been made
+yet, so `signoff/pending` does not exist; the open items are the rows above marked open.
 
 ## Use
 
