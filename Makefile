@@ -38,7 +38,7 @@ endef
 run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early \
-  check-floorplan ci signoff clean FORCE
+  check-floorplan check-floorplan-bad ci signoff clean FORCE
 
 all: synth equiv layout equiv-place
 
@@ -123,6 +123,16 @@ check-floorplan: build/layout/3_place.odb
 	$(call run_logged,$(call PNR,scripts/check_floorplan.tcl),build/layout/check_floorplan.log)
 	tail -n 5 build/layout/check_floorplan.log
 
+# The check must fail on a placed design damaged in five ways, each named in expected.txt.
+check-floorplan-bad: build/layout/3_place.odb
+	mkdir -p build/layout/bad
+	$(call run_logged,$(call PNR,tests/cases/floorplan_bad/damage.tcl),build/layout/bad/damage.log)
+	if VLU_CHECK_LAYOUT=build/layout/bad/3_place.odb $(call PNR,scripts/check_floorplan.tcl) \
+	  > build/layout/bad/check.log 2>&1; then echo "the check passed a damaged design"; exit 1; fi
+	while read -r line; do grep -q "^$$line" build/layout/bad/check.log || \
+	  { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
+	echo "floorplan check fails the damaged design as expected"
+
 # MODEL AND BENCH
 model:
 	model/run.sh
@@ -150,7 +160,7 @@ signoff-function:
 signoff-early: build/layout/3_place.def
 	signoff run signoff/vlu.toml --early $< -j $(THREADS)
 
-ci: signoff-function place equiv-place signoff-early check-floorplan
+ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad
 
 signoff: all
 	signoff run signoff/vlu.toml -j $(THREADS)
