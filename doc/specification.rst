@@ -182,7 +182,12 @@ the ring turns over while a load is still issuing. Two runs of one slot issue at
 apart, because the ring-free flags are registered; runs of the two slots can issue back to back.
 
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
-its entries are freed only when its lines return.
+its entries are freed only when its lines return; a translation request on the same beat is
+dropped by the flush. A split-list entry takes a translation response only once its own request
+has been sent, so a late response to a request from before a core reset or a flush is dropped. A
+run formed in the cycle in which its page's response arrives takes that response, because the
+splitter keeps the attributes of the page being formed in a register. A flush also drops an
+element-map read that is under way.
 
 Request port
 ~~~~~~~~~~~~
@@ -202,7 +207,9 @@ arrived in the cycle after that, so that no row is read while it is written.
 Each line-ring entry is free, reserved, arrived, or discarded. Issue reserves entries at the tail
 of the ring; the extract frees them at the head as it moves past each line. A flush frees every
 arrived entry and marks every reserved one discarded; a discarded entry is freed once its line has
-arrived. A reservation in the flush cycle is marked discarded too.
+arrived. A reservation in the flush cycle is marked discarded too. Entries are freed in ring order, so a burst
+always takes consecutive free entries from the tail, and a discarded entry whose line is still out
+keeps every later entry from being reused. A flush sets the extract's line pointer to the tail.
 
 Extract crossbar
 ~~~~~~~~~~~~~~~~
