@@ -38,7 +38,8 @@ endef
 run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early \
-  check-floorplan check-floorplan-bad ci signoff clean FORCE
+  check-floorplan check-floorplan-bad check-scan check-scan-bad check-known check-known-bad check-cells \
+  check-cells-bad checks ci signoff clean FORCE
 
 all: synth equiv layout equiv-place
 
@@ -133,6 +134,74 @@ check-floorplan-bad: build/layout/3_place.odb
 	  { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
 	echo "floorplan check fails the damaged design as expected"
 
+# CHECKS
+# Each check prints its verdicts and one closing line, and fails on any failed verdict or on a run
+# that did not finish. A bad-input target passes only when its check fails with the lines that the
+# case's expected.txt begins.
+CHECK_TIMEOUT := 900
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SCAN_REPORT := build/layout/reports/scan_chains.rpt
+CELL_NETLIST ?= build/layout/3_place.v
+
+# $(call expect_failure,CHECK,CASE_DIR,LOG)
+define expect_failure
+if ( $(1) ) > $(3) 2>&1; then cat $(3); echo "the check passed the bad input $(strip $(2))"; exit 1; fi; \
+while read -r line; do grep -q "^$$line" $(3) || { cat $(3); echo "missing: $$line"; exit 1; }; \
+done < $(strip $(2))/expected.txt; \
+grep '^FAIL' $(3) | sed 's/^/  /'; echo "the check fails the bad input $(strip $(2)) as expected"
+endef
+
+# $(call scan_shift,NETLIST,DIR)
+# The kit models RVT cells only, so the LVT and SLVT models are renamed copies made at run time.
+scan_shift = mkdir -p $(2)/cells && status=0 && ( \
+  for vt in L SL; do for model in $(CELL_MODELS)/asap7sc7p5t_*.v; do \
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(2)/cells/$${vt}_$$(basename $$model) || exit 1; \
+  done; done && \
+  python3 scripts/scan_chains.py $(1) $(2)/scan_chain_pkg.sv \
+    $$(test -e $(SCAN_REPORT) && echo --report $(SCAN_REPORT)) && \
+  printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(2)/cells/*.v $(MACROS:%=sim/%.sv) \
+    $(2)/scan_chain_pkg.sv $(1) scripts/scan_shift_tb.sv > $(2)/files.f && \
+  timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,$(2)/files.f,scan_shift_tb) ) > $(2)/run.log 2>&1 || status=$$?; \
+  python3 scripts/check_result.py scan_shift $(2)/run.log $$status
+
+check-scan: build/layout/3_place.v
+	@$(call scan_shift,build/layout/3_place.v,build/checks/scan)
+
+check-scan-bad: build/layout/3_place.v
+	mkdir -p build/checks/scan_bad
+	python3 tests/cases/scan_chain_bad/damage.py build/layout/3_place.v build/checks/scan_bad/vlu.v
+	@$(call expect_failure,$(call scan_shift,build/checks/scan_bad/vlu.v,build/checks/scan_bad),\
+	  tests/cases/scan_chain_bad,build/checks/scan_bad/check.log)
+
+# $(call known_outputs,DIR,RTL_FILES)
+known_outputs = mkdir -p $(1) && status=0 && ( \
+  printf '%s\n' $(2) $(wildcard sim/*.sv) scripts/known_outputs_tb.sv > $(1)/files.f && \
+  timeout $(CHECK_TIMEOUT) $(call SIM,$(1)/files.f,known_outputs_tb) ) > $(1)/run.log 2>&1 || status=$$?; \
+  python3 scripts/check_result.py known_outputs $(1)/run.log $$status
+
+check-known:
+	@$(call known_outputs,build/checks/known,$(RTL_FILES))
+
+# The case holds a copy of one RTL file, which stands in for the original.
+KNOWN_BAD_FILES = $(foreach file,$(RTL_FILES),\
+  $(firstword $(wildcard tests/cases/known_outputs_bad/$(notdir $(file))) $(file)))
+
+check-known-bad:
+	mkdir -p build/checks/known_bad
+	@$(call expect_failure,$(call known_outputs,build/checks/known_bad,$(KNOWN_BAD_FILES)),\
+	  tests/cases/known_outputs_bad,build/checks/known_bad/check.log)
+
+check-cells: $(CELL_NETLIST)
+	@python3 scripts/cell_mix.py $(CELL_NETLIST) --lib $(SLOW_LIBS) --lef $(KIT_LEFS)
+
+check-cells-bad:
+	mkdir -p build/checks/cells_bad
+	@$(call expect_failure,python3 scripts/cell_mix.py tests/cases/cell_mix_bad/vlu.v --lib $(SLOW_LIBS) \
+	  --lef $(KIT_LEFS),tests/cases/cell_mix_bad,build/checks/cells_bad/check.log)
+
+checks: check-scan check-scan-bad check-known check-known-bad check-cells check-cells-bad
+
 # MODEL AND BENCH
 model:
 	model/run.sh
@@ -160,12 +229,12 @@ signoff-function:
 signoff-early: build/layout/3_place.def
 	signoff run signoff/vlu.toml --early $< -j $(THREADS)
 
-ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad
+ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks
 
-signoff: all
+signoff: all checks
 	signoff run signoff/vlu.toml -j $(THREADS)
 
 clean:
-	rm -rf build/synth build/equiv build/layout build/bench build/signoff
+	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks
 
 FORCE:
