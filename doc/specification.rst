@@ -182,8 +182,9 @@ the ring turns over while a load is still issuing. Two runs of one slot issue at
 apart, because the ring-free flags are registered; runs of the two slots can issue back to back.
 
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
-its entries are freed only when its lines return; a translation request on the same beat is
-dropped by the flush. A split-list entry takes a translation response only once its own request
+its entries are freed only when its lines return. The credit is taken when a beat enters the
+request register, so a beat is on the port for exactly one cycle; a translation request that has
+not yet entered the register is dropped by the flush. A split-list entry takes a translation response only once its own request
 has been sent, so a late response to a request from before a core reset or a flush is dropped. A
 run formed in the cycle in which its page's response arrives takes that response, because the
 splitter keeps the attributes of the page being formed in a register. A flush also drops an
@@ -350,7 +351,7 @@ split-list entries still waiting for a response stay allocated until it comes, s
 return can never land in an entry of a new load.
 
 Each clock domain has its own reset. A core reset alone ends every load in the unit without a
-report, and resets the whole core domain: the credit
+report, and resets the whole core domain, every ring pointer back to entry 0: the credit
 counter restarts at zero, every line and translation return during and after the reset is
 dropped until the entry is reserved again, and ``dispatch_ready`` and ``req_valid`` fall with the
 asynchronous assertion. The core's copy of CONTROL returns to its reset value. A fabric reset

@@ -178,6 +178,7 @@ module vlu_tb;
   int stray_retire_requests = 0;
   int stray_retire_served = 0;
   int enable_off_from = -1;
+  bit oldest_held = 1'b0;
 
   // Core model state
   bit core_in_reset = 1'b0;
@@ -215,6 +216,9 @@ module vlu_tb;
   int stray_xlat_served = 0;
   bit duplicate_next_line = 1'b0;
   bit duplicate_next_xlat = 1'b0;
+  bit line_held [2][64];
+  bit credits_gated = 1'b0;
+  int credit_tokens = 0;
 
   // Memory model state
   typedef struct {
@@ -265,6 +269,25 @@ module vlu_tb;
   // Bursts in the order sent
   bit burst_log_on = 1'b0;
   longint unsigned burst_log_vpn[$];
+
+  // Every beat since the start of the run
+  typedef struct {
+    int cycle;
+    bit burst;
+    int slot;
+    int first;
+    int lines;
+    longint unsigned line_address;
+    bit xlat;
+    int xlat_slot;
+    int xlat_entry;
+    longint unsigned vpn;
+  } beat_record_t;
+
+  beat_record_t beat_log[$];
+
+  // Line-ring entry where each slot's next burst must start, -1 when not known
+  int ring_next [2];
 
   // Expected ERROR bits (0 clear, 1 set, 2 either)
   int error_line_state = 0;
@@ -810,6 +833,8 @@ module vlu_tb;
         credit_open = 1'b0;
         credit_unused = 0;
         translated.delete();
+        ring_next[0] = -1;
+        ring_next[1] = -1;
         loads_done = 0;
         bursts_seen = 0;
         device_seen = 0;
@@ -939,7 +964,7 @@ module vlu_tb;
     end
 
     // Oldest
-    if (rob.size() > 0) begin
+    if (rob.size() > 0 && !oldest_held) begin
       if (oldest_target != rob[0]) begin
         oldest_target = rob[0];
         oldest_wait = int'(model_random(oldest_delay_max + 1));
@@ -1087,6 +1112,14 @@ module vlu_tb;
       if (burst_log_on) begin
         burst_log_vpn.push_back(vpn);
       end
+
+      // Read as: issue reserves at the tail and every reservation leaves as a burst, so the
+      // bursts of a slot take its line-ring entries one after another, across flushes too.
+      if (ring_next[slot] >= 0 && first != ring_next[slot]) begin
+        model_fail($sformatf("burst of %0d lines from line 0x%011h starts at line-ring entry %0d of slot %0d, but the slot's previous burst ended before entry %0d",
+                             lines, req_line_addr, first, slot, ring_next[slot]));
+      end
+      ring_next[slot] = (first + lines) % 64;
       if (alone != null) begin
         if (alone_bursts >= alone.run_lines.size()) begin
           model_fail($sformatf("%s: burst %0d (line 0x%011h, %0d lines), but its runs make only %0d bursts",
@@ -1146,6 +1179,22 @@ module vlu_tb;
       beat_outstanding[serial] = outstanding;
       beats_in_flight++;
     end
+    log_beat();
+  endtask
+
+  task automatic log_beat();
+    beat_record_t record;
+    record.cycle = cycle;
+    record.burst = req_burst;
+    record.slot = int'(req_tag[6]);
+    record.first = int'(req_tag[5:0]);
+    record.lines = int'(req_lines) + 1;
+    record.line_address = longint'(req_line_addr);
+    record.xlat = req_xlat;
+    record.xlat_slot = int'(req_xlat_tag[6]);
+    record.xlat_entry = int'(req_xlat_tag[5:0]);
+    record.vpn = longint'(req_xlat_vpn);
+    beat_log.push_back(record);
   endtask
 
   function automatic int choose_line();
@@ -1154,7 +1203,7 @@ module vlu_tb;
       return -1;
     end
     foreach (line_queue[i]) begin
-      if (line_queue[i].ready <= cycle + 1) begin
+      if (line_queue[i].ready <= cycle + 1 && !line_held[line_queue[i].slot][line_queue[i].entry]) begin
         if (!line_shuffle) begin
           return i;
         end
@@ -1211,7 +1260,11 @@ module vlu_tb;
       credit_open_cycle = cycle + 2;
     end
     grant = credit_open && cycle >= credit_open_cycle &&
-            credit_unused + (credit_on_complete ? beats_in_flight : 0) < credit_limit;
+            credit_unused + (credit_on_complete ? beats_in_flight : 0) < credit_limit &&
+            (!credits_gated || credit_tokens > 0);
+    if (grant && credits_gated) begin
+      credit_tokens--;
+    end
     req_credit <= grant;
 
     // Line return
@@ -2067,6 +2120,8 @@ module vlu_tb;
       end
       run_alone(load, 1'b1);
     end
+
+    response_while_forming();
   endtask
 
   localparam longint unsigned FAULT_REGION = 64'h0000_0BAD_0000;
@@ -2210,6 +2265,8 @@ module vlu_tb;
       endcase
       run_alone(load, 1'b0);
     end
+
+    map_read_at_flush();
   endtask
 
   task automatic test_reorder();
@@ -2296,6 +2353,10 @@ module vlu_tb;
       endcase
     end
     wait_quiet();
+
+    free_lines_after_flush();
+    arrived_lines_at_flush();
+    extract_line_after_flush();
   endtask
 
   task automatic test_credits();
@@ -2354,6 +2415,8 @@ module vlu_tb;
     if (burst_log_vpn.size() != 8) begin
       test_fail($sformatf("%0d bursts sent for two loads of four one-element runs", burst_log_vpn.size()));
     end
+
+    flush_at_request_beat();
   endtask
 
   localparam longint unsigned RING_REGION = 64'h0000_2000_0000;
@@ -2501,6 +2564,8 @@ module vlu_tb;
       queue_load(maker.random_load(1'b0));
     end
     wait_quiet();
+
+    responses_after_core_reset();
   endtask
 
   task automatic test_fabric_reset();
@@ -2749,6 +2814,610 @@ module vlu_tb;
     $display("FIGURE unit_stride_elements_per_cycle %0.4f", rate);
   endtask
 
+  // PROTOCOL CASES
+
+  localparam longint unsigned CASE_REGION = 64'h0000_9100_0000;
+
+  // Searches kept in a class, because module functions are copied into every caller
+  class beat_search;
+
+    function bit line_ready(int slot, int entry);
+      foreach (line_queue[i]) begin
+        if (line_queue[i].slot == slot && line_queue[i].entry == entry && line_queue[i].ready <= cycle) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function int find_burst(longint unsigned line_address, int from);
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].burst && beat_log[i].line_address == line_address) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function int bursts_on_slot(int slot, int from);
+      int count = 0;
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].burst && beat_log[i].slot == slot) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int requests_since(int from);
+      int count = 0;
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].xlat) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int bursts_since(int from);
+      int count = 0;
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].burst) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+  endclass
+
+  beat_search search = new();
+
+  task automatic hold_lines(bit value);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        line_held[slot][entry] = value;
+      end
+    end
+  endtask
+
+  task automatic wait_line_ready(int slot, int entry);
+    int waited = 0;
+    while (!search.line_ready(slot, entry) && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Lets one held line return and waits until it is driven
+  task automatic release_line(int slot, int entry);
+    int waited = 0;
+    line_held[slot][entry] = 1'b0;
+    while (line_pending[slot][entry] && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (line_pending[slot][entry]) begin
+      test_fail($sformatf("the line of entry %0d of slot %0d did not return within 300 cycles of its release", entry, slot));
+    end
+  endtask
+
+  task automatic wait_burst(longint unsigned line_address, int from, output int index);
+    int waited = 0;
+    index = search.find_burst(line_address, from);
+    while (index < 0 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+      index = search.find_burst(line_address, from);
+    end
+  endtask
+
+  task automatic wait_dispatched();
+    while (pending.size() > 0 || offered != null) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_bursts(int from, int count);
+    int waited = 0;
+    while (search.bursts_since(from) < count && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // A load of 64 lines in each slot
+  task automatic fill_both_rings(longint unsigned base, string what);
+    int start;
+    bit seen [2];
+    wait_quiet();
+    start = beat_log.size();
+    queue_load(maker.strided_load(3, base, 64, 64, "every line entry of a slot"));
+    queue_load(maker.strided_load(3, base + 64'h1000, 64, 64, "every line entry of a slot"));
+    wait_quiet();
+    seen[0] = 1'b0;
+    seen[1] = 1'b0;
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (beat_log[i].burst && beat_log[i].lines == 64) begin
+        seen[beat_log[i].slot] = 1'b1;
+      end
+    end
+    if (!seen[0] || !seen[1]) begin
+      test_fail($sformatf("%s: no burst of 64 lines on slot %0d after the flushes", what, seen[0] ? 1 : 0));
+    end
+  endtask
+
+  // Free lines after a flush. A load holds all 64 entries of its slot when it is flushed, and
+  // only the last entry's line comes back, so the slot's next burst must wait at the tail.
+  task automatic free_lines_after_flush();
+    longint unsigned base;
+    int start;
+    int index;
+    int slot;
+    int first;
+
+    wait_quiet();
+    wait_returns();
+    replay_dropped = 1'b0;
+    base = CASE_REGION;
+    hold_lines(1'b1);
+    start = beat_log.size();
+    queue_load(maker.strided_load(3, base, 64, 64, "every line entry, flushed with its lines out"));
+    wait_burst(base >> 6, start, index);
+    if (index < 0 || beat_log[index].lines != 64) begin
+      test_fail("free lines after a flush: the load of 64 lines was not sent as one burst");
+      hold_lines(1'b0);
+      replay_dropped = 1'b1;
+      wait_quiet();
+      return;
+    end
+    slot = beat_log[index].slot;
+    first = beat_log[index].first;
+    request_flush();
+
+    // Last entry back, the other slot free
+    release_line(slot, (first + 63) % 64);
+    for (int entry = 0; entry < 64; entry++) begin
+      line_held[1 - slot][entry] = 1'b0;
+    end
+    start = beat_log.size();
+    queue_load(maker.unit_load(3, base + 64'h1_0000, 8, "one line after a flush"));
+    queue_load(maker.unit_load(3, base + 64'h2_0000, 8, "one line after a flush"));
+    wait_dispatched();
+    wait_cycles(80);
+    if (search.bursts_on_slot(slot, start) != 0) begin
+      model_fail($sformatf("a burst went out on slot %0d after a flush while the old line of line-ring entry %0d, at the tail, was still out",
+                           slot, first));
+    end
+
+    // Every old line back but the first entry's
+    for (int j = 1; j < 63; j++) begin
+      release_line(slot, (first + j) % 64);
+    end
+    wait_cycles(40);
+    if (search.bursts_on_slot(slot, start) != 0) begin
+      model_fail($sformatf("a burst went out on slot %0d with 63 free line-ring entries behind entry %0d, whose old line was still out",
+                           slot, first));
+    end
+    release_line(slot, first);
+    hold_lines(1'b0);
+    wait_quiet();
+    if (search.bursts_on_slot(slot, start) == 0) begin
+      test_fail($sformatf("free lines after a flush: neither one-line load went to slot %0d", slot));
+    end
+    $display("CASE free lines after a flush: slot %0d, tail at entry %0d", slot, first);
+    replay_dropped = 1'b1;
+  endtask
+
+  // Arrived lines at a flush. The second line of a two-line burst returns from one cycle before
+  // to three after the flush, and both rings must then still take a load of 64 lines.
+  task automatic arrived_lines_at_flush();
+    longint unsigned base;
+    int start;
+    int index;
+    int slot;
+    int first;
+    int second;
+    int served;
+
+    replay_dropped = 1'b0;
+    for (int offset = -1; offset <= 3; offset++) begin
+      wait_quiet();
+      wait_returns();
+      base = CASE_REGION + 64'h10_1000 + longint'(offset) * 64'h1000;
+      hold_lines(1'b1);
+      start = beat_log.size();
+      queue_load(maker.unit_load(3, base, 16, "second line back at a flush"));
+      wait_burst(base >> 6, start, index);
+      if (index < 0 || beat_log[index].lines != 2) begin
+        test_fail("arrived lines at a flush: the two-line load was not sent as one burst");
+        hold_lines(1'b0);
+        continue;
+      end
+      slot = beat_log[index].slot;
+      first = beat_log[index].first;
+      second = (first + 1) % 64;
+      wait_line_ready(slot, second);
+
+      // Flush edge minus line edge is the offset
+      @(negedge clk);
+      served = flush_requests + 1;
+      if (offset < 0) begin
+        flush_requests++;
+        wait_cycles(-offset);
+        line_held[slot][second] = 1'b0;
+      end else begin
+        line_held[slot][second] = 1'b0;
+        wait_cycles(offset);
+        flush_requests++;
+      end
+      while (flush_served < served) begin
+        @(negedge clk);
+      end
+      release_line(slot, second);
+      wait_cycles(6);
+      release_line(slot, first);
+      hold_lines(1'b0);
+    end
+    fill_both_rings(CASE_REGION + 64'h20_0000, "arrived lines at a flush");
+    $display("CASE arrived lines at a flush: 5 flushes around the second line's return");
+    replay_dropped = 1'b1;
+  endtask
+
+  // Extract line after a flush. New bursts follow a one-line burst flushed with its line out,
+  // and with 64 of them the last one reuses the flushed entry, so an extract that did not
+  // restart at the tail reads the wrong line.
+  task automatic extract_line_after_flush();
+    longint unsigned base;
+    longint unsigned region;
+    int count;
+    int start;
+    int index;
+    int slot;
+    int entry;
+    int bursts;
+    int place;
+
+    replay_dropped = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      count = round == 0 ? 2 : 64;
+      wait_quiet();
+      wait_returns();
+      region = CASE_REGION + 64'h30_0000 + longint'(round) * 64'h1_0000;
+      hold_lines(1'b1);
+      start = beat_log.size();
+      queue_load(maker.unit_load(3, region, 8, "one line out at a flush"));
+      wait_burst(region >> 6, start, index);
+      if (index < 0) begin
+        test_fail("extract line after a flush: the one-line load sent no burst");
+        hold_lines(1'b0);
+        continue;
+      end
+      slot = beat_log[index].slot;
+      entry = beat_log[index].first;
+      request_flush();
+
+      // One load in each slot, every element in a line of its own
+      start = beat_log.size();
+      for (int i = 0; i < 2; i++) begin
+        base = region + 64'h4000 + longint'(i) * 64'h4000;
+        queue_load(maker.strided_load(3, base, 128, count, $sformatf("%0d one-line bursts after a flush", count)));
+      end
+      wait_bursts(start, 2 * count - 1);
+      release_line(slot, entry);
+      wait_bursts(start, 2 * count);
+      wait_cycles(4);
+      bursts = 0;
+      for (int i = 0; i < 2; i++) begin
+        base = region + 64'h4000 + longint'(i) * 64'h4000;
+        for (int k = count - 1; k >= 0; k--) begin
+          place = search.find_burst((base >> 6) + longint'(2 * k), start);
+          if (place < 0) begin
+            continue;
+          end
+          if (beat_log[place].slot == slot) begin
+            bursts++;
+          end
+          release_line(beat_log[place].slot, beat_log[place].first);
+        end
+      end
+      hold_lines(1'b0);
+      wait_quiet();
+      if (bursts != count) begin
+        test_fail($sformatf("extract line after a flush: %0d bursts of %0d on slot %0d behind the flushed entry %0d",
+                            bursts, count, slot, entry));
+      end
+      $display("CASE extract line after a flush: %0d bursts on slot %0d behind entry %0d", count, slot, entry);
+    end
+    replay_dropped = 1'b1;
+  endtask
+
+  // Flush with a burst in the request register. With credits held back, one credit sends the
+  // first burst and the next page's request rides on its beat. The flush is swept over the
+  // cycles after that credit.
+  task automatic flush_at_request_beat();
+    longint unsigned base;
+    longint unsigned page;
+    int start;
+    int waited;
+    int flush_cycle;
+    bit reached;
+    bit rode;
+    bit ours;
+
+    reached = 1'b0;
+    rode = 1'b0;
+    replay_dropped = 1'b0;
+
+    // Down to four credits
+    wait_quiet();
+    credit_on_complete = 1'b0;
+    credit_limit = 4;
+    queue_load(maker.strided_load(3, CASE_REGION + 64'h48_0000, 4096, 16, "sixteen pages to use up credits"));
+    for (int offset = 0; offset <= 7; offset++) begin
+      wait_quiet();
+      wait_returns();
+      credits_gated = 1'b1;
+      credit_tokens = 0;
+      wait_cycles(4);
+      if (credit_unused > 4) begin
+        test_fail($sformatf("flush at a request beat: %0d credits already held", credit_unused));
+        credits_gated = 1'b0;
+        continue;
+      end
+
+      // Four beats, then no credit
+      credit_tokens = 4 - credit_unused;
+      base = CASE_REGION + 64'h40_0000 + longint'(offset) * 64'h1_0000;
+      page = base >> 12;
+      start = beat_log.size();
+      queue_load(maker.strided_load(3, base, 4096, 8, "flushed around its first burst"));
+      waited = 0;
+      while ((beat_log.size() < start + 4 || xlat_queue.size() > 0) && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+
+      // One credit, then the flush
+      @(negedge clk);
+      credit_tokens = 1;
+      wait_cycles(offset);
+      request_flush();
+      wait_cycles(12);
+      flush_cycle = flush_seen_cycle;
+      credits_gated = 1'b0;
+
+      for (int i = start; i < beat_log.size(); i++) begin
+        ours = (beat_log[i].burst && (beat_log[i].line_address >> 6) - page < 8) ||
+               (beat_log[i].xlat && beat_log[i].vpn - page < 8);
+        if (!ours || beat_log[i].cycle <= flush_cycle) begin
+          continue;
+        end
+
+        // Read as: the registered flush stops every beat that would enter the request register
+        // in its cycle, so a beat seen on the edge after the flush edge left before it.
+        if (beat_log[i].cycle == flush_cycle + 1) begin
+          if (beat_log[i].burst) begin
+            reached = 1'b1;
+            rode = rode || beat_log[i].xlat;
+          end
+        end else if (beat_log[i].xlat) begin
+          model_fail($sformatf("a beat %0d cycles after the flush carries a translation request of the flushed load (page 0x%09h, burst %b)",
+                               beat_log[i].cycle - flush_cycle, beat_log[i].vpn, beat_log[i].burst));
+        end
+      end
+    end
+    wait_quiet();
+    wait_returns();
+    if (!reached) begin
+      test_fail("flush at a request beat: no flush fell while a burst of the flushed load was in the request register");
+    end
+    $display("CASE flush at a request beat: burst in the request register at the flush %0s, translation request on its beat %0s",
+             reached ? "seen" : "not seen", rode ? "seen" : "not seen");
+
+    // Late responses to the flushed loads' requests are no error
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h3, {30'b0, error_xlat_state == 1, error_line_state == 1},
+               "ERROR after responses to requests of flushed loads");
+    fill_both_rings(CASE_REGION + 64'h50_0000, "flush at a request beat");
+    replay_dropped = 1'b1;
+  endtask
+
+  // Responses after a core reset. Requests of both slots are held over a core reset, and new
+  // loads take the same split-list entries while no credit comes. The old responses then return
+  // with a fault, which the unit must drop.
+  task automatic responses_after_core_reset();
+    longint unsigned base;
+    int start;
+    int waited;
+    int old_entries[$];
+    bit reused;
+
+    wait_quiet();
+    wait_returns();
+    replay_dropped = 1'b0;
+    line_extra_min = 0;
+    line_extra_max = 0;
+    xlat_extra_max = 0;
+    base = CASE_REGION + 64'h60_0000;
+
+    // Both split lists start afresh
+    @(negedge clk);
+    assert_core_reset();
+    wait_cycles(6);
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (!core_active) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+
+    xlat_gated = 1'b1;
+    start = beat_log.size();
+    queue_load(maker.unit_load(3, base, 8, "translation held over a core reset"));
+    queue_load(maker.unit_load(3, base + 64'h1_0000, 8, "translation held over a core reset"));
+    waited = 0;
+    while (search.requests_since(start) < 2 && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (beat_log[i].xlat) begin
+        old_entries.push_back(64 * beat_log[i].xlat_slot + beat_log[i].xlat_entry);
+      end
+    end
+    wait_cycles(4);
+
+    @(negedge clk);
+    assert_core_reset();
+    wait_cycles(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (!core_active) begin
+      @(negedge clk);
+    end
+    start = beat_log.size();
+    queue_load(maker.unit_load(3, base + 64'h2_0000, 8, "first page after a core reset"));
+    queue_load(maker.unit_load(3, base + 64'h3_0000, 8, "first page after a core reset"));
+    wait_dispatched();
+    wait_cycles(30);
+
+    // Old responses with a fault, while the new requests wait for credits
+    foreach (xlat_queue[i]) begin
+      if (xlat_queue[i].generation < core_generation) begin
+        xlat_queue[i].corrupt = 1'b1;
+      end
+    end
+    xlat_gated = 1'b0;
+    wait_quiet();
+    wait_returns();
+
+    reused = 1'b0;
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (beat_log[i].xlat) begin
+        foreach (old_entries[j]) begin
+          if (old_entries[j] == 64 * beat_log[i].xlat_slot + beat_log[i].xlat_entry) begin
+            reused = 1'b1;
+          end
+        end
+      end
+    end
+    if (old_entries.size() != 2 || !reused) begin
+      test_fail($sformatf("responses after a core reset: %0d requests held over the reset, and no new request used one of their split-list entries",
+                          old_entries.size()));
+    end
+    $display("CASE responses after a core reset: %0d held requests, entries reused %0s", old_entries.size(), reused ? "yes" : "no");
+
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h3, 32'h2, "ERROR after faulting responses to requests from before a core reset");
+    ahb_write(REG_ERROR, 32'h3);
+    @(negedge clk);
+    error_line_state = 0;
+    error_xlat_state = 0;
+    replay_dropped = 1'b1;
+  endtask
+
+  // Translation response and run forming in one cycle. The second run of the first page lies
+  // one to thirteen groups after the first, so that it forms from well before the response to
+  // well after it.
+  task automatic response_while_forming();
+    vlu_load load;
+    longint unsigned base;
+    int group;
+    int index_code;
+    int vl;
+    int offset;
+
+    for (int variant = 0; variant < 20; variant++) begin
+      index_code = variant < 13 ? 1 : 3;
+      group = variant < 13 ? variant + 1 : variant - 12;
+      vl = 8 * (group + 1);
+      base = CASE_REGION + 64'h70_0000 + longint'(variant) * 64'h1_0000;
+      load = maker.indexed_load(3, index_code, base, vl, $sformatf("two runs in the first page, the second in group %0d", group));
+      load.masked = 1'b1;
+      load.v0 = '0;
+      for (int k = 0; k < vl; k++) begin
+        if (k < 4) begin
+          load.v0[k] = 1'b1;
+          offset = 8 * k;
+        end else if (k >= 8 * group && k < 8 * group + 4) begin
+          load.v0[k] = 1'b1;
+          offset = 'h400 + 8 * (k - 8 * group);
+        end else begin
+          offset = 'h800 + 8 * k;
+        end
+        load.index_value[k] = longint'(offset);
+      end
+      run_alone(load, 1'b1);
+    end
+    $display("CASE response and run forming in one cycle: 20 loads of two runs in one page");
+  endtask
+
+  // Element-map read at a flush. A load whose first page faults is flushed from the response's
+  // edge to nine cycles later, so that one flush meets the read of its marker. A load of vl 0 in
+  // the other slot makes the next load take the flushed load's slot, right after the flush.
+  task automatic map_read_at_flush();
+    longint unsigned page;
+    int start;
+    int waited;
+    int served;
+    int index;
+    int flushed_slot;
+    int same_slot;
+
+    page = (CASE_REGION + 64'h80_0000) >> 12;
+    page_table.set_fault(page, CAUSE_PAGE);
+    page_table.set_fault(page + 2, CAUSE_ACCESS);
+    dispatch_gap_max = 0;
+    same_slot = 0;
+    for (int offset = 0; offset <= 9; offset++) begin
+      wait_quiet();
+      wait_returns();
+      replay_dropped = 1'b0;
+      oldest_held = 1'b1;
+      xlat_gated = 1'b1;
+      start = beat_log.size();
+      queue_load(maker.unit_load(2, page << 12, 16, "first page faults, flushed after the response"));
+      queue_load(maker.unit_load(3, (page + 1) << 12, 0, "vl 0 in the other slot"));
+      waited = 0;
+      while ((search.requests_since(start) == 0 || xlat_queue.size() == 0 || xlat_queue[0].ready > cycle) && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+
+      // Flush edge minus response edge is the offset
+      @(negedge clk);
+      served = flush_requests + 1;
+      xlat_gated = 1'b0;
+      wait_cycles(offset);
+      flush_requests++;
+      while (flush_served < served) begin
+        @(negedge clk);
+      end
+      queue_load(maker.unit_load(3, ((page + 2) << 12) - 5 * 8, 16, "access fault at element 5 after a flushed fault"));
+      wait_cycles(2);
+      oldest_held = 1'b0;
+      replay_dropped = 1'b1;
+      wait_quiet();
+
+      flushed_slot = -1;
+      for (int i = start; i < beat_log.size(); i++) begin
+        if (beat_log[i].xlat && beat_log[i].vpn == page && flushed_slot < 0) begin
+          flushed_slot = beat_log[i].xlat_slot;
+        end
+      end
+      index = search.find_burst((((page + 2) << 12) - 5 * 8) >> 6, start);
+      if (index >= 0 && beat_log[index].slot == flushed_slot) begin
+        same_slot++;
+      end
+    end
+    if (same_slot == 0) begin
+      test_fail("element-map read at a flush: the load after the flush never took the flushed load's slot");
+    end
+    $display("CASE element-map read at a flush: next load in the flushed load's slot in %0d of 10 flushes", same_slot);
+  endtask
+
   // PROGRAM
 
   initial begin
@@ -2767,11 +3436,14 @@ module vlu_tb;
       for (int slot = 0; slot < 2; slot++) begin
         line_pending[slot][t] = 1'b0;
         xlat_pending[slot][t] = 1'b0;
+        line_held[slot][t] = 1'b0;
       end
     end
     offered = null;
     oldest_target = null;
     retire_target = null;
+    ring_next[0] = -1;
+    ring_next[1] = -1;
     $display("TEST %s seed %0d", test_name, seed);
 
     initial_reset();
