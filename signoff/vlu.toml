@@ -81,10 +81,10 @@ reason = "STATUS and ERROR snapshot, held while its request is up and taken in t
 
 [[allow]]
 what = "constant_output"
-names = ["ahb_hresp", "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "the subordinate never signals an error, and these read-data bits are zero in every register, ID included, as the interface note's register table gives"
+names = ["ahb_hresp"]
+reason = "the subordinate never signals an error, as the interface note states"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[1:0]", "ahb_hwdata[31:3]"]
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "only word accesses are decoded, NONSEQ and SEQ start alike, and only the low three bits of any register are writable"
