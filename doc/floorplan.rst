@@ -231,6 +231,91 @@ Clocking plan
 - ``hclk`` enters on the south edge within 12 um of the corner. Its 164 registers centre at
   (17.6, 7.8) um beside the pin, so it gets a small tree of its own and no trunk.
 
+Clock tree and routing
+----------------------
+
+Three more stages follow placement, each from the database of the one before, and a check of our
+own judges the clock tree on the latest of them.
+
+================ ============================== ================================================
+Stage            Script                         Writes
+================ ============================== ================================================
+Clock tree       ``flow/cts.tcl``               ``4_cts``
+Routing          ``flow/route.tcl``             ``5_1_global.odb`` after global routing, then
+                                                ``5_route``
+Finish           ``flow/finish.tcl``            ``6_final`` as database, DEF, netlist and GDS
+Clock check      ``scripts/clock_tree.tcl``     verdicts and a figure line, exit 1 on a miss
+================ ============================== ================================================
+
+Clock tree
+~~~~~~~~~~
+
+- Before the tree every port but the clocks and ``scan_en`` gets a buffer (1,727 in all), because
+  sign-off wants one between each switching port and its logic, and placement had left 143 ports
+  wired straight into logic. The buffer at each port is kept from later repair, which had taken
+  out the one on ``hresetn``. The port buffers cost about 20 ps of worst setup slack after routing.
+- Three BUFx16f buffers form the trunk: one beside the ``clk`` pin, one where the west channel meets
+  the channel between the index buffers (6.6, 107.6), and the root at the centre of the sinks,
+  (66.4, 98.5) on the current netlist. They are locked before the tree is built, because the tree
+  builder otherwise pulls every buffer it finds on the net to the centre.
+- The tree below the root is built of SLVT buffers with a skew limit of 40 ps. The builder balances
+  the five clock gates (257 to 589 registers each) against the rest of the tree. Built as separate
+  trees, the gated registers came about 200 ps after the others.
+- The 24 memory clock pins come off ``clk`` before the tree. Afterwards each memory gets a BUFx12f
+  of its own beside its pins, driven from the net above the nearest leaf that no clock gate stands
+  behind. A memory clock pin loads 25 fF, as much as fifty flops, and memories hung directly on a
+  leaf arrived up to 60 ps after the flops.
+- The trunk and every tree net above the leaves keep double spacing on M4 to M7. The kit's width
+  table has no double width, so the router wrote double-width wires as taper and we dropped it.
+- With the tree built the constraints are read again, so that the port budgets follow the mean
+  arrival. Setup is repaired at SS and hold at FF with 10 ps of margin, and again on the global
+  routes. ``scan_en`` stays free during repair, so that the shift paths get their hold buffers too.
+
+The check measures every register clock pin of ``clk`` and every memory clock pin at SS, on the
+placement estimate before routing and on extracted wires after it. Each sink counts with its
+arrival midway between early and late, so that the derates of the constraints do not count as
+skew. A sink without a clock fails the check. The case ``tests/cases/clock_tree_bad`` cuts a fault
+queue off the clock and puts eight small buffers ahead of one leaf, and the check must fail on
+sinks, insertion and skew.
+
+Routing
+~~~~~~~
+
+- Signals route on M2 to M7, with a quarter of every layer held back in global routing.
+- The line banks' pins stand three M4 tracks apart. The router first reached them with vias, whose
+  M5 landings collided along the pin column, and it stopped with 2,833 violations there. M5 is now
+  blocked over each bank's pin edge and halo, so that the pins are reached on M4, and detailed
+  routing closes.
+- Detailed routing starts only when setup misses by at most 30 ps on the global routes.
+- The kit's technology LEF has no antenna rules and the library has no diode, so the antenna checks
+  find nothing. A finding would be cured with metal bridges.
+- Filler cells of all three thresholds close the rows. Decap cells are left out, because placed
+  after routing they can break spacing to the wires. KLayout merges the GDS with the platform's
+  layer map, and the memories, which have no layout in the kit, stay empty.
+
+Figures on the current netlist:
+
+=================================== ============ ============ ============ ============
+Figure                              Clock tree   Global route Routed       Final
+=================================== ============ ============ ============ ============
+Worst setup slack at SS             +28.8 ps     +22.6 ps     +36.9 ps     +36.9 ps
+Worst hold slack at FF              +9.9 ps      +10.0 ps     +6.7 ps      +6.7 ps
+Insertion delay (clock check)       268.2 ps                  255.6 ps     255.6 ps
+Skew over all sinks (clock check)   19.0 ps                   22.9 ps      22.9 ps
+Hold buffers added                  5,272        1,681
+Utilization                         54.5%        55.1%        55.1%        55.1%
+Gcell edges over real capacity                   0
+Router violations                                             0            0
+Run time on four threads            79 s         74 s in all               44 s
+=================================== ============ ============ ============ ============
+
+Every total negative slack is zero after repair. Before it, the tree left setup at -54.6 ps on one
+endpoint and hold at -45.7 ps, worst at the line banks' inputs (50 ps of hold) and the input
+registers. Global routing ends with 12 gcell edges over their reduced capacity and none over the
+real one. Detailed routing reaches zero violations in its seventh pass (28 s), with 552 mm of
+signal wire and 779,721 vias. The clock check reads the placement estimate at the clock tree and
+extraction after routing.
+
 Running the flow
 ----------------
 

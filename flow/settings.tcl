@@ -28,6 +28,17 @@ foreach macro $macro_cells {
   lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
 }
 
+# The kit also ships an RVT SIMPLE library of 2025 whose cells repeat those of 2021, so only the
+# 2021 and 2022 views are read.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  set pattern asap7sc7p5t_*_${vt}_FF_nldm_2\[12\]*.lib*
+  lappend fast_libs {*}[lsort [glob $platform_dir/lib/NLDM/$pattern]]
+}
+foreach macro $macro_cells {
+  lappend fast_libs $platform_dir/lib/NLDM/$macro.lib
+}
+
 # Scan flops are placed by the scan swap only, and the weak xp sizes stay barred as in synthesis.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
@@ -44,6 +55,50 @@ proc load_stage {odb} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use_cells
+}
+
+# From the clock tree on, setup is repaired at SS and hold at FF in one session. The memories have
+# typical views only, so both corners read the same ones.
+proc load_corners {odb} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $odb
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
+  read_constraints
+}
+
+# Port budgets count from the mean clock arrival once the tree stands, so the constraints are read
+# again whenever the tree or its parasitics change.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc report_stage {name} {
+  report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 \
+    -format full_clock_expanded > $::report_dir/${name}_setup.rpt
+  report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 20 \
+    -format full_clock_expanded > $::report_dir/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::report_dir/${name}_electrical.rpt
+  puts "$name setup (SS):"
+  report_worst_slack -max
+  report_tns -max
+  puts "$name hold (FF):"
+  report_worst_slack -min
+  report_tns -min
+  report_clock_latency -clock clk
+  report_design_area
 }
 
 proc save_stage {name} {
@@ -135,3 +190,35 @@ set spare_status_anchor {u_config.*status*}
 set scan_chains 16
 set scan_fabric_chain 15      ;# the constraints give chain 15 the fabric clock
 set scan_enable scan_en
+
+# CLOCK TREE
+# The trunk runs from the clk pin up the west channel and east through the channel between the index
+# buffers. Its last buffer stands at the centre of the clk sinks, found when the tree is built.
+set trunk_points {{6.6 9.0} {6.6 107.6}}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set memory_buffer_gap 1.0     ;# um beyond the halo, in the hold strip
+set tree_max_skew 40          ;# ps, half the budget, the rest kept for routing
+set clock_estimate_layer M5   ;# the platform's clock wire value is 2.7 times that of M5
+set clock_rule vlu_clock
+set clock_rule_spacing *2     ;# the kit's width table has no double width, so spacing alone
+set insertion_limit 350       ;# ps, over every sink of clk at SS
+set skew_limit 80
+
+# TIMING REPAIR
+set hold_margin 10            ;# ps at FF, repaired again on the global routes
+set setup_margin 0
+
+# GLOBAL AND DETAILED ROUTING
+set routing_adjustment 0.25
+set pin_edge_macros {fakeregfile_128x64}
+set pin_edge_cover 0.1        ;# um of M5 blocked over the pins, inside the macro edge
+set route_slack_floor 30      ;# ps, the largest setup miss on global routes that goes on to detail
+set route_end_iteration 64
+
+# FINISH
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set extraction_rules $platform_dir/rcx_patterns.rules
+set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set gds_allow_empty {fake.*}  ;# the memories have no layout in the kit
