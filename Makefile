@@ -39,7 +39,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early \
   check-floorplan check-floorplan-bad check-scan check-scan-bad check-known check-known-bad check-cells \
-  check-cells-bad checks ci signoff clean FORCE
+  check-cells-bad check-clock check-clock-bad checks ci signoff clean FORCE
 
 all: synth equiv layout equiv-place
 
@@ -114,7 +114,7 @@ $(eval $(call layout_stage,route,5_route,build/layout/4_cts.odb))
 $(eval $(call layout_stage,finish,6_final,build/layout/5_route.odb))
 
 build/layout/3_place.def build/layout/3_place.v: build/layout/3_place.odb
-build/layout/6_final.def build/layout/6_final.gds: build/layout/6_final.odb
+build/layout/6_final.def build/layout/6_final.gds build/layout/6_final.v: build/layout/6_final.odb
 
 floorplan: build/layout/2_pdn.odb
 place: build/layout/3_place.odb
@@ -231,7 +231,23 @@ signoff-early: build/layout/3_place.def
 
 ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks
 
-signoff: all checks
+# CLOCK TREE
+# Insertion delay and skew of clk over every sink, the memories' clock pins included, on the routed
+# design; the bad case moves one memory off the tree and delays one leaf.
+check-clock: build/layout/6_final.odb
+	$(call run_logged,VLU_CLOCK_LAYOUT=build/layout/6_final.odb $(call PNR,scripts/clock_tree.tcl),build/layout/clock_tree.log)
+	tail -n 1 build/layout/clock_tree.log
+
+check-clock-bad: build/layout/4_cts.odb
+	$(call run_logged,$(call PNR,tests/cases/clock_tree_bad/damage.tcl),build/layout/bad/clock_damage.log)
+	if VLU_CLOCK_LAYOUT=build/layout/bad/4_cts.odb $(call PNR,scripts/clock_tree.tcl) \
+	  > build/layout/bad/clock_tree.log 2>&1; then echo "the check passed a damaged tree"; exit 1; fi
+	while read -r line; do grep -q "^$$line" build/layout/bad/clock_tree.log || \
+	  { echo "missing: $$line"; exit 1; }; done < tests/cases/clock_tree_bad/expected.txt
+	echo "clock-tree check fails the damaged tree as expected"
+
+signoff: all checks check-clock check-clock-bad
+	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
 	signoff run signoff/vlu.toml -j $(THREADS)
 
 clean:
