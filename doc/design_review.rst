@@ -87,8 +87,8 @@ Review of the plan
        keep the shifted pattern through reset.
      - minor
      - ``vlu_clock_gate`` is open while its domain's reset is asserted.
-     - the four-state run from X, and the scan-shift simulation followed by reset and one load
-       (both open until the scan chains are stitched)
+     - ``make check-known`` (four states from power-up) and ``make check-scan`` (every chain
+       shifted, then reset and a CONTROL read); a load after the scan reset is not run yet
    * - B1
      - The 16 macros have 1,400 to 1,900 input pins with 50 ps of hold, which may need 500 to
        700 um2 of buffers beside their pin edges.
@@ -96,19 +96,22 @@ Review of the plan
      - Utilization is measured on the placed design before the clock tree, with scan flops,
        spares, taps and macros; rows are left at every SRAM pin edge and about 7 um between the
        bank columns. The final utilization is reported too.
-     - the floorplan check script on the placed design
+     - the floorplan check on the placed design (52.1%); 54.8% final with the tree and hold
+       buffers, in the whole sign-off run
    * - B2
      - An AND2x2 spare 25 um from the issue net costs 65 to 94 ps at SS, more than 60 ps of slack.
      - serious
      - A spare group is placed beside the splitter's issue register, and the issue path keeps at
        least 100 ps of setup slack at SS in the base.
-     - the placed timing report of the issue path; the respin run under its own configuration
+     - the placed timing report of the issue path (146.7 ps at the worst queue bit); the respin
+       run under its own configuration (open until the respin lands)
    * - B3
      - The command's insertion delay and skew count only registers and leave out SRAM clock pins.
      - not adopted in the limits
      - Our own clock-tree script measures insertion (at most 350 ps) and skew (at most 80 ps) over
        every sink, SRAM clock pins included.
-     - the clock-tree script (open until the clock tree is built)
+     - ``scripts/clock_tree.tcl`` in ``make signoff``: 254.1 ps and 20.5 ps on the routed design,
+       and its bad case fails
    * - B4
      - ``cells = 100000`` is twice the planned size.
      - not adopted
@@ -119,7 +122,7 @@ Review of the plan
      - IR drop was judged at the typical corner.
      - minor
      - ``[power] corner = "SS"`` in the locked limits.
-     - ``ir_drop_pct`` in the full sign-off run (open until routing)
+     - ``ir_drop_pct`` in the whole sign-off run: 2.82% at SS
 
 Review of the specification
 ---------------------------

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run that decided something; its record is named in the last column. Slacks are at
-SS in ``func``; hold and DRC are filled in once the stages exist.
+Each row is one run that decided something; its record is named in the last column. Setup slacks are
+at SS in ``func``, hold at FF.
 
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC Area (um2)    Record
@@ -14,6 +14,7 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``fb27bca`` bench         n/a              n/a      n/a      n/a  n/a      n/a n/a           02-workload-front-end
 ``8dedec2`` placement     60,304           +43.1    0        n/a  n/a      n/a about 15,400  03-placement
 ``79339f6`` placement     60,199           -28.9    -28.9    n/a  n/a      n/a 15,456        03-placement
+``79339f6`` sign-off      60,199           +58.0    0        +7.9 not read 0   10,288+5,795  05-first-full-signoff
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,

@@ -11,40 +11,48 @@ metal-only respin, and an AHB-Lite configuration port on its own 400 MHz clock.
 
 The picture is the placed design of commit `79339f6` (core 140.67 x 210.87 um).
 
-**Status: not signed off.** The design is placed; clock tree, routing and the full sign-off run
-are still open.
+**Status: not signed off.** The first whole sign-off run on the routed database passed 25 checks
+and failed three (`structure`, `electrical`, `record`); the first two are fixed in the committed
+configuration and layout scripts but not yet proven by a whole run, and the open items stand in
+[signoff/pending](signoff/pending). RTL freeze is not declared yet, because the spare cells fall
+under 2% of the routed cell area.
 
 ## Targets and results
 
+Figures come from the whole sign-off run on the routed database of the RTL at `79339f6` with the
+configuration of `341ecdb` ([record](runs/05-first-full-signoff.rst)) unless the last column
+names another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz, 35 ps uncertainty, OCV | -28.9 ps worst, one endpoint, ideal clocks | placement, `79339f6` |
-| Hold at FF | 8 ps uncertainty | not run | open |
-| Fabric clock and scan shift | 400 MHz, 100 MHz | constrained; timed only at placement | placement, `79339f6` |
-| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | not run | open |
-| Port budgets | as locked | SDC check passes | early sign-off, `74cfcda` |
-| Outline | 1.5:1 at 52% | 140.67 x 210.87 um, 52.1% | floorplan check, `79339f6` |
-| Signal layers | M1 to M7 | M2 to M7 set; routing not run | floorplan check |
-| Static IR drop per rail | at most 3% at SS | 7.4 mV (1.2%), estimate at placement | placement, `79339f6` |
-| SLVT share | at most 32% of cells | 2.8% | synthesis, `79339f6` |
-| Spare cells | 2% of cell area, within 25 um | 2.0%, 21.9 um | floorplan check, `79339f6` |
-| Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | bench `workload`, `fb27bca` |
-| Size | about 50,000 cells, LANES 6 to 8 | 60,199 cells at LANES 8 | synthesis, `79339f6` |
-| Bench | every run passes | 12 of 12 | sign-off `bench`, `fb27bca` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | sign-off `mutants`, `4f2a6ce` |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage`, `fb27bca` |
-| Equivalence | placed netlist equal to RTL | proved | `make equiv-place`, `74cfcda` |
+| Core clock, setup | 850 MHz at SS, 35 ps uncertainty, 5% OCV | +58.0 ps worst (func, SS) | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | +7.9 ps worst (FF) | sign-off `slack` |
+| Fabric clock and scan shift | 400 MHz, 100 MHz | met in both modes at SS, TT, FF | sign-off `slack` |
+| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | 254.1 ps, 20.5 ps over 11,138 sinks with the SRAM clock pins | `scripts/clock_tree.tcl` |
+| Port budgets | as locked | pass; port skew 10.8 ps | sign-off `sdc`, `clocks` |
+| Outline | 1.5:1 at 52% | 140.67 x 210.87 um core, 52.1% placed, 54.8% final | floorplan check, `79339f6` |
+| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | sign-off `routing`, `drc` |
+| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM | 2.82% (17.75 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 5.1% | `check-cells` on the routed netlist |
+| Spare cells | 2% of cell area, within 25 um | **1.84%** (open), 21.9 um | `check-cells`, floorplan check |
+| Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | sign-off `goals` |
+| Size | about 50,000 cells, LANES 6 to 8 | 60,199 cells at LANES 8 | sign-off `size` |
+| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.9%, 99.9% | sign-off `coverage` |
+| Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl` |
+| DRC, LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
 
-Run records and the run table are in [runs/](runs/index.rst). No full sign-off run has been made
-yet, so `signoff/pending` does not exist; the open items are the rows above marked open.
+Run records and the run table are in [runs/](runs/index.rst).
 
 ## Use
 
 The test command is `make ci`, which CI runs on a clean clone through `.ci/run`. It runs the
-sign-off command's function checks, synthesis, the layout flow through placement, equivalence of
-the placed netlist, the early sign-off and the floorplan check. `make signoff` builds every stage
-and runs the whole sign-off; it fails until the clock tree and routing stages exist. `make model`
-runs the protocol models.
+sign-off command's function checks with coverage and mutants, synthesis, the layout flow through
+placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and our own
+scan-shift, known-output and cell-mix checks, each with its bad input. `make signoff` builds every
+stage to GDS, runs our clock-tree and cell-mix checks on the routed design and then the whole
+sign-off. `make model` runs the protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis,
 place-and-route, simulation and equivalence tools, which [tools/](tools/README.rst) names with
