@@ -23,5 +23,5 @@ SIM_NETLIST = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify -f $
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down.
 EQUIV_VERSION := $(shell eqcheck --version)
-EQUIV = tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) $(4) && \
-  (cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1)
+EQUIV = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4) && \
+  (cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > equiv.out 2>&1)
