@@ -69,23 +69,23 @@ $(REFERENCE): build/equiv/reference/inputs.sha256
 	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(RTL_FILES)),$(@D)/reference.log)
 
 build/equiv/synth/inputs.sha256: build/synth/$(TOP).v $(REFERENCE) FORCE
-	$(call stamp,build/synth/$(TOP).v $(REFERENCE) tools/eqcheck_job.tcl,$(EQUIV_VERSION))
+	$(call stamp,build/synth/$(TOP).v $(REFERENCE) tools/equiv_job.tcl,$(EQUIV_VERSION))
 
 build/equiv/synth/passed: build/equiv/synth/inputs.sha256
 	$(call EQUIV,$(@D),$(REFERENCE),build/synth/$(TOP).v,build/synth/stages) || \
-	  { tail -n 5 $(@D)/eqcheck.out; exit 1; }
-	tail -n 1 $(@D)/eqcheck.out
+	  { tail -n 5 $(@D)/equiv.out; exit 1; }
+	tail -n 1 $(@D)/equiv.out
 	touch $@
 
 equiv-place: build/equiv/place/passed
 
 build/equiv/place/inputs.sha256: build/layout/3_place.v $(REFERENCE) FORCE
-	$(call stamp,build/layout/3_place.v $(REFERENCE) tools/eqcheck_job.tcl,$(EQUIV_VERSION))
+	$(call stamp,build/layout/3_place.v $(REFERENCE) tools/equiv_job.tcl,$(EQUIV_VERSION))
 
 build/equiv/place/passed: build/equiv/place/inputs.sha256
 	$(call EQUIV,$(@D),$(REFERENCE),build/layout/3_place.v,build/synth/stages) || \
-	  { tail -n 5 $(@D)/eqcheck.out; exit 1; }
-	tail -n 1 $(@D)/eqcheck.out
+	  { tail -n 5 $(@D)/equiv.out; exit 1; }
+	tail -n 1 $(@D)/equiv.out
 	touch $@
 
 # LAYOUT
