@@ -221,9 +221,9 @@ Clocking plan
 -------------
 
 - ``clk`` enters on the west edge within 12 um of the southwest corner. Its 10,155 flops and the
-  16 memory clock pins centre at (63.6, 97.7) um.
+  24 memory clock pins (each line bank has a read and a write clock) centre at (63.6, 97.7) um.
 - The trunk runs north up the west channel to the channel between the index buffers and then east
-  through it to that centre, about 160 um on M6 and M7 at double width and spacing. The tree is
+  through it to that centre, about 160 um on M6 and M7 at double spacing, because the kit's width table has no double width. The tree is
   built from the end of the trunk.
 - The memory clock pins hang on the register tree, not on a tree of their own, so that memories and
   flops are clocked together. The design review allows 350 ps of insertion and 80 ps of skew over
@@ -315,6 +315,10 @@ registers. Global routing ends with 12 gcell edges over their reduced capacity a
 real one. Detailed routing reaches zero violations in its seventh pass (28 s), with 552 mm of
 signal wire and 779,721 vias. The clock check reads the placement estimate at the clock tree and
 extraction after routing.
+
+On the final layout, sign-off's placement, electrical, slack, routing and clocks checks pass. On its
+own extraction it reads +54.7 ps of setup at SS, +7.2 ps of hold at FF, a mean register latency of
+242 ps at SS and 21.6 ps of skew.
 
 Running the flow
 ----------------
