@@ -16,7 +16,7 @@ package vlu_pkg;
   localparam int FAULT_RING_BITS = 5;
 
   // SPARE CELLS
-  localparam int SPARE_CORE_GROUPS = 238;   // on clk, spread over the core
+  localparam int SPARE_CORE_GROUPS = 274;   // on clk, spread over the core
   localparam int SPARE_FABRIC_GROUPS = 8;   // on hclk, around the configuration unit
 
   // LOAD KINDS
