@@ -13,10 +13,10 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS) $(1)
 # SIMULATION
 # $(call SIM,FILE_LIST,TOP,PLUSARGS)
 SIM_VERSION := $(shell poppy --version)
-SIM = poppy sim --threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2) $(3)
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2) $(3)
 # $(call SIM_NETLIST,FILE_LIST,TOP,PLUSARGS) runs a netlist from X on the kit's cell models, without
 # their timing.
-SIM_NETLIST = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2) $(3)
+SIM_NETLIST = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2) $(3)
 
 # EQUIVALENCE
 # $(call EQUIV,JOB_DIR,REFERENCE,NETLIST,STAGES)
