@@ -38,8 +38,9 @@ endef
 run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early \
-  check-floorplan check-floorplan-bad check-scan check-scan-bad check-known check-known-bad check-cells \
-  check-cells-bad check-clock check-clock-bad checks ci signoff clean FORCE
+  check-floorplan check-floorplan-bad check-scan check-scan-final check-scan-bad check-scan-load-bad \
+  check-known check-known-bad check-cells check-cells-bad check-clock check-clock-bad checks ci signoff \
+  clean FORCE
 
 all: synth equiv layout equiv-place
 
@@ -152,27 +153,37 @@ done < $(strip $(2))/expected.txt; \
 grep '^FAIL' $(3) | sed 's/^/  /'; echo "the check fails the bad input $(strip $(2)) as expected"
 endef
 
-# $(call scan_shift,NETLIST,DIR)
-# The kit models RVT cells only, so the LVT and SLVT models are renamed copies made at run time.
+# $(call scan_shift,NETLIST,DIR,REPORT)
+# The kit models RVT cells only, so the LVT and SLVT models are renamed copies made at run time. The
+# empty models are renamed too, because the routed netlist has fillers of every threshold.
 scan_shift = mkdir -p $(2)/cells && status=0 && ( \
-  for vt in L SL; do for model in $(CELL_MODELS)/asap7sc7p5t_*.v; do \
+  for vt in L SL; do for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(2)/cells/$${vt}_$$(basename $$model) || exit 1; \
   done; done && \
-  python3 scripts/scan_chains.py $(1) $(2)/scan_chain_pkg.sv \
-    $$(test -e $(SCAN_REPORT) && echo --report $(SCAN_REPORT)) && \
+  python3 scripts/scan_chains.py $(1) $(2)/scan_chain_pkg.sv $$(test -e $(3) && echo --report $(3)) && \
   printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(2)/cells/*.v $(MACROS:%=sim/%.sv) \
     $(2)/scan_chain_pkg.sv $(1) scripts/scan_shift_tb.sv > $(2)/files.f && \
   timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,$(2)/files.f,scan_shift_tb) ) > $(2)/run.log 2>&1 || status=$$?; \
   python3 scripts/check_result.py scan_shift $(2)/run.log $$status
 
 check-scan: build/layout/3_place.v
-	@$(call scan_shift,build/layout/3_place.v,build/checks/scan)
+	@$(call scan_shift,build/layout/3_place.v,build/checks/scan,$(SCAN_REPORT))
+
+# The routed netlist adds the clock tree and the hold and repair buffers to the chains.
+check-scan-final: build/layout/6_final.v
+	@$(call scan_shift,build/layout/6_final.v,build/checks/scan_final,$(SCAN_REPORT))
 
 check-scan-bad: build/layout/3_place.v
 	mkdir -p build/checks/scan_bad
 	python3 tests/cases/scan_chain_bad/damage.py build/layout/3_place.v build/checks/scan_bad/vlu.v
-	@$(call expect_failure,$(call scan_shift,build/checks/scan_bad/vlu.v,build/checks/scan_bad),\
+	@$(call expect_failure,$(call scan_shift,build/checks/scan_bad/vlu.v,build/checks/scan_bad,$(SCAN_REPORT)),\
 	  tests/cases/scan_chain_bad,build/checks/scan_bad/check.log)
+
+check-scan-load-bad: build/layout/3_place.v
+	mkdir -p build/checks/scan_load_bad
+	python3 tests/cases/scan_load_bad/damage.py build/layout/3_place.v build/checks/scan_load_bad/vlu.v
+	@$(call expect_failure,$(call scan_shift,build/checks/scan_load_bad/vlu.v,build/checks/scan_load_bad,$(SCAN_REPORT)),\
+	  tests/cases/scan_load_bad,build/checks/scan_load_bad/check.log)
 
 # $(call known_outputs,DIR,RTL_FILES)
 known_outputs = mkdir -p $(1) && status=0 && ( \
@@ -200,7 +211,7 @@ check-cells-bad:
 	@$(call expect_failure,python3 scripts/cell_mix.py tests/cases/cell_mix_bad/vlu.v --lib $(SLOW_LIBS) \
 	  --lef $(KIT_LEFS),tests/cases/cell_mix_bad,build/checks/cells_bad/check.log)
 
-checks: check-scan check-scan-bad check-known check-known-bad check-cells check-cells-bad
+checks: check-scan check-scan-bad check-scan-load-bad check-known check-known-bad check-cells check-cells-bad
 
 # MODEL AND BENCH
 model:
@@ -246,7 +257,7 @@ check-clock-bad: build/layout/4_cts.odb
 	  { echo "missing: $$line"; exit 1; }; done < tests/cases/clock_tree_bad/expected.txt
 	echo "clock-tree check fails the damaged tree as expected"
 
-signoff: all checks check-clock check-clock-bad
+signoff: all check-floorplan check-floorplan-bad checks check-scan-final check-clock check-clock-bad
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
 	signoff run signoff/vlu.toml -j $(THREADS)
 

@@ -31,6 +31,11 @@ def is_scan_flop(cell):
     return cell.startswith('SDF')
 
 
+# Repair after the clock tree also uses the kit's clock inverters (CKINVDC) as data buffers.
+BUFFERS = ('BUF', 'HB')
+INVERTERS = ('INV', 'CKINVDC')
+
+
 # From a net through buffers and inverters to the scan inputs and ports that it reaches
 def reach(net, cells, sinks, aliases):
     found = []
@@ -50,8 +55,8 @@ def reach(net, cells, sinks, aliases):
             cell, pins = cells[name]
             if is_scan_flop(cell) and pin == 'SI':
                 found.append((name, inversions))
-            elif cell.startswith(('BUF', 'HB', 'INV')) and pin == 'A' and 'Y' in pins:
-                pending.append((pins['Y'], inversions + cell.startswith('INV')))
+            elif cell.startswith(BUFFERS + INVERTERS) and pin == 'A' and 'Y' in pins:
+                pending.append((pins['Y'], inversions + cell.startswith(INVERTERS)))
     return found, ports
 
 
@@ -122,7 +127,7 @@ def main():
         on_chains += len(flops)
         length = lengths.get(chain, len(flops))
         extra = inversions - len(flops)
-        expected.append((length, (length + extra) % 2))
+        expected.append((length, (length + extra) % 2, complete))
         state = 'complete' if complete else 'broken'
         print(f'chain {chain}: {len(flops)} flops traced ({state}), {length} expected, '
               f'{extra} inverters between flops')
@@ -133,10 +138,12 @@ def main():
     with open(arguments.package, 'w') as package:
         package.write('package scan_chain_pkg;\n\n')
         package.write(f'  localparam int CHAINS = {CHAINS};\n')
-        values = ', '.join(str(length) for length, parity in expected)
+        values = ', '.join(str(length) for length, parity, complete in expected)
         package.write(f'  localparam int LENGTH [CHAINS] = \'{{{values}}};\n')
-        values = ', '.join(str(parity) for length, parity in expected)
-        package.write(f'  localparam bit INVERTS [CHAINS] = \'{{{values}}};\n\n')
+        values = ', '.join(str(parity) for length, parity, complete in expected)
+        package.write(f'  localparam bit INVERTS [CHAINS] = \'{{{values}}};\n')
+        values = ', '.join(str(int(complete)) for length, parity, complete in expected)
+        package.write(f'  localparam bit TRACED [CHAINS] = \'{{{values}}};\n\n')
         package.write('endpackage\n')
 
 
