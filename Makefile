@@ -37,12 +37,12 @@ endef
 # $(call run_logged,COMMAND,LOG) keeps the tool's output in the log and shows its end on a failure.
 run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
-.PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early \
+.PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early views \
   check-floorplan check-floorplan-bad check-scan check-scan-final check-scan-bad check-scan-load-bad \
   check-known check-known-bad check-cells check-cells-bad check-clock check-clock-bad checks ci signoff \
   clean FORCE
 
-all: synth equiv layout equiv-place
+all: synth equiv layout equiv-place views
 
 # SYNTHESIS
 SYNTH_INPUTS = design.json $(RTL_FILES) constraints/vlu_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl \
@@ -95,7 +95,7 @@ export VLU_NETLIST := build/synth/$(TOP).v
 export VLU_SDC := constraints/vlu_func.sdc
 export VLU_LAYOUT_DIR := build/layout
 LAYOUT_STAGES := floorplan pdn place cts route finish
-LAYOUT_INPUTS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) constraints/vlu_func.sdc \
+LAYOUT_INPUTS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flow/*.tcl)) constraints/vlu_func.sdc \
   /opt/signoff/sdc.tcl
 
 # $(call layout_stage,NAME,RESULT,UPSTREAM)
@@ -120,6 +120,26 @@ build/layout/6_final.def build/layout/6_final.gds build/layout/6_final.v: build/
 floorplan: build/layout/2_pdn.odb
 place: build/layout/3_place.odb
 layout: build/layout/6_final.def build/layout/6_final.gds
+
+# VIEWS
+# One session of the router a corner, on the final database, because with both corners loaded the
+# fast model takes the slow clock-to-output. The slow session also writes the LEF abstract, the SPEF
+# and the constraints for integration.
+VIEWS_INPUTS = build/layout/6_final.odb flow/views.tcl flow/settings.tcl constraints/vlu_views.sdc \
+  constraints/vlu_func.sdc /opt/signoff/sdc.tcl
+
+views: build/layout/views/vlu_ss.lib build/layout/views/vlu_ff.lib
+
+build/layout/views/inputs.sha256: build/layout/6_final.odb FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION))
+
+build/layout/views/vlu_ss.lib: build/layout/views/inputs.sha256
+	$(call run_logged,VLU_VIEWS_CORNER=slow $(call PNR,flow/views.tcl),build/layout/views/slow.log)
+
+build/layout/views/vlu_ff.lib: build/layout/views/inputs.sha256
+	$(call run_logged,VLU_VIEWS_CORNER=fast $(call PNR,flow/views.tcl),build/layout/views/fast.log)
+
+build/layout/views/vlu.lef build/layout/views/vlu.spef build/layout/views/vlu.sdc: build/layout/views/vlu_ss.lib
 
 check-floorplan: build/layout/3_place.odb
 	$(call run_logged,$(call PNR,scripts/check_floorplan.tcl),build/layout/check_floorplan.log)
