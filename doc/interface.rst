@@ -130,8 +130,9 @@ Port                    Dir   Width Meaning
 
 The credit counter is zero after a core reset and counts up to 15. The unit sends a beat only when it
 holds a credit. The L2 grants its first credits after a core reset only once it has delivered every
-line and translation response for requests that it accepted before that reset, and it never holds
-more than 15 credits out. A burst never crosses a page, and its page's translation response has
+line and translation response for requests that it accepted before that reset, and counts the
+credits that it granted before the reset as returned, so that none of them arrives after it. It
+never holds more than 15 credits out. A burst never crosses a page, and its page's translation response has
 always come back without a fault before the burst is sent.
 
 Line ``j`` of a burst (``j`` from 0) is returned with tag ``{slot, (first + j) mod 64}``.

@@ -181,6 +181,13 @@ adds a page that is device memory and has no fault to DEVICE_PAGES, and frees th
 the ring turns over while a load is still issuing. Two runs of one slot issue at least one cycle
 apart, because the ring-free flags are registered; runs of the two slots can issue back to back.
 
+Note that a single load whose runs each open a page (a stride of 4 KiB, for example) therefore
+issues at most one burst every two cycles. The run queue of four, the single-port split list and
+element map, whose entries are each written and read once a burst, bind it at the same rate. The
+splitter reaches one burst a cycle only with both slots issuing. The bench measures the single-load
+rate in the workload run (``page_bursts_per_cycle``), and it stands as an open item against the
+one burst a cycle of the requirements.
+
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
 its entries are freed only when its lines return. The credit is taken when a beat enters the
 request register, so a beat is on the port for exactly one cycle; a translation request that has
@@ -354,7 +361,14 @@ Each clock domain has its own reset. A core reset alone ends every load in the u
 report, and resets the whole core domain, every ring pointer back to entry 0: the credit
 counter restarts at zero, every line and translation return during and after the reset is
 dropped until the entry is reserved again, and ``dispatch_ready`` and ``req_valid`` fall with the
-asynchronous assertion. The core's copy of CONTROL returns to its reset value. A fabric reset
+asynchronous assertion. The core's copy of CONTROL returns to its reset value.
+
+The unit cannot tell an old return from a new one once the entry is reserved again, because the
+tags restart at entry 0. The L2 and TLB therefore deliver every line and translation response of
+the requests that they accepted before a core reset, and count their earlier credits as returned,
+before they grant the first credit after it (interface note, Requests to the L2 and TLB). Every
+beat takes a credit, a translation-only beat too, so nothing is sent and nothing is reserved
+before that first credit, and every old return is dropped. A fabric reset
 alone resets the AHB-Lite side and the fabric halves of the crossings; the core keeps running with
 its last configuration, and every crossing restarts from idle on both sides.
 
@@ -401,6 +415,17 @@ moved, and with the clock tree and chains unchanged.
 2. ERROR bit 2 becomes FQ_FULL, set when a fault ring fills and cleared by writing 1 over AHB-Lite.
    The base has the ring-full event in the core, the clear mask bit in the core, and the snapshot
    flop of the bit, whose input is tied low.
+
+The fault-recorded flag is set when a fault run of the head run's load issues, and cleared when
+the head run belongs to another load. Runs of a slot issue in element order, so the flag means a
+fault before the held burst. A fault that a translation response brings for a later page waits in
+that page's run and never sets it, so a device page ahead of an unmapped page is read once its load
+is oldest, and a fault-only-first load then trims vl at the unmapped page. A device burst whose
+load has the flag set stays held. The load's FAULT is raised when it is oldest, and the flush that
+follows drops the burst.
+
+The respin's bench cases are: one device page, a stride of 4 KiB into device pages, a fault before
+a device page, and a fault-only-first load whose device page comes before an unmapped page.
 
 The respin is a script on the routed base database that rewires spares only; its RTL change is a
 patch in ``eco/``.

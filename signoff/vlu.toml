@@ -88,3 +88,10 @@ reason = "the subordinate never signals an error, as the interface note states"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "only word accesses are decoded, NONSEQ and SEQ start alike, and only the low three bits of any register are writable"
+
+# The requirements have the splitter issue one per-page burst a cycle. The workload run measures it
+# on one strided load of 128 pages, one burst each, with no other load in flight.
+[[goal]]
+figure = "page_bursts_per_cycle"
+value = "bench_page_bursts_per_cycle"
+min = 0.95

@@ -179,6 +179,9 @@ module vlu_tb;
   int stray_retire_served = 0;
   int enable_off_from = -1;
   bit oldest_held = 1'b0;
+  int oldest_stall_tag = -1;
+  bit retire_held = 1'b0;
+  longint flush_at_xlat_vpn = -1;
 
   // Core model state
   bit core_in_reset = 1'b0;
@@ -190,6 +193,7 @@ module vlu_tb;
   int fault_flush_cycle = -1;
   int report_offered_cycle = -1;
   int first_dispatch_after_release = -1;
+  int first_credit_after_release = -1;
   int busy_change_cycle = 0;
   bit busy_expected = 1'b0;
   int dispatch_wait = 0;
@@ -219,6 +223,7 @@ module vlu_tb;
   bit line_held [2][64];
   bit credits_gated = 1'b0;
   int credit_tokens = 0;
+  bit xlat_held_vpn [longint unsigned];
 
   // Memory model state
   typedef struct {
@@ -250,6 +255,7 @@ module vlu_tb;
   int beats_in_flight = 0;
   int beat_serial = 0;
   int credit_unused = 0;
+  int device_line_reads [longint unsigned];
   bit credit_open = 1'b0;
   int credit_open_cycle = 0;
 
@@ -851,6 +857,7 @@ module vlu_tb;
         core_active = 1'b1;
         core_release_edge = cycle;
         first_dispatch_after_release = -1;
+        first_credit_after_release = -1;
         dispatch_wait = 0;
       end
     end
@@ -930,7 +937,7 @@ module vlu_tb;
     // Retire
     retire_next = 1'b0;
     retire_tag_next = int'(model_random(64));
-    if (rob.size() > 0 && rob[0].state == LOAD_DONE) begin
+    if (rob.size() > 0 && rob[0].state == LOAD_DONE && !retire_held) begin
       if (retire_target != rob[0]) begin
         retire_target = rob[0];
         retire_wait = int'(model_random(retire_delay_max + 1));
@@ -964,7 +971,11 @@ module vlu_tb;
     end
 
     // Oldest
-    if (rob.size() > 0 && !oldest_held) begin
+    // A stalled older instruction heads the ROB. It is no load of the unit, so valid stays low.
+    if (oldest_stall_tag >= 0) begin
+      commit_oldest_valid <= 1'b0;
+      commit_oldest_tag <= 6'(oldest_stall_tag);
+    end else if (rob.size() > 0 && !oldest_held) begin
       if (oldest_target != rob[0]) begin
         oldest_target = rob[0];
         oldest_wait = int'(model_random(oldest_delay_max + 1));
@@ -1052,6 +1063,9 @@ module vlu_tb;
   task automatic take_credit();
     if (req_credit === 1'b1) begin
       credit_unused++;
+      if (first_credit_after_release < 0) begin
+        first_credit_after_release = cycle;
+      end
     end
   endtask
 
@@ -1141,6 +1155,13 @@ module vlu_tb;
         line.slot = slot;
         line.entry = entry;
         line.line_address = longint'(req_line_addr) + longint'(j);
+        if (page_table.is_device(vpn)) begin
+          if (device_line_reads.exists(line.line_address)) begin
+            device_line_reads[line.line_address]++;
+          end else begin
+            device_line_reads[line.line_address] = 1;
+          end
+        end
         line.beat = serial;
         line.generation = core_generation;
         line.corrupt = 1'b0;
@@ -1156,6 +1177,10 @@ module vlu_tb;
       total_translations++;
       if (alone != null) begin
         alone_translations++;
+      end
+      if (flush_at_xlat_vpn >= 0 && vpn == longint'(flush_at_xlat_vpn)) begin
+        flush_requests++;
+        flush_at_xlat_vpn = -1;
       end
       if (xlat_pending[slot][entry]) begin
         model_fail($sformatf("translation request reuses split-list entry %0d of slot %0d while it waits for a response", entry, slot));
@@ -1222,7 +1247,7 @@ module vlu_tb;
       return -1;
     end
     foreach (xlat_queue[i]) begin
-      if (xlat_queue[i].ready <= cycle + 1) begin
+      if (xlat_queue[i].ready <= cycle + 1 && !xlat_held_vpn.exists(xlat_queue[i].vpn)) begin
         if (!xlat_shuffle) begin
           return i;
         end
@@ -1266,6 +1291,10 @@ module vlu_tb;
       credit_tokens--;
     end
     req_credit <= grant;
+
+    // The L2 grants no credit while a return of a request from before a core reset is still to come.
+    assert (!grant || !old_returns_waiting())
+      else model_fail("the L2 model granted a credit with returns of requests from before the core reset still to come");
 
     // Line return
     pick = choose_line();
@@ -2267,6 +2296,9 @@ module vlu_tb;
     end
 
     map_read_at_flush();
+    faults_in_one_slot();
+    misaligned_element();
+    device_before_unmapped();
   endtask
 
   task automatic test_reorder();
@@ -2357,6 +2389,7 @@ module vlu_tb;
     free_lines_after_flush();
     arrived_lines_at_flush();
     extract_line_after_flush();
+    flushed_translation_response();
   endtask
 
   task automatic test_credits();
@@ -2566,6 +2599,7 @@ module vlu_tb;
     wait_quiet();
 
     responses_after_core_reset();
+    core_reset_with_old_traffic();
   endtask
 
   task automatic test_fabric_reset();
@@ -2784,6 +2818,11 @@ module vlu_tb;
     int lanes;
     longint unsigned base;
     real rate;
+    vlu_load load;
+    int start;
+    int first_burst;
+    int last_burst;
+    int bursts;
 
     dispatch_gap_max = 0;
     stream_gap_percent = 0;
@@ -2812,6 +2851,30 @@ module vlu_tb;
     $display("WORKLOAD %0d elements written from cycle %0d to %0d", elements_written, first_write_cycle, last_write_cycle);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE unit_stride_elements_per_cycle %0.4f", rate);
+
+    // Page bursts of one strided load alone, after the window above
+    wait_returns();
+    start = beat_log.size();
+    load = maker.strided_load(3, WORKLOAD_REGION + 64'h100_0000, 4096, 128, "one burst in each of 128 pages");
+    run_alone(load, 1'b1);
+    first_burst = -1;
+    last_burst = -1;
+    bursts = 0;
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (beat_log[i].burst) begin
+        if (first_burst < 0) begin
+          first_burst = beat_log[i].cycle;
+        end
+        last_burst = beat_log[i].cycle;
+        bursts++;
+      end
+    end
+    if (bursts == 0) begin
+      test_fail("page bursts: the strided load of 128 pages sent no burst");
+    end else begin
+      $display("WORKLOAD %0d bursts from cycle %0d to %0d", bursts, first_burst, last_burst);
+      $display("FIGURE page_bursts_per_cycle %0.4f", real'(bursts) / real'(last_burst - first_burst + 1));
+    end
   endtask
 
   // PROTOCOL CASES
@@ -2853,6 +2916,46 @@ module vlu_tb;
       int count = 0;
       for (int i = from; i < beat_log.size(); i++) begin
         if (beat_log[i].xlat) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int find_xlat(longint unsigned vpn, int from);
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].xlat && beat_log[i].vpn == vpn) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function int xlat_requests_for(longint unsigned vpn, int from);
+      int count = 0;
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].xlat && beat_log[i].vpn == vpn) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int bursts_holding(longint unsigned line_address, int from);
+      int count = 0;
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].burst && line_address >= beat_log[i].line_address &&
+            line_address < beat_log[i].line_address + longint'(beat_log[i].lines)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int bursts_in_page(longint unsigned vpn, int from);
+      int count = 0;
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (beat_log[i].burst && (beat_log[i].line_address >> 6) == vpn) begin
           count++;
         end
       end
@@ -3416,6 +3519,427 @@ module vlu_tb;
       test_fail("element-map read at a flush: the load after the flush never took the flushed load's slot");
     end
     $display("CASE element-map read at a flush: next load in the flushed load's slot in %0d of 10 flushes", same_slot);
+  endtask
+
+  // SLOT, RESET AND ALIGNMENT CASES
+
+  // One-line loads alone until one goes to the other slot, so that the next load takes this one.
+  // With both slots idle, a load takes the slot that did not take the previous load.
+  task automatic lead_into_slot(int slot, longint unsigned base);
+    int start;
+    int index;
+    for (int i = 0; i < 2; i++) begin
+      wait_quiet();
+      start = beat_log.size();
+      queue_load(maker.unit_load(3, base + longint'(i) * 64'h40, 8, "one line to choose the next slot"));
+      wait_quiet();
+      index = search.find_burst((base >> 6) + longint'(i), start);
+      if (index >= 0 && beat_log[index].slot != slot) begin
+        return;
+      end
+    end
+    test_fail($sformatf("two one-line loads in a row did not leave slot %0d for the next load", slot));
+  endtask
+
+  // Three loads of one slot behind a stalled instruction. A, C and E take slot 0, B and D slot 1,
+  // and an older instruction that is no load of the unit holds the ROB head. E's second page
+  // faults. The ROB moves on only once every burst is back and E's elements before the fault are
+  // written, so E's fault is recorded while A and C still wait to retire in the same slot.
+  task automatic faults_in_one_slot();
+    vlu_load loads[5];
+    string names[5];
+    longint unsigned page;
+    int start;
+    int stall_tag;
+    int index;
+    int waited;
+    int done_in_stall;
+
+    wait_quiet();
+    wait_returns();
+    names = '{"A", "B", "C", "D", "E"};
+    page = (CASE_REGION + 64'h90_0000) >> 12;
+    page_table.set_fault(page + 5, CAUSE_PAGE);
+    dispatch_gap_max = 0;
+    oldest_delay_max = 3;
+    lead_into_slot(0, (page + 8) << 12);
+    replay_dropped = 1'b0;
+
+    stall_tag = take_tag();
+    oldest_stall_tag = stall_tag;
+    retire_held = 1'b1;
+    start = beat_log.size();
+    for (int i = 0; i < 4; i++) begin
+      loads[i] = maker.unit_load(3, ((page + longint'(i)) << 12) + 64'h80, 8,
+                                 $sformatf("%s, one line behind a stalled instruction", names[i]));
+      queue_load(loads[i]);
+    end
+    loads[4] = maker.unit_load(3, ((page + 5) << 12) - 3 * 8, 8, "E, page fault at element 3 behind a stalled instruction");
+    queue_load(loads[4]);
+
+    wait_dispatched();
+    wait_bursts(start, 5);
+    waited = 0;
+    while ((line_queue.size() > 0 || loads[4].last_element < 2) && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+
+    for (int i = 0; i < 5; i++) begin
+      index = search.find_burst(loads[i].base >> 6, start);
+      if (index < 0) begin
+        test_fail($sformatf("faults in one slot: %s sent no burst while the ROB head was stalled", loads[i].describe()));
+      end else if (beat_log[index].slot != i % 2) begin
+        test_fail($sformatf("faults in one slot: %s went to slot %0d, expected slot %0d", loads[i].describe(),
+                            beat_log[index].slot, i % 2));
+      end
+    end
+    index = search.find_xlat(page + 5, start);
+    if (index < 0 || beat_log[index].xlat_slot != 0) begin
+      test_fail("faults in one slot: E's faulting page was not asked for on slot 0");
+    end
+    done_in_stall = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (loads[i].state == LOAD_DONE) begin
+        done_in_stall++;
+      end
+    end
+    if (loads[4].reports_taken != 0) begin
+      model_fail($sformatf("%s: report taken while the ROB head was another instruction", loads[4].describe()));
+    end
+
+    oldest_stall_tag = -1;
+    retire_held = 1'b0;
+    give_tag(stall_tag);
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      if (loads[i].state != LOAD_RETIRED) begin
+        model_fail($sformatf("faults in one slot: %s did not retire after its DONE", loads[i].describe()));
+      end
+    end
+    if (loads[4].reports_taken != 1 || loads[4].state != LOAD_DROPPED) begin
+      model_fail($sformatf("faults in one slot: %s gave %0d report(s), expected its FAULT alone", loads[4].describe(),
+                           loads[4].reports_taken));
+    end
+    $display("CASE faults in one slot: A, C and E in slot 0, %0d of 4 DONE during the stall, FAULT of E at element %0d",
+             done_in_stall, loads[4].fault_element);
+    replay_dropped = 1'b1;
+  endtask
+
+  // Translation response of a flushed load. Load A asks for page P and is flushed in the next
+  // cycle, with P's response held, and a load of vl 0 in the other slot sends B to A's slot after
+  // the flush. B asks for page Q, and P's response returns before Q's. In the first round P is
+  // unmapped and Q mapped, in the second P is mapped and Q faults, so that B's split-list entry
+  // must take only its own response.
+  task automatic flushed_translation_response();
+    vlu_load load_a;
+    vlu_load load_b;
+    longint unsigned page;
+    longint unsigned page_p;
+    longint unsigned page_q;
+    int start;
+    int waited;
+    int seen_flush;
+    int index_a;
+    int index_b;
+    bit delivered;
+
+    for (int round = 0; round < 2; round++) begin
+      page = (CASE_REGION + 64'hA0_0000 + longint'(round) * 64'h1_0000) >> 12;
+      page_p = page;
+      page_q = page + 1;
+      if (round == 0) begin
+        page_table.set_fault(page_p, CAUSE_PAGE);
+      end else begin
+        page_table.set_fault(page_q, CAUSE_ACCESS);
+      end
+      wait_quiet();
+      wait_returns();
+      dispatch_gap_max = 0;
+      lead_into_slot(0, (page + 4) << 12);
+      replay_dropped = 1'b0;
+
+      xlat_held_vpn[page_p] = 1'b1;
+      xlat_held_vpn[page_q] = 1'b1;
+      seen_flush = flush_seen_cycle;
+      flush_at_xlat_vpn = longint'(page_p);
+      start = beat_log.size();
+      load_a = maker.unit_load(3, (page_p << 12) + 64'h100, 8, "A, flushed in the cycle after its translation request");
+      queue_load(load_a);
+      queue_load(maker.unit_load(3, (page + 2) << 12, 0, "vl 0 in the other slot"));
+      waited = 0;
+      while (flush_seen_cycle == seen_flush && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+      index_a = search.find_xlat(page_p, start);
+      if (index_a < 0 || flush_seen_cycle != beat_log[index_a].cycle + 1) begin
+        test_fail($sformatf("flushed translation response, round %0d: no flush in the cycle after A's translation request", round));
+        flush_at_xlat_vpn = -1;
+        xlat_held_vpn.delete();
+        replay_dropped = 1'b1;
+        continue;
+      end
+
+      load_b = maker.unit_load(3, (page_q << 12) + 64'h40, 8,
+                               round == 0 ? "B, its request sent before the flushed load's fault response"
+                                          : "B, faulting page asked for before the flushed load's good response");
+      queue_load(load_b);
+      waited = 0;
+      while (search.find_xlat(page_q, start) < 0 && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+      index_b = search.find_xlat(page_q, start);
+      if (index_b < 0) begin
+        test_fail($sformatf("flushed translation response, round %0d: B sent no translation request", round));
+      end else if (beat_log[index_b].xlat_slot != beat_log[index_a].xlat_slot) begin
+        test_fail($sformatf("flushed translation response, round %0d: B took slot %0d, A had slot %0d", round,
+                            beat_log[index_b].xlat_slot, beat_log[index_a].xlat_slot));
+      end
+
+      // P's response, then Q's two cycles later
+      wait_cycles(2);
+      xlat_held_vpn.delete(page_p);
+      delivered = 1'b0;
+      waited = 0;
+      while (!delivered && waited < 100) begin
+        @(negedge clk);
+        waited++;
+        delivered = 1'b1;
+        foreach (xlat_queue[i]) begin
+          if (xlat_queue[i].vpn == page_p) begin
+            delivered = 1'b0;
+          end
+        end
+      end
+      wait_cycles(2);
+      xlat_held_vpn.delete(page_q);
+      wait_quiet();
+      wait_returns();
+
+      if (round == 0 && load_b.state != LOAD_RETIRED) begin
+        model_fail($sformatf("%s: did not complete after the flushed load's fault response", load_b.describe()));
+      end
+      if (round == 1 && (load_b.reports_taken != 1 || load_b.state != LOAD_DROPPED)) begin
+        model_fail($sformatf("%s: gave %0d report(s), expected its FAULT alone", load_b.describe(), load_b.reports_taken));
+      end
+      if (round == 1 && search.bursts_in_page(page_q, start) != 0) begin
+        model_fail($sformatf("%s: %0d burst(s) to its faulting page 0x%09h", load_b.describe(),
+                             search.bursts_in_page(page_q, start), page_q));
+      end
+      if (index_b >= 0) begin
+        $display("CASE flushed translation response, round %0d: A on split-list entry %0d, B on entry %0d of slot %0d",
+                 round, beat_log[index_a].xlat_entry, beat_log[index_b].xlat_entry, beat_log[index_b].xlat_slot);
+      end
+      replay_dropped = 1'b1;
+    end
+  endtask
+
+  // Core reset with old traffic. After a clean start, a load in each slot has its first burst out
+  // and its second page's translation out, all held in the L2 and TLB. Half of the lines and one
+  // response return during the core reset and the rest after it, the responses with a fault. A new
+  // load crossing a page is offered from the first cycle after the release, so its first burst and
+  // its two split-list entries are the old ones of its slot.
+  task automatic core_reset_with_old_traffic();
+    vlu_load fresh;
+    longint unsigned base;
+    int start;
+    int waited;
+    int released_at;
+    int index;
+
+    wait_quiet();
+    wait_returns();
+    replay_dropped = 1'b0;
+    dispatch_gap_max = 0;
+    line_extra_min = 0;
+    line_extra_max = 0;
+    xlat_extra_max = 0;
+    base = CASE_REGION + 64'hB0_0000;
+
+    // Both rings start afresh
+    @(negedge clk);
+    assert_core_reset();
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (!core_active) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+
+    // Old traffic
+    hold_lines(1'b1);
+    xlat_held_vpn[(base >> 12) + 1] = 1'b1;
+    xlat_held_vpn[(base >> 12) + 17] = 1'b1;
+    start = beat_log.size();
+    queue_load(maker.unit_load(3, base + 64'h1000 - 64'h100, 64, "old load across a page, cut by a core reset"));
+    queue_load(maker.unit_load(3, base + 64'h1_1000 - 64'h100, 64, "old load across a page, cut by a core reset"));
+    waited = 0;
+    while ((search.bursts_since(start) < 2 || search.requests_since(start) < 4) && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    waited = 0;
+    while ((!search.line_ready(0, 1) || !search.line_ready(1, 1)) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (line_queue.size() != 8 || xlat_queue.size() != 2) begin
+      test_fail($sformatf("core reset with old traffic: %0d lines and %0d responses held, expected 8 and 2",
+                          line_queue.size(), xlat_queue.size()));
+    end
+    foreach (xlat_queue[i]) begin
+      xlat_queue[i].corrupt = 1'b1;
+    end
+
+    // Reset, half of the old returns during it
+    @(negedge clk);
+    #0.13;
+    assert_core_reset();
+    fresh = maker.unit_load(3, base + 64'h2_1000 - 64'h100, 64, "new load across a page, offered right after a core reset");
+    queue_load(fresh);
+    for (int slot = 0; slot < 2; slot++) begin
+      line_held[slot][0] = 1'b0;
+      line_held[slot][1] = 1'b0;
+    end
+    xlat_held_vpn.delete((base >> 12) + 1);
+    wait_cycles(5);
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (!core_active) begin
+      @(negedge clk);
+    end
+    released_at = core_release_edge;
+
+    // The rest after it
+    wait_cycles(3);
+    hold_lines(1'b0);
+    xlat_held_vpn.delete();
+    wait_quiet();
+    wait_returns();
+
+    // Read as: dispatch_ready rises within two register stages of the release.
+    if (first_dispatch_after_release < 0 || first_dispatch_after_release > released_at + 4) begin
+      test_fail($sformatf("core reset with old traffic: new load taken at cycle %0d, release edge %0d",
+                          first_dispatch_after_release, released_at));
+    end
+    if (fresh.state != LOAD_RETIRED) begin
+      model_fail($sformatf("%s: did not complete", fresh.describe()));
+    end
+
+    // Every ring pointer is back at entry 0 after a core reset.
+    start = beat_log.size() - 1;
+    while (start > 0 && beat_log[start].cycle > released_at) begin
+      start--;
+    end
+    index = search.find_burst(fresh.base >> 6, start);
+    if (index < 0 || beat_log[index].first != 0) begin
+      model_fail($sformatf("%s: first burst not on line-ring entry 0 after the core reset", fresh.describe()));
+    end
+    index = search.find_xlat((fresh.base >> 12) + 1, start);
+    if (index < 0 || beat_log[index].xlat_entry != 1) begin
+      model_fail($sformatf("%s: second page not on split-list entry 1 after the core reset", fresh.describe()));
+    end
+    index = search.find_xlat(fresh.base >> 12, start);
+    $display("CASE core reset with old traffic: release at cycle %0d, new load taken at %0d, first credit at %0d, first beat at %0d (translation %0s)",
+             released_at, first_dispatch_after_release, first_credit_after_release,
+             index >= 0 ? beat_log[index].cycle : -1, index >= 0 && !beat_log[index].burst ? "only" : "with a burst");
+
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.LINE after old lines returned past a core reset");
+    ahb_write(REG_ERROR, 32'h3);
+    @(negedge clk);
+    error_line_state = 0;
+    error_xlat_state = 0;
+    replay_dropped = 1'b1;
+  endtask
+
+  // Misaligned element across two lines and two pages. Element 5 of an indexed load of 8-byte
+  // elements lies at 0x1FFC to 0x2003, the other elements in the first two lines of page 1, so
+  // that neither the line at 0x1FC0 nor page 2 is asked for by any element.
+  task automatic misaligned_element();
+    vlu_load load;
+    int start;
+    int requests;
+    string label;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      case (variant)
+        0: label = "misaligned element 5 across two lines and two pages";
+        1: label = "misaligned element 5 across two pages, fof on an indexed load";
+        2: label = "fof, first active element misaligned across two pages";
+        default: label = "misaligned element 5 across two pages, masked off";
+      endcase
+      if (variant == 2) begin
+        // Fault-only-first is taken only with unit-stride, where every element shares the base's
+        // alignment, so the elements before the misaligned one are masked off here.
+        load = maker.unit_load(3, 64'h1FFC - 5 * 8, 16, label);
+        load.fof = 1'b1;
+        maker.set_mask_range(load, 5, 16);
+      end else begin
+        load = maker.indexed_load(3, 1, 64'h1000, 16, label);
+        for (int k = 0; k < 16; k++) begin
+          load.index_value[k] = k == 5 ? 64'hFFC : longint'(k * 8);
+        end
+        load.fof = variant == 1;
+        if (variant == 3) begin
+          maker.set_mask(load, MASK_ALL);
+          load.v0[5] = 1'b0;
+        end
+      end
+      wait_quiet();
+      wait_returns();
+      start = beat_log.size();
+      run_alone(load, 1'b1);
+      requests = search.bursts_holding(64'h1FC0 >> 6, start) + search.xlat_requests_for(2, start) +
+                 search.bursts_in_page(2, start);
+      if (requests != 0) begin
+        model_fail($sformatf("%s: %0d request(s) for the line at 0x1FC0 or page 2, which only the misaligned element covers",
+                             load.describe(), requests));
+      end
+      if (load.state != LOAD_RETIRED && !(load.state == LOAD_DROPPED && load.reports_taken == 1)) begin
+        model_fail($sformatf("%s: did not end with its reports", load.describe()));
+      end
+    end
+    $display("CASE misaligned element: FAULT, FAULT with fof ignored, TRIM and DONE");
+  endtask
+
+  // Device page before an unmapped page. A fault-only-first load of 32 8-byte elements from
+  // 0x1F80 has elements 0 to 15 in device page 1 and 16 to 31 in unmapped page 2. The base
+  // revision reads device pages like any other, so it trims vl to 16.
+  task automatic device_before_unmapped();
+    vlu_load load;
+    longint unsigned base;
+
+    base = 64'h1F80;
+    if (((base + 15 * 8) >> 12) != 1 || ((base + 16 * 8) >> 12) != 2) begin
+      test_fail("device before an unmapped page: elements 0 to 15 are not all in page 1");
+    end
+    page_table.set_device(1);
+    page_table.set_fault(2, CAUSE_PAGE);
+    wait_quiet();
+    wait_returns();
+    device_line_reads.delete();
+    load = maker.unit_load(3, base, 32, "fof, device page before an unmapped page");
+    load.fof = 1'b1;
+    run_alone(load, 1'b0);
+    if (load.state != LOAD_RETIRED || load.report_kind[0] != REPORT_TRIM || load.report_element[0] != 16) begin
+      model_fail($sformatf("%s: did not end with TRIM to 16 and DONE", load.describe()));
+    end
+    for (longint unsigned line = base >> 6; line < (base >> 6) + 2; line++) begin
+      if (!device_line_reads.exists(line)) begin
+        model_fail($sformatf("%s: device line 0x%011h never read", load.describe(), line));
+      end
+    end
+    foreach (device_line_reads[line]) begin
+      if (device_line_reads[line] != 1) begin
+        model_fail($sformatf("%s: device line 0x%011h read %0d times", load.describe(), line, device_line_reads[line]));
+      end
+    end
+    $display("CASE device page before an unmapped page: %0d device line(s) read", device_line_reads.size());
   endtask
 
   // PROGRAM
