@@ -15,6 +15,7 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``8dedec2`` placement     60,304           +43.1    0        n/a  n/a      n/a about 15,400  03-placement
 ``79339f6`` placement     60,199           -28.9    -28.9    n/a  n/a      n/a 15,456        03-placement
 ``79339f6`` sign-off      60,199           +58.0    0        +7.9 not read 0   10,288+5,795  05-first-full-signoff
+``53ba612`` sign-off      60,663           +68.2    0        +7.6 not read 0   10,405+5,623  06-spare-groups
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
