@@ -194,6 +194,7 @@ module vlu
   logic                  emap_write_slot;
   logic [27:0]           emap_write_entry;
   logic [1:0]            emap_free;
+  logic [1:0]            emap_two_free;
   logic                  fault_write;
   logic                  fault_write_slot;
   logic [45:0]           fault_write_entry;
@@ -454,6 +455,7 @@ module vlu
     .emap_write_slot       (emap_write_slot),
     .emap_write_entry      (emap_write_entry),
     .emap_free             (emap_free),
+    .emap_two_free         (emap_two_free),
     .fault_write           (fault_write),
     .fault_write_slot      (fault_write_slot),
     .fault_write_entry     (fault_write_entry),
@@ -560,6 +562,7 @@ module vlu
     .emap_write_slot        (emap_write_slot),
     .emap_write_entry       (emap_write_entry),
     .emap_free              (emap_free),
+    .emap_two_free          (emap_two_free),
     .element_map_enable     (element_map_enable),
     .element_map_write      (element_map_write),
     .element_map_address    (element_map_address),

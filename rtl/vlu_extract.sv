@@ -25,6 +25,7 @@ module vlu_extract
   input  logic                  emap_write_slot,
   input  logic [27:0]           emap_write_entry,
   output logic [1:0]            emap_free,
+  output logic [1:0]            emap_two_free,          // two free entries, registered
 
   // Ports of u_element_map[1:0]
   output logic [1:0]            element_map_enable,
@@ -65,14 +66,25 @@ module vlu_extract
   localparam int QUEUE_DEPTH = 3;
 
   // ELEMENT-MAP RINGS
+  // Entry i of a slot's ring is kept in SRAM i mod 2 at row {slot, i / 2}, so that a write stream
+  // and a read stream of consecutive entries meet in one SRAM at most once and then alternate.
+  // The write from issue always has its SRAM, and a read that finds its SRAM taken waits.
   logic [1:0][6:0]                  map_tail;
   logic [1:0][6:0]                  map_read;
-  logic [1:0]                       map_write_now;
+  logic                             map_write_now;
+  logic                             map_write_bank;
+  logic [1:0]                       read_want;
+  logic                             read_clash;
+  logic                             read_first;             // slot served first when both want one SRAM
   logic [1:0]                       map_read_now;
   logic [1:0]                       read_pending;
+  logic [1:0]                       read_bank;
   logic [1:0][QUEUE_DEPTH-1:0][27:0] queue;
   logic [1:0][1:0]                  queue_count;
   logic [1:0]                       queue_pop;
+
+  assign map_write_now = emap_write && !flush;
+  assign map_write_bank = map_tail[emap_write_slot][0];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -80,13 +92,42 @@ module vlu_extract
 
       used = map_tail[slot] - map_read[slot];
       emap_free[slot] = !used[6];
-      map_write_now[slot] = emap_write && emap_write_slot == 1'(slot) && !flush;
-      map_read_now[slot] = !map_write_now[slot] && used != 7'd0
-                           && {1'b0, queue_count[slot]} + {2'b0, read_pending[slot]} < 3'(QUEUE_DEPTH);
-      element_map_enable[slot] = map_write_now[slot] || map_read_now[slot];
-      element_map_write[slot] = map_write_now[slot];
-      element_map_address[slot] = map_write_now[slot] ? map_tail[slot][5:0] : map_read[slot][5:0];
-      element_map_write_data[slot] = emap_write_entry;
+      read_want[slot] = used != 7'd0
+                        && {1'b0, queue_count[slot]} + {2'b0, read_pending[slot]} < 3'(QUEUE_DEPTH)
+                        && !(map_write_now && map_write_bank == map_read[slot][0]);
+    end
+    read_clash = read_want[0] && read_want[1] && map_read[0][0] == map_read[1][0];
+    map_read_now[0] = read_want[0] && !(read_clash && read_first);
+    map_read_now[1] = read_want[1] && !(read_clash && !read_first);
+  end
+
+  // SRAM ports
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic write_here;
+      logic reader;
+
+      write_here = map_write_now && map_write_bank == 1'(bank);
+      reader = map_read_now[1] && map_read[1][0] == 1'(bank);
+      element_map_enable[bank] = write_here
+                                 || (map_read_now[0] && map_read[0][0] == 1'(bank))
+                                 || (map_read_now[1] && map_read[1][0] == 1'(bank));
+      element_map_write[bank] = write_here;
+      element_map_address[bank] = write_here ? {emap_write_slot, map_tail[emap_write_slot][5:1]}
+                                             : {reader, map_read[reader][5:1]};
+      element_map_write_data[bank] = emap_write_entry;
+    end
+  end
+
+  // At most one entry is written a cycle, so a ring with 61 entries in use still has two free
+  // entries in the next cycle. Issue reads the flag when its register holds a burst of the slot.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (core_reset) begin
+        emap_two_free[slot] <= 1'b0;
+      end else begin
+        emap_two_free[slot] <= 7'(map_tail[slot] - map_read[slot]) <= 7'd61;
+      end
     end
   end
 
@@ -98,19 +139,20 @@ module vlu_extract
       kept = queue_count[slot] - {1'b0, queue_pop[slot]};
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (read_pending[slot] && kept == 2'(i)) begin
-          queue[slot][i] <= element_map_read_data[slot];
+          queue[slot][i] <= element_map_read_data[read_bank[slot]];
         end else if (queue_pop[slot] && i < QUEUE_DEPTH - 1) begin
           queue[slot][i] <= queue[slot][i + 1];
         end
       end
 
+      read_bank[slot] <= map_read[slot][0];
       if (core_reset || flush) begin
         map_tail[slot] <= '0;
         map_read[slot] <= '0;
         read_pending[slot] <= 1'b0;
         queue_count[slot] <= '0;
       end else begin
-        if (map_write_now[slot]) begin
+        if (map_write_now && emap_write_slot == 1'(slot)) begin
           map_tail[slot] <= map_tail[slot] + 7'd1;
         end
         if (map_read_now[slot]) begin
@@ -119,6 +161,14 @@ module vlu_extract
         read_pending[slot] <= map_read_now[slot];
         queue_count[slot] <= kept + {1'b0, read_pending[slot]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_first <= 1'b0;
+    end else if (read_clash) begin
+      read_first <= !read_first;
     end
   end
 
@@ -609,6 +659,9 @@ module vlu_extract
     if (!core_reset) begin
       assert (!(read_valid && select_valid && !select_move));
       assert (!(emap_write && !flush && !emap_free[emap_write_slot]));
+      assert (!(map_read_now[0] && map_read_now[1] && map_read[0][0] == map_read[1][0]));
+      assert (!(map_write_now && map_read_now[0] && map_read[0][0] == map_write_bank));
+      assert (!(map_write_now && map_read_now[1] && map_read[1][0] == map_write_bank));
       assert (!(take && !load_valid[chosen][order_load[chosen]]));
       assert (!(take && setup_entry[27] != order_load[chosen][0]));
       for (int slot = 0; slot < 2; slot++) begin

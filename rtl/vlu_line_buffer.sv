@@ -186,15 +186,21 @@ module vlu_line_buffer (
   // POINTERS
   // The head steps over up to two free entries a cycle. Between head and tail an entry is free
   // only once released or after a flush, and a discarded entry holds the head until its line is in.
+  // Entries of a reservation still read free in the cycle before they are marked, so the head stops
+  // short of the first of them. Stopping it for the whole cycle would freeze it under a burst a cycle.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       logic [6:0] used;
+      logic       marking;
       logic       first_free;
       logic       second_free;
 
       used = tail[slot] - head[slot];
-      first_free = used != 7'd0 && state[slot][head[slot][5:0]] == ENTRY_FREE;
-      second_free = used > 7'd1 && state[slot][head[slot][5:0] + 6'd1] == ENTRY_FREE;
+      marking = mark_pending && mark_slot == 1'(slot);
+      first_free = used != 7'd0 && state[slot][head[slot][5:0]] == ENTRY_FREE
+                   && !(marking && head[slot][5:0] == mark_start);
+      second_free = used > 7'd1 && state[slot][head[slot][5:0] + 6'd1] == ENTRY_FREE
+                    && !(marking && head[slot][5:0] + 6'd1 == mark_start);
 
       if (core_reset) begin
         head[slot] <= '0;
@@ -203,7 +209,7 @@ module vlu_line_buffer (
         if (line_reserve && line_reserve_slot == 1'(slot)) begin
           tail[slot] <= tail[slot] + line_reserve_count;
         end
-        if (!(mark_pending && mark_slot == 1'(slot)) && first_free) begin
+        if (first_free) begin
           head[slot] <= head[slot] + (second_free ? 7'd2 : 7'd1);
         end
       end

@@ -14,9 +14,10 @@ package vlu_pkg;
   localparam int TAG_BITS = 6;         // ROB tag
   localparam int RING_BITS = 6;        // element map, split list and line ring index
   localparam int FAULT_RING_BITS = 5;
+  localparam int RUN_QUEUE_DEPTH = 10;  // waiting runs of a slot, the head run included
 
   // SPARE CELLS
-  localparam int SPARE_CORE_GROUPS = 274;   // on clk, spread over the core
+  localparam int SPARE_CORE_GROUPS = 296;   // on clk, spread over the core
   localparam int SPARE_FABRIC_GROUPS = 8;   // on hclk, around the configuration unit
 
   // LOAD KINDS

@@ -58,6 +58,7 @@ module vlu_splitter
   output logic                  emap_write_slot,
   output logic [27:0]           emap_write_entry,
   input  logic [1:0]            emap_free,
+  input  logic [1:0]            emap_two_free,
   output logic                  fault_write,
   output logic                  fault_write_slot,
   output logic [45:0]           fault_write_entry,
@@ -105,6 +106,11 @@ module vlu_splitter
   localparam logic [1:0] MODE_THROUGH = 2'd0;   // unit-stride and short strides
   localparam logic [1:0] MODE_INDEXED = 2'd1;
   localparam logic [1:0] MODE_SINGLE = 2'd2;     // other strides, one element a run
+
+  // RUN QUEUE
+  localparam int COUNT_BITS = $clog2(RUN_QUEUE_DEPTH + 1);
+  localparam int BODY_DEPTH = RUN_QUEUE_DEPTH - 1;       // runs behind the head run
+  localparam int BODY_BITS = $clog2(BODY_DEPTH);
 
   typedef enum logic [1:0] {
     WALK_IDLE,
@@ -725,7 +731,8 @@ module vlu_splitter
         loop_emit = 1'b1;
         group_done = start_lane == 3'd7;
       end else begin
-        loop_emit = any_break || head.last;
+        // A one-element run ends at once, also in lane 7, because no later element can join it
+        loop_emit = any_break || head.last || current_mode == MODE_SINGLE;
         group_done = !any_break;
       end
       walk_finish = group_done && head.last;
@@ -807,7 +814,7 @@ module vlu_splitter
   logic             response_device;
   logic             response_match;
 
-  logic [1:0][2:0]  queue_count;
+  logic [1:0][COUNT_BITS-1:0] queue_count;
   logic [1:0][6:0]  split_head;
   logic [1:0][6:0]  split_tail;
   logic [1:0]       split_room;
@@ -827,7 +834,8 @@ module vlu_splitter
                 && page_number[slot] == formed[slot].line[41:6];
       page_answer = response_match && response_slot == 1'(slot) && response_index == page_index[slot];
       formed_new_page[slot] = !formed[slot].misaligned && !page_match;
-      formed_leave[slot] = formed_valid[slot] && !flush && !cut[slot] && queue_count[slot] != 3'd4
+      formed_leave[slot] = formed_valid[slot] && !flush && !cut[slot]
+                        && queue_count[slot] != COUNT_BITS'(RUN_QUEUE_DEPTH)
                         && (!formed_new_page[slot] || split_room[slot]);
       formed_drop[slot] = cut[slot] && formed[slot].load == cut_load;
 
@@ -902,21 +910,38 @@ module vlu_splitter
   // ======================================================================
 
   logic [1:0][63:0] waiting_response;       // request sent, no response yet
+  logic             answer_valid;
+  logic             answer_slot;
+  logic [5:0]       answer_index;
+  logic             lookup_slot;
+  logic [5:0]       lookup_index;
+  logic [1:0]       lookup_waiting;
 
+  // The tag is registered three times: for the head runs' compare, which the issue choice
+  // waits on, for the lookup of the waiting flags, and for the compares of every other run,
+  // so that none of the three loads another.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       response_valid <= 1'b0;
+      answer_valid <= 1'b0;
     end else begin
       response_valid <= xlat_valid;
+      answer_valid <= xlat_valid;
     end
     response_slot <= xlat_tag[6];
     response_index <= xlat_tag[5:0];
+    answer_slot <= xlat_tag[6];
+    answer_index <= xlat_tag[5:0];
+    lookup_slot <= xlat_tag[6];
+    lookup_index <= xlat_tag[5:0];
     response_fault <= xlat_fault;
     response_cause <= xlat_cause;
     response_device <= xlat_device;
   end
 
-  assign response_match = response_valid && waiting_response[response_slot][response_index];
+  assign lookup_waiting[0] = waiting_response[0][lookup_index];
+  assign lookup_waiting[1] = waiting_response[1][lookup_index];
+  assign response_match = response_valid && lookup_waiting[lookup_slot];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -930,8 +955,15 @@ module vlu_splitter
   // WAITING RUNS
   // ======================================================================
 
-  waiting_t [1:0][3:0] queue;
-  logic                older;              // slot whose waiting runs are older
+  // The head run of each slot has a register of its own, which the issue choice reads. The runs
+  // behind it wait in a ring, which is written at its tail and read into the head register.
+  waiting_t [1:0]                 queue_head;
+  waiting_t [1:0][BODY_DEPTH-1:0] queue_body;
+  logic [1:0][BODY_DEPTH-1:0]     body_valid;
+  logic [1:0][BODY_BITS-1:0]      body_read;
+  logic [1:0][BODY_BITS-1:0]      body_write;
+  logic [1:0][2:0]                following_load;   // load of the run that becomes the head when the head leaves
+  logic                           older;            // slot whose waiting runs are older
 
   logic        issue_valid;
   logic        issue_slot;
@@ -949,17 +981,25 @@ module vlu_splitter
   logic        issue_device;
   logic [1:0]  issue_cause;
   logic        issue_sends;
+  logic [1:0]  issue_follows;                       // the issue register holds a burst of the head run's load
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      following_load[slot] = queue_count[slot] > COUNT_BITS'(1) ? queue_body[slot][body_read[slot]].load : formed[slot].load;
+    end
+  end
 
   // Issue choice
-  // Flags of the other units do not yet count the run in the issue register, so its slot
-  // waits a cycle.
+  // The respin's device hold goes between burst_ready and its loads, so synthesis keeps that net
+  // and the head run's device bit as they are.
   logic [1:0]      lines_fit;
   logic [1:0]      head_answer;
   logic [1:0]      head_translated;
   logic [1:0]      head_fault;
   logic [1:0]      head_cause;
-  logic [1:0]      head_device;
-  logic [1:0]      burst_ready;
+  (* keep *) logic [1:0] head_device;
+  logic [1:0]      burst_base;             // a burst but for its credit
+  (* keep *) logic [1:0] burst_ready;
   logic [1:0]      marker_ready;
   logic [1:0]      ready;
   logic            credit_ok;
@@ -976,28 +1016,37 @@ module vlu_splitter
   // its own and needs no lookup.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      head_answer[slot] = response_valid && response_slot == 1'(slot) && queue_count[slot] != '0
-                       && queue[slot][0].requested && !queue[slot][0].translated
-                       && queue[slot][0].page == response_index;
-      head_translated[slot] = queue[slot][0].translated || head_answer[slot];
-      head_fault[slot] = head_answer[slot] ? response_fault : queue[slot][0].fault;
-      head_cause[slot] = head_answer[slot] ? response_cause : queue[slot][0].cause;
-      head_device[slot] = head_answer[slot] ? response_device : queue[slot][0].device;
+      head_answer[slot] = answer_valid && answer_slot == 1'(slot) && queue_count[slot] != '0
+                       && queue_head[slot].requested && !queue_head[slot].translated
+                       && queue_head[slot].page == answer_index;
+      head_translated[slot] = queue_head[slot].translated || head_answer[slot];
+      head_fault[slot] = head_answer[slot] ? response_fault : queue_head[slot].fault;
+      head_cause[slot] = head_answer[slot] ? response_cause : queue_head[slot].cause;
+      head_device[slot] = head_answer[slot] ? response_device : queue_head[slot].device;
     end
   end
 
+  // The element map and line room do not yet count the run in the issue register. A burst may
+  // follow a burst of its own load at once, on the element map's two-free flag and a line room
+  // that counts both. Any other run waits a cycle after a run of its slot, so that the cut of a
+  // fault-only-first marker catches the next run and the respin's oldest-load compare, which is a
+  // cycle behind the head, is never read for a new load.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      logic free_here;
+      logic waiting;
+      logic after_issue;
+      logic burst_room;
       logic misaligned;
 
-      free_here = queue_count[slot] != '0 && emap_free[slot] && !drop_pop[slot]
-               && !(issue_valid && issue_slot == 1'(slot));
-      misaligned = queue[slot][0].misaligned;
-      burst_ready[slot] = free_here && head_translated[slot] && !head_fault[slot] && !misaligned
-                       && credit_ok && lines_fit[slot];
-      marker_ready[slot] = free_here && (misaligned || (head_translated[slot] && head_fault[slot]))
-                        && fault_free[slot];
+      waiting = queue_count[slot] != '0 && !drop_pop[slot];
+      after_issue = issue_valid && issue_slot == 1'(slot);
+      burst_room = after_issue ? issue_follows[slot] && emap_two_free[slot] : emap_free[slot];
+      misaligned = queue_head[slot].misaligned;
+      burst_base[slot] = waiting && burst_room && head_translated[slot] && !head_fault[slot] && !misaligned
+                      && lines_fit[slot];
+      burst_ready[slot] = burst_base[slot] && credit_ok;
+      marker_ready[slot] = waiting && !after_issue && emap_free[slot] && fault_free[slot]
+                        && (misaligned || (head_translated[slot] && head_fault[slot]));
       ready[slot] = burst_ready[slot] || marker_ready[slot];
     end
   end
@@ -1010,32 +1059,50 @@ module vlu_splitter
   // TRANSLATION REQUESTS
   // A request goes straight to the request register. The oldest unrequested page of the queues
   // goes first, else a page that opens as its run enters the queue. A request without a burst
-  // takes a credit of its own, and a request from the new-run register waits for a second
-  // credit so that the burst choice above never depends on it.
-  logic [1:0]      queue_want;
-  logic [1:0][1:0] queue_entry;
-  logic [1:0]      formed_want;
-  logic            queue_slot;
-  logic            formed_slot;
-  logic            queue_go;
-  logic            formed_go;
-  logic            xlat_go;
-  logic            xlat_slot;
-  logic [5:0]      xlat_page;
-  logic [35:0]     xlat_vpn;
+  // takes a credit of its own. It waits for a second credit while a burst is ready, and always
+  // from the new-run register, so that the burst choice never depends on it and a last credit
+  // goes to the burst, whose beat the request then rides.
+  logic [1:0]                 head_want;
+  logic [1:0][BODY_DEPTH-1:0] body_want;
+  logic [1:0]                 queue_want;
+  logic [1:0][BODY_BITS-1:0]  queue_entry;
+  logic [1:0]                 formed_want;
+  logic                       queue_slot;
+  logic                       formed_slot;
+  logic                       queue_go;
+  logic                       formed_go;
+  logic                       xlat_go;
+  logic                       xlat_slot;
+  logic [5:0]                 xlat_page;
+  logic [35:0]                xlat_vpn;
 
+  // Oldest want: the head, then the ring from its read pointer
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      queue_want[slot] = 1'b0;
-      queue_entry[slot] = '0;
-      for (int entry = 3; entry >= 0; entry--) begin
-        if (3'(entry) < queue_count[slot] && queue[slot][entry].page_new
-            && !queue[slot][entry].requested
-            && !(cut_hold[slot] && queue[slot][entry].load == cut_number[slot])) begin
-          queue_want[slot] = 1'b1;
-          queue_entry[slot] = 2'(entry);
+      logic [BODY_DEPTH-1:0] later;
+      logic [BODY_BITS-1:0]  first_later;
+      logic [BODY_BITS-1:0]  first_any;
+
+      head_want[slot] = queue_count[slot] != '0 && queue_head[slot].page_new && !queue_head[slot].requested
+                     && !(cut_hold[slot] && queue_head[slot].load == cut_number[slot]);
+      for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+        body_want[slot][entry] = body_valid[slot][entry] && queue_body[slot][entry].page_new
+                              && !queue_body[slot][entry].requested
+                              && !(cut_hold[slot] && queue_body[slot][entry].load == cut_number[slot]);
+        later[entry] = body_want[slot][entry] && BODY_BITS'(entry) >= body_read[slot];
+      end
+      first_later = '0;
+      first_any = '0;
+      for (int entry = BODY_DEPTH - 1; entry >= 0; entry--) begin
+        if (later[entry]) begin
+          first_later = BODY_BITS'(entry);
+        end
+        if (body_want[slot][entry]) begin
+          first_any = BODY_BITS'(entry);
         end
       end
+      queue_want[slot] = head_want[slot] || |body_want[slot];
+      queue_entry[slot] = |later ? first_later : first_any;
       formed_want[slot] = formed_leave[slot] && formed_new_page[slot];
     end
   end
@@ -1043,17 +1110,26 @@ module vlu_splitter
   assign issue_sends = issue_valid && !issue_marker;
   assign queue_slot = queue_want[older] ? older : !older;
   assign formed_slot = formed_want[older] ? older : !older;
-  assign queue_go = |queue_want && (issue_sends || credits != '0) && !flush;
+  assign queue_go = |queue_want && (issue_sends || credits > 4'(|burst_base)) && !flush;
   assign formed_go = !(|queue_want) && |formed_want && (issue_sends || credits > 4'd1) && !flush;
   assign xlat_go = queue_go || formed_go;
   assign xlat_slot = queue_go ? queue_slot : formed_slot;
-  assign xlat_page = queue_go ? queue[queue_slot][queue_entry[queue_slot]].page
-                              : split_tail[formed_slot][5:0];
-  assign xlat_vpn = queue_go ? queue[queue_slot][queue_entry[queue_slot]].line[41:6]
-                             : formed[formed_slot].line[41:6];
-  assign credit_ok = credits > 4'(issue_sends || queue_go);
+  assign credit_ok = credits > 4'(issue_sends);
   assign formed_request[0] = formed_go && !formed_slot;
   assign formed_request[1] = formed_go && formed_slot;
+
+  always_comb begin
+    if (!queue_go) begin
+      xlat_page = split_tail[formed_slot][5:0];
+      xlat_vpn = formed[formed_slot].line[41:6];
+    end else if (head_want[queue_slot]) begin
+      xlat_page = queue_head[queue_slot].page;
+      xlat_vpn = queue_head[queue_slot].line[41:6];
+    end else begin
+      xlat_page = queue_body[queue_slot][queue_entry[queue_slot]].page;
+      xlat_vpn = queue_body[queue_slot][queue_entry[queue_slot]].line[41:6];
+    end
+  end
 
   // FAULT-ONLY-FIRST END
   // The first fault run of a fault-only-first load ends it. Its walk stops, a run of it in the
@@ -1066,7 +1142,7 @@ module vlu_splitter
     for (int slot = 0; slot < 2; slot++) begin
       cut[slot] = issue_valid && !flush && issue_marker && issue_fof && issue_slot == 1'(slot);
       drop_pop[slot] = cut_hold[slot] && queue_count[slot] != '0
-                    && queue[slot][0].load == cut_number[slot];
+                    && queue_head[slot].load == cut_number[slot];
       pop[slot] = (pick_go && pick == 1'(slot)) || drop_pop[slot];
     end
   end
@@ -1092,75 +1168,155 @@ module vlu_splitter
       if (core_reset || flush) begin
         queue_count[slot] <= '0;
       end else begin
-        queue_count[slot] <= queue_count[slot] - 3'(pop[slot]) + 3'(formed_leave[slot]);
+        queue_count[slot] <= queue_count[slot] - COUNT_BITS'(pop[slot]) + COUNT_BITS'(formed_leave[slot]);
       end
     end
   end
 
-  // Response, request mark, then a pop and a push. The pop comes late, so it selects between
-  // two finished queues.
-  waiting_t [1:0][3:0] queue_next;
+  // Response and request mark on every waiting run, then a pop and a push. A run that enters
+  // behind a head is written into the ring even when the head leaves in the same cycle, so that
+  // the late pop steers only the head register and the read pointer. The run that refills the
+  // head is selected before the response reaches it, to keep the response off the ring select.
+  waiting_t [1:0]                 head_next;
+  waiting_t [1:0][BODY_DEPTH-1:0] body_next;
+  waiting_t [1:0]                 refill;
+  waiting_t [1:0]                 entering;
+  logic [1:0]                     body_push;
+  logic [1:0]                     body_take;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      waiting_t [3:0] next;
-      waiting_t [3:0] held;
-      waiting_t [3:0] shifted;
-      waiting_t       entering;
-
-      next = queue[slot];
-      for (int entry = 0; entry < 4; entry++) begin
-        if (response_match && response_slot == 1'(slot) && !next[entry].misaligned
-            && next[entry].page == response_index) begin
-          next[entry].translated = 1'b1;
-          next[entry].fault = response_fault;
-          next[entry].cause = response_cause;
-          next[entry].device = response_device;
+      head_next[slot] = queue_head[slot];
+      body_next[slot] = queue_body[slot];
+      if (response_match && response_slot == 1'(slot)) begin
+        if (!head_next[slot].misaligned && head_next[slot].page == response_index) begin
+          head_next[slot].translated = 1'b1;
+          head_next[slot].fault = response_fault;
+          head_next[slot].cause = response_cause;
+          head_next[slot].device = response_device;
+        end
+        for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+          if (!body_next[slot][entry].misaligned && body_next[slot][entry].page == response_index) begin
+            body_next[slot][entry].translated = 1'b1;
+            body_next[slot][entry].fault = response_fault;
+            body_next[slot][entry].cause = response_cause;
+            body_next[slot][entry].device = response_device;
+          end
         end
       end
       if (queue_go && queue_slot == 1'(slot)) begin
-        next[queue_entry[slot]].requested = 1'b1;
+        if (head_want[slot]) begin
+          head_next[slot].requested = 1'b1;
+        end else begin
+          body_next[slot][queue_entry[slot]].requested = 1'b1;
+        end
       end
 
-      entering = formed_entry[slot];
-      entering.requested = formed_request[slot];
-      held = next;
-      shifted = {next[3], next[3:1]};
-      if (formed_leave[slot]) begin
-        held[2'(queue_count[slot])] = entering;
-        shifted[2'(queue_count[slot] - 3'd1)] = entering;
+      refill[slot] = queue_body[slot][body_read[slot]];
+      if (response_match && response_slot == 1'(slot) && !refill[slot].misaligned
+          && refill[slot].page == response_index) begin
+        refill[slot].translated = 1'b1;
+        refill[slot].fault = response_fault;
+        refill[slot].cause = response_cause;
+        refill[slot].device = response_device;
+      end
+      if (queue_go && queue_slot == 1'(slot) && !head_want[slot] && queue_entry[slot] == body_read[slot]) begin
+        refill[slot].requested = 1'b1;
       end
 
-      queue_next[slot] = pop[slot] ? shifted : held;
+      entering[slot] = formed_entry[slot];
+      entering[slot].requested = formed_request[slot];
+      body_push[slot] = formed_leave[slot] && queue_count[slot] != '0;
+      body_take[slot] = pop[slot] && (queue_count[slot] > COUNT_BITS'(1) || formed_leave[slot]);
     end
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (pop[slot]) begin
+        queue_head[slot] <= queue_count[slot] > COUNT_BITS'(1) ? refill[slot] : entering[slot];
+      end else if (formed_leave[slot] && queue_count[slot] == '0) begin
+        queue_head[slot] <= entering[slot];
+      end else begin
+        queue_head[slot] <= head_next[slot];
+      end
+      for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+        if (body_push[slot] && body_write[slot] == BODY_BITS'(entry)) begin
+          queue_body[slot][entry] <= entering[slot];
+        end else begin
+          queue_body[slot][entry] <= body_next[slot][entry];
+        end
+      end
+    end
   end
 
-  // The line room of the next head run is judged a cycle ahead, for each run that can become
-  // the head, and the pop picks one at the end. The free count does not yet show a
-  // reservation that leaves the issue register in this cycle, so it is taken off here.
+  // A run written and taken in one cycle leaves its ring entry invalid
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      logic [6:0] room;
-      logic       fit_first;
-      logic       fit_second;
-      logic       fit_formed;
-
-      room = line_free_count[slot];
-      if (line_reserve && line_reserve_slot == 1'(slot)) begin
-        room = room - line_reserve_count;
-      end
-      fit_first = 7'(queue[slot][0].lines) < room;
-      fit_second = 7'(queue[slot][1].lines) < room;
-      fit_formed = 7'(formed_entry[slot].lines) < room;
-      if (pop[slot]) begin
-        lines_fit[slot] <= queue_count[slot] > 3'd1 ? fit_second : fit_formed;
+      if (core_reset || flush) begin
+        body_read[slot] <= '0;
+        body_write[slot] <= '0;
+        body_valid[slot] <= '0;
       end else begin
-        lines_fit[slot] <= queue_count[slot] != '0 ? fit_first : fit_formed;
+        if (body_push[slot]) begin
+          body_write[slot] <= body_write[slot] == BODY_BITS'(BODY_DEPTH - 1) ? '0 : body_write[slot] + 1'b1;
+        end
+        if (body_take[slot]) begin
+          body_read[slot] <= body_read[slot] == BODY_BITS'(BODY_DEPTH - 1) ? '0 : body_read[slot] + 1'b1;
+        end
+        for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+          if (body_take[slot] && body_read[slot] == BODY_BITS'(entry)) begin
+            body_valid[slot][entry] <= 1'b0;
+          end else if (body_push[slot] && body_write[slot] == BODY_BITS'(entry)) begin
+            body_valid[slot][entry] <= 1'b1;
+          end
+        end
       end
+    end
+  end
+
+  // The line room of the next head run is judged a cycle ahead, and the pop picks one of the
+  // results at the end. The free count does not yet show a reservation that leaves the issue
+  // register in this cycle, so it is added to the demand. A head that leaves now is counted
+  // against the run behind it, because that run may issue while the first still holds the
+  // register. The results are kept apart from the pop so that no compare is shared across it.
+  logic [1:0] fit_head;
+  logic [1:0] fit_behind;
+  logic [1:0] fit_entering;
+  logic [1:0] fit_formed;
+  logic [1:0] fit_staying;
+  logic [1:0] fit_moving;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [7:0] reserved;
+      logic [7:0] free;
+      logic [7:0] first_line;               // minus the new run's first line in its page
+
+      reserved = line_reserve && line_reserve_slot == 1'(slot) ? {1'b0, line_reserve_count} : 8'd0;
+      free = {1'b0, line_free_count[slot]};
+      first_line = {2'b11, ~formed[slot].line[5:0]};
+      fit_head[slot] = {2'b00, queue_head[slot].lines} + reserved < free;
+      fit_behind[slot] = {2'b00, queue_body[slot][body_read[slot]].lines} + {2'b00, queue_head[slot].lines}
+                         + 8'd1 + reserved < free;
+      fit_entering[slot] = {2'b00, formed[slot].last_line} + first_line + {2'b00, queue_head[slot].lines}
+                           + 8'd2 + reserved < free;
+      fit_formed[slot] = {2'b00, formed[slot].last_line} + first_line + 8'd1 + reserved < free;
+      fit_staying[slot] = queue_count[slot] != '0 ? fit_head[slot] : fit_formed[slot];
+      fit_moving[slot] = queue_count[slot] > COUNT_BITS'(1) ? fit_behind[slot] : fit_entering[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      lines_fit[slot] <= (pop[slot] && fit_moving[slot]) || (!pop[slot] && fit_staying[slot]);
+    end
+  end
+
+  // Burst after a burst of the same load
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      issue_follows[slot] <= pick_burst && pick == 1'(slot) && following_load[slot] == queue_head[slot].load;
     end
   end
 
@@ -1189,18 +1345,18 @@ module vlu_splitter
     if (pick_go) begin
       issue_slot <= pick;
       issue_marker <= !pick_burst;
-      issue_load <= queue[pick][0].load;
-      issue_fof <= queue[pick][0].fof;
-      issue_misaligned <= queue[pick][0].misaligned;
-      issue_first <= queue[pick][0].first;
-      issue_count <= queue[pick][0].count;
-      issue_line <= queue[pick][0].line;
-      issue_lines <= queue[pick][0].lines;
-      issue_offset <= queue[pick][0].offset;
-      issue_page <= queue[pick][0].page;
+      issue_load <= queue_head[pick].load;
+      issue_fof <= queue_head[pick].fof;
+      issue_misaligned <= queue_head[pick].misaligned;
+      issue_first <= queue_head[pick].first;
+      issue_count <= queue_head[pick].count;
+      issue_line <= queue_head[pick].line;
+      issue_lines <= queue_head[pick].lines;
+      issue_offset <= queue_head[pick].offset;
+      issue_page <= queue_head[pick].page;
       issue_fault <= head_fault[pick];
       issue_device <= head_device[pick];
-      issue_cause <= queue[pick][0].misaligned ? CAUSE_MISALIGNED : {1'b0, head_cause[pick]};
+      issue_cause <= queue_head[pick].misaligned ? CAUSE_MISALIGNED : {1'b0, head_cause[pick]};
     end
   end
 
@@ -1270,9 +1426,12 @@ module vlu_splitter
       if (formed_valid[slot]) begin
         runs_left[slot][formed[slot].load] = 1'b1;
       end
-      for (int entry = 0; entry < 4; entry++) begin
-        if (3'(entry) < queue_count[slot]) begin
-          runs_left[slot][queue[slot][entry].load] = 1'b1;
+      if (queue_count[slot] != '0) begin
+        runs_left[slot][queue_head[slot].load] = 1'b1;
+      end
+      for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+        if (body_valid[slot][entry]) begin
+          runs_left[slot][queue_body[slot][entry].load] = 1'b1;
         end
       end
       if (issue_valid && issue_slot == 1'(slot)) begin
@@ -1334,7 +1493,7 @@ module vlu_splitter
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       if (queue_count[slot] != '0) begin
-        head_load[slot] = queue[slot][0].load;
+        head_load[slot] = queue_head[slot].load;
       end else if (formed_valid[slot]) begin
         head_load[slot] = formed[slot].load;
       end else begin
@@ -1378,7 +1537,10 @@ module vlu_splitter
   // ======================================================================
 
   // Record written at the next page, or once its load's front end is done. The close is
-  // registered, so it is not taken for a record that starts in the same cycle.
+  // registered, so it is not taken for a record that starts in the same cycle. One record is
+  // written a cycle, so that the walker finds one split-list SRAM free: a close waits for a
+  // cycle without a page change, and its due flag stays set until it is written, also after its
+  // load has retired.
   logic [1:0]       record_valid;
   logic [1:0][5:0]  record_page;
   logic [1:0][2:0]  record_load;
@@ -1388,6 +1550,7 @@ module vlu_splitter
   logic [1:0]       record_fault;
   logic [1:0][1:0]  record_cause;
   logic [1:0]       record_due;
+  logic [1:0]       record_change;
   logic [1:0]       record_close;
   logic [1:0]       record_write;
   logic             issue_paged;
@@ -1396,12 +1559,12 @@ module vlu_splitter
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      logic page_change;
-
-      page_change = issue_paged && issue_slot == 1'(slot) && record_page[slot] != issue_page;
-      record_close[slot] = record_valid[slot] && record_due[slot];
-      record_write[slot] = record_valid[slot] && (page_change || record_close[slot]);
+      record_change[slot] = record_valid[slot] && issue_paged && issue_slot == 1'(slot)
+                         && record_page[slot] != issue_page;
     end
+    record_close[0] = record_valid[0] && record_due[0] && !(|record_change);
+    record_close[1] = record_valid[1] && record_due[1] && !(|record_change) && !record_close[0];
+    record_write = record_change | record_close;
   end
 
   always_ff @(posedge clk) begin
@@ -1409,8 +1572,8 @@ module vlu_splitter
       record_due <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
-        record_due[slot] <= record_valid[slot] && load_front_done[slot][record_load[slot]]
-                            && !(issue_paged && issue_slot == 1'(slot));
+        record_due[slot] <= record_valid[slot] && !record_close[slot] && !(issue_paged && issue_slot == 1'(slot))
+                            && (record_due[slot] || load_front_done[slot][record_load[slot]]);
       end
     end
   end
@@ -1451,23 +1614,32 @@ module vlu_splitter
   // SPLIT-LIST RING
   // ======================================================================
 
+  // Entry i of a slot's ring is kept in SRAM i mod 2 at row {slot, i / 2}. The record write has
+  // its SRAM, and the walker reads the oldest closed record of one slot a cycle, the slots in
+  // turn, whenever its SRAM is not the one written, so that it keeps up with one page a cycle.
+  //
   // Entries that a flush left without a record, and entries that a fault-only-first end
-  // dropped, are freed without a read, but only once their translation has answered, so that
-  // a late response never meets an entry of a new load.
+  // dropped, are freed without a read, in each slot on its own, but only once their translation
+  // has answered, so that a late response never meets an entry of a new load. A dropped entry
+  // never holds a record, because no run of its page has issued.
   logic [1:0][6:0]  drop_end;
   logic [1:0][63:0] recorded;
   logic [1:0][63:0] dropped;
-  logic             walker_busy;
-  logic             walker_slot;
+  logic             record_slot;
+  logic             record_bank;
   logic             walker_turn;
   logic [1:0]       can_read;
   logic [1:0]       can_drop;
-  logic             walker_pick;
-  logic             walker_go;
   logic [1:0]       walker_read;
+  logic             walker_slot;
   logic [1:0]       split_advance;
+  logic             walker_pending;          // a record read is under way
+  logic             walker_bank;
   logic             walker_device;
   logic             walker_fault;
+
+  assign record_slot = record_write[1];
+  assign record_bank = record_page[record_slot][0];
 
   // Oldest entry of each ring
   always_comb begin
@@ -1476,55 +1648,58 @@ module vlu_splitter
 
       oldest = split_head[slot][5:0];
       can_read[slot] = split_head[slot] != split_tail[slot] && recorded[slot][oldest]
-                    && !record_write[slot];
+                    && !(|record_write && record_bank == oldest[0]);
       can_drop[slot] = (split_head[slot] != drop_end[slot] || dropped[slot][oldest])
                     && !recorded[slot][oldest] && !waiting_response[slot][oldest]
                     && !record_write[slot];
     end
   end
 
-  assign walker_pick = can_read[walker_turn] || can_drop[walker_turn] ? walker_turn : !walker_turn;
-  assign walker_go = !walker_busy && (can_read[walker_pick] || can_drop[walker_pick]);
-  assign walker_device = split_list_read_data[walker_slot][3];
-  assign walker_fault = split_list_read_data[walker_slot][2];
+  assign walker_device = split_list_read_data[walker_bank][3];
+  assign walker_fault = split_list_read_data[walker_bank][2];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      walker_read[slot] = walker_go && walker_pick == 1'(slot) && can_read[slot];
-      split_advance[slot] = (walker_go && walker_pick == 1'(slot) && !can_read[slot])
-                         || (walker_busy && walker_slot == 1'(slot));
+      walker_read[slot] = can_read[slot] && (walker_turn == 1'(slot) || !can_read[1 - slot]);
+      split_advance[slot] = walker_read[slot] || can_drop[slot];
     end
   end
 
-  // Record walk, device bit 3 and fault bit 2
+  assign walker_slot = walker_read[1];
+
+  // Record walk, device bit 3 and fault bit 2 in the cycle after the read
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      walker_busy <= 1'b0;
+      walker_pending <= 1'b0;
       walker_turn <= 1'b0;
       count_device <= 1'b0;
     end else begin
-      walker_busy <= |walker_read;
-      if (walker_go) begin
-        walker_slot <= walker_pick;
-        walker_turn <= !walker_pick;
+      walker_pending <= |walker_read;
+      if (|walker_read) begin
+        walker_turn <= !walker_slot;
       end
-      count_device <= walker_busy && walker_device && !walker_fault;
+      count_device <= walker_pending && walker_device && !walker_fault;
     end
+    walker_bank <= split_head[walker_slot][0];
   end
 
   // Split-list ports
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      split_list_enable[slot] = record_write[slot] || walker_read[slot];
-      split_list_write[slot] = record_write[slot];
-      split_list_address[slot] = record_write[slot] ? record_page[slot] : split_head[slot][5:0];
-      split_list_write_data[slot] = {
-        record_load[slot][0],
-        record_first[slot],
-        record_runs[slot],
-        record_device[slot],
-        record_fault[slot],
-        record_cause[slot]
+    for (int bank = 0; bank < 2; bank++) begin
+      logic write_here;
+
+      write_here = |record_write && record_bank == 1'(bank);
+      split_list_enable[bank] = write_here || (|walker_read && split_head[walker_slot][0] == 1'(bank));
+      split_list_write[bank] = write_here;
+      split_list_address[bank] = write_here ? {record_slot, record_page[record_slot][5:1]}
+                                            : {walker_slot, split_head[walker_slot][5:1]};
+      split_list_write_data[bank] = {
+        record_load[record_slot][0],
+        record_first[record_slot],
+        record_runs[record_slot],
+        record_device[record_slot],
+        record_fault[record_slot],
+        record_cause[record_slot]
       };
     end
   end
@@ -1557,13 +1732,13 @@ module vlu_splitter
         if (record_write[slot]) begin
           recorded[slot][record_page[slot]] <= 1'b1;
         end
-        if (walker_busy && walker_slot == 1'(slot)) begin
+        if (walker_read[slot]) begin
           recorded[slot][split_head[slot][5:0]] <= 1'b0;
         end
-        if (drop_pop[slot] && queue[slot][0].page_new) begin
-          dropped[slot][queue[slot][0].page] <= 1'b1;
+        if (drop_pop[slot] && queue_head[slot].page_new) begin
+          dropped[slot][queue_head[slot].page] <= 1'b1;
         end
-        if (split_advance[slot]) begin
+        if (can_drop[slot]) begin
           dropped[slot][split_head[slot][5:0]] <= 1'b0;
         end
       end
@@ -1588,11 +1763,20 @@ module vlu_splitter
       assert (!(beat_valid && credits == '0));
       assert (!(head_answer[0] && !response_match));
       assert (!(head_answer[1] && !response_match));
+      assert (!(record_write[0] && record_write[1]));
+      assert (!(walker_read[0] && walker_read[1]));
+      assert (!(can_read[0] && dropped[0][split_head[0][5:0]]));
+      assert (!(can_read[1] && dropped[1][split_head[1][5:0]]));
       for (int slot = 0; slot < 2; slot++) begin
-        for (int entry = 1; entry < 4; entry++) begin
-          assert (!(cut_hold[slot] && !drop_pop[slot] && 3'(entry) < queue_count[slot]
-                    && queue[slot][entry].load == cut_number[slot]));
+        int behind;
+
+        behind = 0;
+        for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+          assert (!(cut_hold[slot] && !drop_pop[slot] && body_valid[slot][entry]
+                    && queue_body[slot][entry].load == cut_number[slot]));
+          behind += int'(body_valid[slot][entry]);
         end
+        assert (behind == (queue_count[slot] == '0 ? 0 : int'(queue_count[slot]) - 1));
       end
       assert (7'(split_tail[0] - split_head[0]) <= 7'd64);
       assert (7'(split_tail[1] - split_head[1]) <= 7'd64);
