@@ -190,3 +190,75 @@ Review of the specification
      - minor
      - The misaligned run at element 0 needs vl above 0.
      - bench run ``faults``
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan worked six more cases through it. Every case holds for the plan as
+written. The fourth column says whether our specification already answered it or what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Slot 0 holds three uncommitted short loads A, C and E with sequence bits 0, 1 and 0 behind
+       a stalled older instruction. E's fault entry is the only one in the ring, and A, once
+       oldest, finds an entry with its own bit and raises E's fault.
+     - serious
+     - Already answered. A fault entry goes to the load whose marker leaves the write port, in
+       marker order, and the load of a marker is found by the load table's entry counts. The
+       sequence bit is never used to match.
+     - bench run ``faults`` (A, C and E in slot 0, B and D in slot 1, the head stalled until E's
+       fault is in)
+   * - S2
+     - A flushed load's late translation response for an unmapped page arrives after the next
+       load of the slot has requested its own page, and is taken as that page's response.
+     - serious
+     - Already answered. The tag names the split-list entry, and an entry whose request is out
+       stays allocated after a flush until its response comes, so the next load's page takes
+       another entry and the late response is dropped.
+     - bench run ``flush`` (both orders of a faulting and a good response)
+   * - S3
+     - After a core reset alone, an old line returns once its entry is reserved again and is
+       written as the new load's data. Old responses and credits do the same.
+     - serious
+     - The interface note already had the L2 deliver every earlier line and response before its
+       first credit after a core reset. It now also counts earlier credits as returned, and the
+       specification says why. Every beat, a translation-only one too, takes a credit.
+     - bench run ``core_reset`` (old lines and responses during and after the reset, an
+       assertion in the bench's L2 that no credit comes before them, a dispatch in the first
+       cycle after it); the bench's credit check on every beat
+   * - S4
+     - A 64-bit element at 0x1FFC crosses a line and a page, and the plan names no fault for it,
+       so the result depends on the reader.
+     - serious
+     - Already answered. An active misaligned element is a fault run of its own with cause 2,
+       found at the address generators, and is never requested.
+     - bench run ``faults`` (indexed load with base 0x1000 and index 0xFFC, with the
+       fault-only-first bit, and with the element masked off)
+   * - S5
+     - Respin: a fault-only-first load's later page faults while its earlier device page waits
+       for commit. A flag that only says that the slot has a recorded fault holds the device
+       burst forever.
+     - serious
+     - The flag is set when a fault run of the load issues, and runs issue in element order, so
+       it means a fault before the held burst. The specification says so.
+     - bench run ``faults`` (device page ahead of an unmapped page, trimmed to vl 16, each device
+       line read once); the respin bench case (open until the respin lands)
+   * - S6
+     - One strided load of 128 elements with a stride of 4 KiB makes 128 one-line bursts. Each
+       needs an element-map write at issue and a read by the extract, on one single-port memory a
+       slot, so the rate falls to a burst every two cycles. The split list has the same conflict.
+     - serious
+     - Fixed. Element-map and split-list entries alternate between the two memories of their
+       kind, and a write always wins its memory. The run queue holds ten runs a slot to cover the
+       translation wait, and a burst may follow a burst of its own load at once. The bench gave
+       0.4476 bursts a cycle before and 1.0000 after.
+     - bench run ``workload`` (``page_bursts_per_cycle``, at least 0.95 in the sign-off
+       configuration)

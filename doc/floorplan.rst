@@ -8,9 +8,9 @@ index buffers feed the address generators from the west, the splitter with its s
 element maps sits at the centre, and the line banks with the extract crossbar take the east side.
 The write port's output register returns the rows to the west edge.
 
-All sizes below come from the synthesized netlist of the RTL as it stood before freeze (60,199
-cells, LANES = 8, 246 spare groups) and its placement. The layout is built in three stages, each
-starting from the previous stage's database.
+The outline comes from the synthesized netlist of the frozen RTL (64,131 cells, LANES = 8, 304
+spare groups) and its placement. Figures further down that name an earlier netlist are marked so.
+The layout is built in stages, each starting from the previous stage's database.
 
 Outline
 -------
@@ -22,19 +22,20 @@ from the placed areas below, read from the placed database.
 =============================================== ========= =====================================
 Item                                            Area um2  Note
 =============================================== ========= =====================================
-Logic cells                                     4,817.4   47,333 cells
-Flops, swapped for their scan twins             4,110.8   11,274 flops, spare flops included
-Spare gates                                     104.0     1,476 gates in 246 groups
-Tie cells, one for each tied input              166.2     3,799 cells, most of them on spares
-Placement repair                                285.0     3,726 buffers
-Taps and end caps                               178.0     6,103 cells
+Logic cells                                     5,031.3   49,657 cells
+Flops, swapped for their scan twins             4,553.9   12,491 flops, spare flops included
+Spare gates                                     128.5     1,824 gates in 304 groups
+Tie cells, one for each tied input              199.1     4,553 cells, most of them on spares
+Placement repair                                319.6     4,284 buffers
+Taps and end caps                               182.6     6,262 cells
 Macros                                          5,794.5   16 memories, by their LEF outlines
-Placed total                                    15,455.9
+Placed total                                    16,209.7
 =============================================== ========= =====================================
 
-The core area is 15,455.9 / 0.52 = 29,723 um2. At 1.5:1 that gives a width of 140.8 um, which we
-round to 2,605 sites (140.67 um), and a height of 781 rows (210.87 um). A margin of 2.16 um (eight
-rows) on every side gives a die of 144.99 x 215.19 um. The placed design measures 52.1%.
+The core area is 16,209.7 / 0.52 = 31,173 um2. At 1.5:1 that gives a width of 144.2 um, which we
+round to 2,668 sites (144.072 um), and a height of 801 rows (216.27 um), so the aspect is 1.501. A
+margin of 2.16 um (eight rows) on every side gives a die of 148.392 x 220.59 um (32,734 um2). The
+placed design measures 52.0%.
 
 The outline is fixed at RTL freeze. A later netlist changes the utilization, not the outline, and
 the floorplan check fails once it moves more than 1.5 points from 52%.

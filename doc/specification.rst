@@ -18,7 +18,7 @@ VLEN, ELEN         1024, 64 bits                  A register is two 512-bit rows
 LMUL               up to 8                        A group is at most 16 rows, vl at most 1024
 Element widths     1, 2, 4, 8 bytes               Index widths the same
 Addresses          48-bit virtual                 4 KiB pages, 64-byte lines
-Load slots         2                              Each owns one SRAM of each per-load kind
+Load slots         2                              Each owns one index buffer and one fault queue
 Loads in a slot    8                              One in the front end, the rest draining
 ``LANES``          8                              Extract lanes; fixed at the first synthesis
 L2 latency         20 cycles                      Request beat to first line, no contention
@@ -151,8 +151,11 @@ Run rules, in element order:
 
 A run whose page differs from the previous run's page of the same load allocates the next entry of
 the slot's split list and queues a translation request for it. Pages with no active element get
-no run, so they are never translated or read. Per slot, up to four formed runs wait for issue,
-each holding its page's attributes, which a translation response updates when it comes back.
+no run, so they are never translated or read. Per slot, up to ten formed runs wait for issue,
+each holding its page's attributes, which a translation response updates when it comes back. Ten
+covers the eight cycles that a run of a new page waits for its translation (request register,
+TLB latency and response register) with two to spare, so that runs that each open a page issue
+one a cycle. The head run sits in a register of its own, and the others wait in a ring behind it.
 
 The splitter's next-run decision takes one cycle: a 48-bit add, a page compare in each lane, a
 first-break select over the lanes, and the next-start mux. It is not pipelined.
@@ -174,19 +177,24 @@ entry. A faulting run becomes a fault marker in the element map and a fault entr
 request goes into the request register in the cycle it is chosen, on the same beat as a burst or
 on a beat of its own. The first run of every load opens its own page.
 
-When issue reaches the first run of the next page, or one cycle after the load's front end is
-done, it writes
-the finished page's record into the split list. The record walker reads the oldest closed record,
-adds a page that is device memory and has no fault to DEVICE_PAGES, and frees the entry, so that
-the ring turns over while a load is still issuing. Two runs of one slot issue at least one cycle
-apart, because the ring-free flags are registered; runs of the two slots can issue back to back.
+The ring-free flags are registered and do not yet count the run in the issue register. A burst
+may still follow a burst of its own load in the next cycle, because issue then asks for two free
+element-map entries and for line room that counts both bursts, and the credit check counts the
+run in the issue register. Any other run waits a cycle after a run of its slot, so that the cut of
+a fault-only-first marker catches the next run of its load, and the respin's oldest-load compare,
+which is a cycle behind the head, is never read for a new load. Runs of the two slots can issue
+back to back. A translation request from the queue waits for a second credit while a burst is
+ready, and then goes on that burst's beat.
 
-Note that a single load whose runs each open a page (a stride of 4 KiB, for example) therefore
-issues at most one burst every two cycles. The run queue of four, the single-port split list and
-element map, whose entries are each written and read once a burst, bind it at the same rate. The
-splitter reaches one burst a cycle only with both slots issuing. The bench measures the single-load
-rate in the workload run (``page_bursts_per_cycle``), and it stands as an open item against the
-one burst a cycle of the requirements.
+When issue reaches the first run of the next page, or once the load's front end is done, the
+finished page's record is written into the split list. At most one record is written a cycle: a
+record whose load is done waits while a page change of either slot is written, slot 0 first. The
+record walker reads the oldest closed record, one a cycle, adds a page that is device memory and
+has no fault to DEVICE_PAGES, and frees the entry, so that the ring turns over while a load is
+still issuing.
+
+A single load whose runs each open a page (a stride of 4 KiB, for example) issues one burst a
+cycle. The bench measures it in the workload run (``page_bursts_per_cycle``).
 
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
 its entries are freed only when its lines return. The credit is taken when a beat enters the
@@ -283,6 +291,7 @@ Signal                               From, to                         Meaning
 ``emap_write``, ``_slot``,           splitter, extract                Write one element-map entry at the slot's tail
 ``emap_write_entry``
 ``emap_free[1:0]``                   extract, splitter                The slot's element map has a free entry
+``emap_two_free[1:0]``               extract, splitter                The slot's element map has two free entries
 ``fault_write``, ``_slot``,          splitter, fault queue            Write one fault entry at the slot's tail
 ``fault_write_entry``
 ``fault_free[1:0]``                  fault queue, splitter            The slot's fault ring has a free entry
@@ -308,8 +317,8 @@ Memories
 Instance                      Macro                   Count Use
 ============================= ======================= ===== =======================================
 ``u_index_buffer[0:1]``       ``fakeram7_64x256``     2     Index rows and v0 copies of each slot
-``u_split_list[0:1]``         ``fakeram7_64x21``      2     Page records of each slot
-``u_element_map[0:1]``        ``fakeram7_64x28``      2     Bursts and fault markers of each slot
+``u_split_list[0:1]``         ``fakeram7_64x21``      2     Page records, entry ``i`` in memory ``i mod 2``
+``u_element_map[0:1]``        ``fakeram7_64x28``      2     Bursts and markers, entry ``i`` in memory ``i mod 2``
 ``u_line_bank[0:7]``          ``fakeregfile_128x64``  8     Line buffer, bank ``k`` bytes ``8k`` to ``8k + 7``
 ``u_fault_queue[0:1]``        ``fakeram_32x46``       2     Faults of each slot
 ============================= ======================= ===== =======================================
@@ -333,6 +342,14 @@ Fault queue    46     sequence bit (1), element (10), cause (2); bits 32:0 are w
 
 Every ring has a head and a tail pointer per slot. A full ring holds issue, or for the split list
 holds run forming, and no live entry is ever overwritten.
+
+The element map and the split list are each written and read once for every burst or page, which
+one single-port memory a slot could not serve at one a cycle. Entry ``i`` of slot ``p``'s ring
+therefore lives in memory ``i mod 2`` at row ``{p, i[5:1]}``, so that consecutive entries of a ring
+alternate between the two memories. A write always takes its memory in its cycle. A read that
+finds its memory written waits a cycle, after which a stream of writes and a stream of reads of
+consecutive entries use different memories every cycle. When both slots want to read one memory,
+they take turns.
 
 Faults, masks and fault-only-first
 ----------------------------------

@@ -109,8 +109,8 @@ proc save_stage {name} {
 # FLOORPLAN
 # Outline from the first full synthesis, derived in Floorplan and clocking, Outline
 set site asap7sc7p5t
-set core_width 140.67         ;# 2605 sites
-set core_height 210.87        ;# 781 rows
+set core_width 144.072        ;# 2668 sites
+set core_height 216.27        ;# 801 rows
 set core_margin 2.16
 set utilization_target 52.0
 set utilization_tolerance 1.5
@@ -194,7 +194,7 @@ set scan_enable scan_en
 # CLOCK TREE
 # The trunk runs from the clk pin up the west channel and east through the channel between the index
 # buffers. Its last buffer stands at the centre of the clk sinks, found when the tree is built.
-set trunk_points {{6.6 9.0} {6.6 107.6}}
+set trunk_points {{6.6 9.0} {6.6 110.3}}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
