@@ -254,6 +254,8 @@ build/bench/passed: build/bench/inputs.sha256
 	touch $@
 
 # SIGN-OFF
+# SIGNOFF_FLAGS passes options such as --record to the whole run of make signoff.
+SIGNOFF_FLAGS ?=
 signoff-function:
 	signoff run signoff/vlu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
@@ -279,7 +281,7 @@ check-clock-bad: build/layout/4_cts.odb
 
 signoff: all check-floorplan check-floorplan-bad checks check-scan-final check-clock check-clock-bad
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
-	signoff run signoff/vlu.toml -j $(THREADS)
+	signoff run signoff/vlu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks
