@@ -441,8 +441,23 @@ is oldest, and a fault-only-first load then trims vl at the unmapped page. A dev
 load has the flag set stays held. The load's FAULT is raised when it is oldest, and the flush that
 follows drops the burst.
 
+In the respin a burst of the slot's head run may issue only when
+
+    ``!device || (oldest_match && !fault_recorded && !cut_hold)``
+
+where ``device`` is the head run's device bit (with the response bypass), and the term is ANDed into
+``burst_ready``. The cut-hold flag is set in the cycle after a fault-only-first cut or a dropped
+run, which is the one cycle in which the oldest-load compare still names the dropped load while a
+run of a younger load already leads the queue. Markers are never held.
+
+For the second change, the core keeps a sticky flag that takes
+``(flag && !error_clear[2]) || ring_filled`` every cycle and is cleared by the core reset. The
+snapshot takes it into bit 2 of the error word like the other two bits.
+
 The respin's bench cases are: one device page, a stride of 4 KiB into device pages, a fault before
-a device page, and a fault-only-first load whose device page comes before an unmapped page.
+a device page, a fault-only-first load whose device page comes before an unmapped page, an indexed
+load ahead of a device-page load in the other slot (R1 of the design review), and FQ_FULL set by a
+full fault ring and cleared by writing 1.
 
 The respin is a script on the routed base database that rewires spares only; its RTL change is a
 patch in ``eco/``.
