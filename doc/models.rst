@@ -251,6 +251,11 @@ Left out
 - Device pages, DEVICE_PAGES, the ERROR bits and the fabric side.
 - An L2 that returns a line twice. After the entry is reused the unit cannot tell the second
   return from a new one.
+- The issue stage as it now stands. The model keeps the earlier rule that two runs of a slot issue
+  at least a cycle apart, a run queue of 2 and a memory port of its own for each ring. Back-to-back
+  bursts of one load, with the two-free flag and the line room that counts both, and the
+  interleaving of the element map and split list over two memories came with the single-load burst
+  rate (S6 of the design review) and were checked by the bench and by a review, not by a model.
 
 Last run
 --------
