@@ -446,7 +446,9 @@ In the respin a burst of the slot's head run may issue only when
     ``!device || (oldest_match && !fault_recorded && !cut_hold)``
 
 where ``device`` is the head run's device bit (with the response bypass), and the term is ANDed into
-``burst_ready``. The cut-hold flag is set in the cycle after a fault-only-first cut or a dropped
+``burst_base``, the burst's readiness before its credit. A held burst therefore neither issues nor
+counts as ready when a queued translation request asks for a second credit, which would otherwise
+keep an older load of the other slot from its translation when the L2 grants a single credit. The cut-hold flag is set in the cycle after a fault-only-first cut or a dropped
 run, which is the one cycle in which the oldest-load compare still names the dropped load while a
 run of a younger load already leads the queue. Markers are never held.
 

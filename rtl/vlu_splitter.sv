@@ -990,16 +990,17 @@ module vlu_splitter
   end
 
   // Issue choice
-  // The respin's device hold goes between burst_ready and its loads, so synthesis keeps that net
-  // and the head run's device bit as they are.
+  // The respin's device hold goes between burst_base and its loads, so synthesis keeps that net
+  // and the head run's device bit as they are. A held burst then neither issues nor keeps a
+  // queued translation request from the last credit.
   logic [1:0]      lines_fit;
   logic [1:0]      head_answer;
   logic [1:0]      head_translated;
   logic [1:0]      head_fault;
   logic [1:0]      head_cause;
   (* keep *) logic [1:0] head_device;
-  logic [1:0]      burst_base;             // a burst but for its credit
-  (* keep *) logic [1:0] burst_ready;
+  (* keep *) logic [1:0] burst_base;      // a burst but for its credit
+  logic [1:0]      burst_ready;
   logic [1:0]      marker_ready;
   logic [1:0]      ready;
   logic            credit_ok;
