@@ -260,11 +260,12 @@ read that overlaps a core reset may return any value, and a write to CONTROL tha
 overlaps a reset of either side may reach the core or not. ERROR bits are set in the core and stay set until a write of 1 to the bit clears them; a
 set event in the same core cycle as the clear wins. The counters reset with the core.
 
-In the respin, ERROR bit 2 is FQ_FULL: it is set when a fault ring of either slot becomes full, and
-it follows the same rules as the other two bits. Also in the respin, a burst of a page whose
-translation response has ``xlat_device`` set is sent only once its load is the oldest
+In the respin, ERROR bit 2 is FQ_FULL: it is set when a fault ring of either slot reaches its 32
+entries, and it follows the same rules as the other two bits. Also in the respin, a burst of a page
+whose translation response has ``xlat_device`` set is sent only once its load is the oldest
 (``commit_oldest_valid`` with its tag) and none of its elements below the burst's faults, so a
-device line is read only for a load that will complete or trim after it and never read twice.
+device line is read only for a load that will complete or trim after it, once for each run that
+holds it.
 
 Where requests meet
 -------------------

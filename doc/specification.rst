@@ -129,7 +129,8 @@ times stride, or base plus the zero-extended index, modulo 2^48), whether it is 
 and for a masked load its v0 bit set), and whether it is misaligned (address not a multiple of
 ``w``). A group takes one cycle, or two with 64-bit indices, where a group needs two index rows.
 The generators serve one slot at a time, in dispatch order: a load never takes them while an
-older load of the other slot has not finished its walk. This keeps a younger load that is
+older load of the other slot has not finished its walk. The walk is shared by both slots, so a
+younger load also waits while the older load's walk waits for room in its run queue. This keeps a younger load that is
 held at issue (the respin's device hold) from starving an older one.
 
 Page splitter
@@ -184,7 +185,8 @@ run in the issue register. Any other run waits a cycle after a run of its slot, 
 a fault-only-first marker catches the next run of its load, and the respin's oldest-load compare,
 which is a cycle behind the head, is never read for a new load. Runs of the two slots can issue
 back to back. A translation request from the queue waits for a second credit while a burst is
-ready, and then goes on that burst's beat.
+ready, and then goes on that burst's beat. A request from the new-run register always waits for a
+second credit unless it rides a burst's beat.
 
 When issue reaches the first run of the next page, or once the load's front end is done, the
 finished page's record is written into the split list. At most one record is written a cycle: a
@@ -197,7 +199,8 @@ A single load whose runs each open a page (a stride of 4 KiB, for example) issue
 cycle. The bench measures it in the workload run (``page_bursts_per_cycle``).
 
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
-its entries are freed only when its lines return. The credit is taken when a beat enters the
+its entries are freed only when its lines return. Such a beat is on the port in the flush cycle at
+the latest, because no beat enters the request register in a flush cycle. The credit is taken when a beat enters the
 request register, so a beat is on the port for exactly one cycle; a translation request that has
 not yet entered the register is dropped by the flush. A split-list entry takes a translation response only once its own request
 has been sent, so a late response to a request from before a core reset or a flush is dropped. A
@@ -223,7 +226,8 @@ arrived in the cycle after that, so that no row is read while it is written.
 Each line-ring entry is free, reserved, arrived, or discarded. Issue reserves entries at the tail
 of the ring; the extract frees them at the head as it moves past each line. A flush frees every
 arrived entry and marks every reserved one discarded; a discarded entry is freed once its line has
-arrived. A reservation in the flush cycle is marked discarded too. Entries are freed in ring order, so a burst
+arrived. Entries are marked in the cycle after their reservation, and a flush in that cycle marks them
+discarded. Issue never reserves in a flush cycle. Entries are freed in ring order, so a burst
 always takes consecutive free entries from the tail, and a discarded entry whose line is still out
 keeps every later entry from being reused. A flush sets the extract's line pointer to the tail.
 
@@ -291,7 +295,7 @@ Signal                               From, to                         Meaning
 ``emap_write``, ``_slot``,           splitter, extract                Write one element-map entry at the slot's tail
 ``emap_write_entry``
 ``emap_free[1:0]``                   extract, splitter                The slot's element map has a free entry
-``emap_two_free[1:0]``               extract, splitter                The slot's element map has two free entries
+``emap_two_free[1:0]``               extract, splitter                At most 61 entries of the slot's element map were in use in the previous cycle
 ``fault_write``, ``_slot``,          splitter, fault queue            Write one fault entry at the slot's tail
 ``fault_write_entry``
 ``fault_free[1:0]``                  fault queue, splitter            The slot's fault ring has a free entry

@@ -110,7 +110,7 @@ diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
    assign formed_go = !(|queue_want) && |formed_want && (issue_sends || credits > 4'd1) && !flush;
    assign xlat_go = queue_go || formed_go;
    assign xlat_slot = queue_go ? queue_slot : formed_slot;
-@@ -1481,13 +1486,8 @@
+@@ -1483,13 +1488,8 @@
    // RESPIN PROVISIONS
    // ======================================================================
  
@@ -126,3 +126,4 @@ diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
    logic [1:0][2:0] head_load;
    logic [1:0][2:0] fault_load;
  
+Only in b/rtl: vlu_splitter.sv.orig

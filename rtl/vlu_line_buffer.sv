@@ -105,7 +105,6 @@ module vlu_line_buffer (
   logic       mark_slot;
   logic [5:0] mark_start;
   logic [6:0] mark_count;
-  logic       mark_discard;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -116,7 +115,6 @@ module vlu_line_buffer (
     mark_slot <= line_reserve_slot;
     mark_start <= tail[line_reserve_slot][5:0];
     mark_count <= line_reserve_count;
-    mark_discard <= flush;
   end
 
   logic [63:0] mark_run;
@@ -157,7 +155,7 @@ module vlu_line_buffer (
           case (state[slot][i])
             ENTRY_FREE: begin
               if (marked) begin
-                state[slot][i] <= (flush || mark_discard) ? ENTRY_DISCARDED : ENTRY_RESERVED;
+                state[slot][i] <= flush ? ENTRY_DISCARDED : ENTRY_RESERVED;
               end
             end
             ENTRY_RESERVED: begin

@@ -1322,10 +1322,12 @@ module vlu_splitter
   end
 
   // Older slot
+  // A walk that starts while its own slot still holds runs of an earlier load leaves the choice
+  // as it is, because those runs are older than any of the other slot's.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       older <= 1'b0;
-    end else if (walk_take) begin
+    end else if (walk_take && queue_count[walk_slot] == '0 && !formed_valid[walk_slot]) begin
       older <= queue_count[!walk_slot] != '0 || formed_valid[!walk_slot] ? !walk_slot : walk_slot;
     end
   end
