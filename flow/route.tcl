@@ -9,9 +9,11 @@ set block [ord::get_db_block]
 # LINE BANK PIN EDGES
 # The pins of these memories stand three M4 tracks apart. The router reached them by vias, whose M5
 # landings then collided along the pin column, and detailed routing stopped with 2,800 violations
-# there. M5 is blocked over the pin edge and the halo, so that every pin is left on M4.
+# there. M5 is blocked over the pin column and a short reach outside it, so that every pin is left
+# on M4. A block over the whole halo took the vertical M5 tracks beside the column, and the larger
+# netlist then left 312 violations there.
 set m5 [[[ord::get_db] getTech] findLayer M5]
-set halo [ord::microns_to_dbu $macro_halo]
+set reach [ord::microns_to_dbu $pin_edge_reach]
 set cover [ord::microns_to_dbu $pin_edge_cover]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $pin_edge_macros} {
@@ -20,9 +22,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$inst getOrient] in {MY R180}} {
     set x0 [expr {[$box xMax] - $cover}]
-    set x1 [expr {[$box xMax] + $halo}]
+    set x1 [expr {[$box xMax] + $reach}]
   } else {
-    set x0 [expr {[$box xMin] - $halo}]
+    set x0 [expr {[$box xMin] - $reach}]
     set x1 [expr {[$box xMin] + $cover}]
   }
   odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
@@ -67,6 +69,13 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $report_dir/antenna_route.rpt
+
+# A layout that the router left with violations stops here, saved under another name for study.
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $layout_dir/5_route_unclosed.odb
+  error "detailed routing left $violations violations, listed in $report_dir/route_drc.rpt"
+}
 
 # The router's patches are lost once parasitics are extracted, so the layout is saved first.
 save_stage 5_route

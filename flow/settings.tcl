@@ -214,6 +214,7 @@ set setup_margin 0
 set routing_adjustment 0.25
 set pin_edge_macros {fakeregfile_128x64}
 set pin_edge_cover 0.1        ;# um of M5 blocked over the pins, inside the macro edge
+set pin_edge_reach 0.3        ;# um of M5 blocked outside the macro edge, six M5 tracks
 set route_slack_floor 30      ;# ps, the largest setup miss on global routes that goes on to detail
 set route_end_iteration 64
 
