@@ -114,6 +114,9 @@ package vlu_model_pkg;
     int replays;
     bit flush_on_fault;
     bit requests_checked;
+    int fault_runs;
+    int device_first;
+    int device_reads[longint unsigned];
 
     function new();
       kind = 0;
@@ -143,6 +146,8 @@ package vlu_model_pkg;
       flush_on_fault = 1'b0;
       requests_checked = 1'b0;
       run_translations = 0;
+      fault_runs = 0;
+      device_first = -1;
     endfunction
 
     function int unsigned width_bytes();
@@ -340,6 +345,59 @@ package vlu_model_pkg;
         run_line.push_back(address[k] >> 6);
         run_lines.push_back(int'((address[last] >> 6) - (address[k] >> 6)) + 1);
       end
+    endfunction
+
+    // Fault-ring entries that the load may write, at most. Every active misaligned element is a
+    // fault run of its own, except on the direct path, and a fault-only-first load ends at its first.
+    function int count_fault_runs(vlu_page_table page_table);
+      int count;
+      int last;
+
+      count = 0;
+      for (int k = 0; k < int'(vl); k = last + 1) begin
+        last = k;
+        if (!active[k]) begin
+          continue;
+        end
+        if (misaligned(k)) begin
+          count++;
+          if (effective_kind() == 0 && !masked) begin
+            break;
+          end
+          continue;
+        end
+        while (last + 1 < int'(vl) && joins(last, last + 1)) begin
+          last++;
+        end
+        if (page_table.is_fault(address[k] >> 12)) begin
+          count++;
+        end
+      end
+      if (fault_only_first() && count > 1) begin
+        count = 1;
+      end
+      return count;
+    endfunction
+
+    // Runs of the load whose lines include the given line
+    function int runs_holding(longint unsigned line_address);
+      int count;
+      int last;
+
+      count = 0;
+      for (int k = 0; k < int'(vl); k = last + 1) begin
+        last = k;
+        if (!active[k] || misaligned(k)) begin
+          continue;
+        end
+        while (last + 1 < int'(vl) && joins(last, last + 1)) begin
+          last++;
+        end
+        if (line_address >= (address[k] >> 6) && line_address <= (address[last] >> 6)) begin
+          count++;
+        end
+      end
+      return count;
     endfunction
 
     // Elements below this limit must all be written before the load's last report.

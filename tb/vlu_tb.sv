@@ -298,6 +298,26 @@ module vlu_tb;
   // Expected ERROR bits (0 clear, 1 set, 2 either)
   int error_line_state = 0;
   int error_xlat_state = 0;
+`ifdef VLU_RESPIN
+  int error_full_state = 0;
+  localparam int FAULT_RING_ENTRIES = 32;
+
+  // A burst that issued before a flush still leaves, so its beat may follow the flush edge.
+  localparam int FLUSH_BURST_CYCLES = 4;
+
+  // Load that commit_oldest_valid named last, and the cycle
+  vlu_load named_oldest;
+  int named_oldest_cycle = -1;
+
+  // Every device line read
+  typedef struct {
+    int cycle;
+    longint unsigned line_address;
+    int serial;
+  } device_read_t;
+
+  device_read_t device_log[$];
+`endif
 
   // Counts since the last core reset
   int loads_done = 0;
@@ -710,6 +730,12 @@ module vlu_tb;
     if (commit_oldest_valid && rob.size() > 0 && 6'(rob[0].tag) == commit_oldest_tag && rob[0].oldest_cycle < 0) begin
       rob[0].oldest_cycle = cycle;
     end
+`ifdef VLU_RESPIN
+    if (commit_oldest_valid && rob.size() > 0 && 6'(rob[0].tag) == commit_oldest_tag) begin
+      named_oldest = rob[0];
+      named_oldest_cycle = cycle;
+    end
+`endif
   endtask
 
   // DISPATCH, RETIRE AND FLUSH
@@ -736,6 +762,9 @@ module vlu_tb;
       stream_data.push_back(beats[i]);
     end
     hold_pages(load);
+`ifdef VLU_RESPIN
+    note_fault_runs();
+`endif
     if (load.requests_checked && load.fault_element < 0) begin
       alone = load;
       alone_bursts = 0;
@@ -745,6 +774,20 @@ module vlu_tb;
       first_dispatch_after_release = cycle;
     end
   endtask
+
+`ifdef VLU_RESPIN
+  // Read as: a fault ring holds entries of loads in the unit only, so it cannot fill while their
+  // fault runs add up to fewer than its entries.
+  task automatic note_fault_runs();
+    int total = 0;
+    foreach (rob[i]) begin
+      total += rob[i].fault_runs;
+    end
+    if (total >= FAULT_RING_ENTRIES && error_full_state == 0) begin
+      error_full_state = 2;
+    end
+  endtask
+`endif
 
   task automatic take_retire();
     vlu_load load;
@@ -848,6 +891,9 @@ module vlu_tb;
         // ERROR is core state, taken to clear with the core reset like the counters.
         error_line_state = 0;
         error_xlat_state = 0;
+`ifdef VLU_RESPIN
+        error_full_state = 0;
+`endif
       end
       release_count = 0;
     end else if (core_in_reset) begin
@@ -915,6 +961,9 @@ module vlu_tb;
     if (load.requests_checked) begin
       load.evaluate_runs();
     end
+`ifdef VLU_RESPIN
+    load.fault_runs = load.count_fault_runs(page_table);
+`endif
     offered = load;
     dispatch_wait = int'(model_random(dispatch_gap_max + 1));
   endtask
@@ -1126,6 +1175,11 @@ module vlu_tb;
       if (burst_log_on) begin
         burst_log_vpn.push_back(vpn);
       end
+`ifdef VLU_RESPIN
+      if (page_table.is_device(vpn)) begin
+        check_device_burst(longint'(req_line_addr), lines);
+      end
+`endif
 
       // Read as: issue reserves at the tail and every reservation leaves as a burst, so the
       // bursts of a slot take its line-ring entries one after another, across flushes too.
@@ -1206,6 +1260,67 @@ module vlu_tb;
     end
     log_beat();
   endtask
+
+`ifdef VLU_RESPIN
+  // Read as: a device burst leaves only while commit_oldest_valid names its load, or just after a
+  // flush that dropped the load while it was named, and only when no element of that load below
+  // the burst's first element faults. A load reads a device line once for each run that holds it.
+  task automatic check_device_burst(longint unsigned first_line, int lines);
+    vlu_load load;
+    int first;
+    bit named;
+    longint unsigned line_address;
+    device_read_t record;
+
+    load = named_oldest;
+    named = load != null && load.oldest_cycle >= 0 && load.oldest_cycle < cycle &&
+            (named_oldest_cycle == cycle ||
+             (load.state == LOAD_DROPPED && named_oldest_cycle >= load.drop_cycle &&
+              cycle <= load.drop_cycle + FLUSH_BURST_CYCLES));
+    if (!named) begin
+      model_fail($sformatf("device burst of %0d line(s) from line 0x%011h sent while commit_oldest_valid named no load of the unit (last named at cycle %0d)",
+                           lines, first_line, named_oldest_cycle));
+      return;
+    end
+
+    // The run's first element is the lowest active one in the burst's first line after the
+    // previous device burst of the load, since runs issue in element order.
+    first = -1;
+    for (int k = load.device_first + 1; k < int'(load.vl); k++) begin
+      if (load.active[k] && !load.misaligned(k) && (load.address[k] >> 6) == first_line) begin
+        first = k;
+        break;
+      end
+    end
+    if (first < 0) begin
+      model_fail($sformatf("%s: device burst of %0d line(s) from line 0x%011h holds no element of this load, the oldest",
+                           load.describe(), lines, first_line));
+      return;
+    end
+    load.device_first = first;
+    if (load.fault_element >= 0 && load.fault_element < first) begin
+      model_fail($sformatf("%s: device burst from element %0d sent, but element %0d below it faults",
+                           load.describe(), first, load.fault_element));
+    end
+
+    for (int j = 0; j < lines; j++) begin
+      line_address = first_line + longint'(j);
+      record.cycle = cycle;
+      record.line_address = line_address;
+      record.serial = load.serial;
+      device_log.push_back(record);
+      if (load.device_reads.exists(line_address)) begin
+        load.device_reads[line_address]++;
+      end else begin
+        load.device_reads[line_address] = 1;
+      end
+      if (load.device_reads[line_address] > load.runs_holding(line_address)) begin
+        model_fail($sformatf("%s: device line 0x%011h read %0d times, more often than runs hold it",
+                             load.describe(), line_address, load.device_reads[line_address]));
+      end
+    end
+  endtask
+`endif
 
   task automatic log_beat();
     beat_record_t record;
@@ -1789,9 +1904,16 @@ module vlu_tb;
     // Snapshots are at most 24 hclk cycles old
     repeat (25) @(posedge hclk);
     ahb_expect(REG_STATUS, 32'h7, 32'h1, "STATUS at the end of the test");
+`ifdef VLU_RESPIN
+    if (error_line_state != 2 && error_xlat_state != 2) begin
+      ahb_expect(REG_ERROR, error_full_state == 2 ? 32'h3 : 32'h7,
+                 {29'b0, error_full_state == 1, error_xlat_state == 1, error_line_state == 1}, "ERROR at the end of the test");
+    end
+`else
     if (error_line_state != 2 && error_xlat_state != 2) begin
       ahb_expect(REG_ERROR, 32'h7, {30'b0, error_xlat_state == 1, error_line_state == 1}, "ERROR at the end of the test");
     end
+`endif
     ahb_expect(REG_LOADS, 32'hFFFF, 32'(loads_done), "LOADS at the end of the test");
     ahb_expect(REG_BURSTS, 32'hFFFF, 32'(bursts_seen), "BURSTS at the end of the test");
 
@@ -2299,6 +2421,13 @@ module vlu_tb;
     faults_in_one_slot();
     misaligned_element();
     device_before_unmapped();
+`ifdef VLU_RESPIN
+    device_page_held();
+    device_page_stride();
+    fault_before_device();
+    device_after_cut();
+    indexed_ahead_of_device();
+`endif
   endtask
 
   task automatic test_reorder();
@@ -2808,6 +2937,9 @@ module vlu_tb;
       queue_load(maker.unit_load(i % 4, REGISTER_REGION + 64'h3000 + longint'(i) * 64'h200, 16, "counted"));
     end
     wait_quiet();
+`ifdef VLU_RESPIN
+    fault_ring_full();
+`endif
   endtask
 
   localparam longint unsigned WORKLOAD_REGION = 64'h0000_6660_0000;
@@ -3913,6 +4045,11 @@ module vlu_tb;
   task automatic device_before_unmapped();
     vlu_load load;
     longint unsigned base;
+`ifdef VLU_RESPIN
+    int from;
+    int start;
+    int stall_tag;
+`endif
 
     base = 64'h1F80;
     if (((base + 15 * 8) >> 12) != 1 || ((base + 16 * 8) >> 12) != 2) begin
@@ -3925,7 +4062,26 @@ module vlu_tb;
     device_line_reads.delete();
     load = maker.unit_load(3, base, 32, "fof, device page before an unmapped page");
     load.fof = 1'b1;
+`ifdef VLU_RESPIN
+    // The device page waits while an older instruction holds the ROB head.
+    from = device_log.size();
+    start = beat_log.size();
+    stall_rob_head(stall_tag);
+    queue_load(load);
+    wait_dispatched();
+    wait_cycles(60);
+    if (search.find_xlat(1, start) < 0 || search.find_xlat(2, start) < 0) begin
+      test_fail("device before an unmapped page: pages 1 and 2 were not both asked for during the stall");
+    end
+    if (search.bursts_in_page(1, start) != 0) begin
+      model_fail($sformatf("%s: burst to its device page while an older instruction held the ROB head", load.describe()));
+    end
+    release_rob_head(stall_tag);
+    wait_quiet();
+    expect_device_lines(load, from);
+`else
     run_alone(load, 1'b0);
+`endif
     if (load.state != LOAD_RETIRED || load.report_kind[0] != REPORT_TRIM || load.report_element[0] != 16) begin
       model_fail($sformatf("%s: did not end with TRIM to 16 and DONE", load.describe()));
     end
@@ -3941,6 +4097,377 @@ module vlu_tb;
     end
     $display("CASE device page before an unmapped page: %0d device line(s) read", device_line_reads.size());
   endtask
+
+`ifdef VLU_RESPIN
+  // RESPIN CASES
+
+  localparam longint unsigned DEVICE_REGION = 64'h0000_C0D0_0000;
+
+  // An older instruction that is no load of the unit holds the ROB head, and nothing retires.
+  task automatic stall_rob_head(output int tag);
+    tag = take_tag();
+    oldest_stall_tag = tag;
+    retire_held = 1'b1;
+  endtask
+
+  task automatic release_rob_head(int tag);
+    oldest_stall_tag = -1;
+    retire_held = 1'b0;
+    give_tag(tag);
+  endtask
+
+  // Read as: since the given point of the device log, every device line under the load's elements
+  // below its written limit was read exactly once, and no other device line was read.
+  task automatic expect_device_lines(vlu_load load, int from);
+    int reads [longint unsigned];
+    longint unsigned line_address;
+
+    for (int k = 0; k < load.written_limit(); k++) begin
+      if (load.active[k] && !load.misaligned(k) && page_table.is_device(load.address[k] >> 12)) begin
+        reads[load.address[k] >> 6] = 0;
+      end
+    end
+    for (int i = from; i < device_log.size(); i++) begin
+      line_address = device_log[i].line_address;
+      if (device_log[i].serial != load.serial || !reads.exists(line_address)) begin
+        model_fail($sformatf("%s: device line 0x%011h read at cycle %0d, which none of its elements below %0d needs",
+                             load.describe(), line_address, device_log[i].cycle, load.written_limit()));
+      end else begin
+        reads[line_address]++;
+      end
+    end
+    foreach (reads[line]) begin
+      if (reads[line] != 1) begin
+        model_fail($sformatf("%s: device line 0x%011h read %0d times, expected once", load.describe(), line, reads[line]));
+      end
+    end
+  endtask
+
+  function automatic int first_device_read(int serial, int from);
+    for (int i = from; i < device_log.size(); i++) begin
+      if (device_log[i].serial == serial) begin
+        return device_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One device page. The load waits behind an older instruction at the ROB head with its page
+  // translated, and its burst leaves only once the load is the oldest.
+  task automatic device_page_held();
+    vlu_load load;
+    longint unsigned page;
+    int stall_tag;
+    int start;
+    int from;
+    int waited;
+
+    page = DEVICE_REGION >> 12;
+    page_table.set_device(page);
+    wait_quiet();
+    wait_returns();
+    from = device_log.size();
+    start = beat_log.size();
+    stall_rob_head(stall_tag);
+    load = maker.unit_load(3, (page << 12) + 64'h200, 128, "one device page behind an older instruction");
+    queue_load(load);
+    wait_dispatched();
+    waited = 0;
+    while ((search.find_xlat(page, start) < 0 || xlat_queue.size() > 0) && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(60);
+    if (search.find_xlat(page, start) < 0) begin
+      test_fail("one device page: the page was not asked for during the stall");
+    end
+    if (search.bursts_in_page(page, start) != 0) begin
+      model_fail($sformatf("%s: burst to its device page while an older instruction held the ROB head", load.describe()));
+    end
+    release_rob_head(stall_tag);
+    wait_quiet();
+    if (load.state != LOAD_RETIRED) begin
+      model_fail($sformatf("%s: did not complete", load.describe()));
+    end
+    expect_device_lines(load, from);
+    $display("CASE one device page: translated during the stall, %0d device line(s) read from cycle %0d",
+             device_log.size() - from, first_device_read(load.serial, from));
+  endtask
+
+  // A stride of 4 KiB into device pages. Four ordinary pages come first, then twelve device pages,
+  // with an older instruction at the ROB head. Exactly the four ordinary bursts leave during the
+  // stall, and every device line is read once after it.
+  task automatic device_page_stride();
+    vlu_load load;
+    vlu_load other;
+    longint unsigned page;
+    int stall_tag;
+    int start;
+    int from;
+    int waited;
+    int sent;
+
+    page = (DEVICE_REGION + 64'h10_0000) >> 12;
+    for (int i = 4; i < 16; i++) begin
+      page_table.set_device(page + longint'(i));
+    end
+    wait_quiet();
+    wait_returns();
+    from = device_log.size();
+    start = beat_log.size();
+    stall_rob_head(stall_tag);
+    load = maker.strided_load(3, (page << 12) + 64'h40, 4096, 16, "stride 4 KiB, twelve device pages after four ordinary ones");
+    other = maker.unit_load(2, (page + 20) << 12, 64, "ordinary load behind the strided one");
+    queue_load(load);
+    queue_load(other);
+    wait_dispatched();
+    waited = 0;
+    while (search.bursts_since(start) < 4 && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(60);
+    for (int i = 0; i < 16; i++) begin
+      sent = search.bursts_in_page(page + longint'(i), start);
+      if (sent != (i < 4 ? 1 : 0)) begin
+        model_fail($sformatf("%s: %0d burst(s) to %s page %0d while an older instruction held the ROB head, expected %0d",
+                             load.describe(), sent, i < 4 ? "ordinary" : "device", i, i < 4 ? 1 : 0));
+      end
+    end
+    $display("CASE stride 4 KiB into device pages: the load behind it is %0s during the stall",
+             other.state == LOAD_DONE ? "done" : "not done");
+    release_rob_head(stall_tag);
+    wait_quiet();
+    if (load.state != LOAD_RETIRED || other.state != LOAD_RETIRED) begin
+      model_fail($sformatf("%s: it or the load behind it did not complete", load.describe()));
+    end
+    expect_device_lines(load, from);
+    $display("CASE stride 4 KiB into device pages: %0d device line(s) read, from cycle %0d",
+             device_log.size() - from, first_device_read(load.serial, from));
+  endtask
+
+  // A fault before a device page. The load is the oldest at once, so only its recorded fault holds
+  // the device burst. Returns are held for 60 cycles, so that the device run waits at the head of
+  // its queue while the load is the oldest, and the load then raises its FAULT and is flushed.
+  task automatic fault_before_device();
+    vlu_load load;
+    longint unsigned page;
+    int start;
+    int from;
+    int saved_delay;
+    int bursts;
+
+    saved_delay = oldest_delay_max;
+    oldest_delay_max = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      page = (DEVICE_REGION + 64'h20_0000 + longint'(variant) * 64'h1_0000) >> 12;
+      for (int i = 2; i < 6; i++) begin
+        page_table.set_device(page + longint'(i));
+      end
+      case (variant)
+        0: begin
+          page_table.set_fault(page + 1, CAUSE_PAGE);
+          load = maker.strided_load(3, (page << 12) + 64'h80, 4096, 6, "page fault at element 1 before four device pages");
+        end
+        1: begin
+          load = maker.indexed_load(3, 1, page << 12, 8, "misaligned element 1 before a device page");
+          for (int k = 0; k < 8; k++) begin
+            load.index_value[k] = k == 0 ? 64'h0 : (k == 1 ? 64'h104 : 64'h2000 + longint'(k) * 8);
+          end
+        end
+        default: begin
+          page_table.set_fault(page + 1, CAUSE_ACCESS);
+          load = maker.unit_load(3, ((page + 2) << 12) - 16, 32, "fof, access fault at element 0 before a device page");
+          load.fof = 1'b1;
+        end
+      endcase
+      wait_quiet();
+      wait_returns();
+      from = device_log.size();
+      start = beat_log.size();
+      lines_gated = 1'b1;
+      queue_load(load);
+      wait_dispatched();
+      wait_cycles(60);
+      lines_gated = 1'b0;
+      wait_quiet();
+      bursts = 0;
+      for (int i = 2; i < 6; i++) begin
+        bursts += search.bursts_in_page(page + longint'(i), start);
+      end
+      if (bursts != 0) begin
+        model_fail($sformatf("%s: %0d burst(s) to its device pages", load.describe(), bursts));
+      end
+      if (load.reports_taken != 1 || load.state != LOAD_DROPPED || load.report_kind[0] != REPORT_FAULT) begin
+        model_fail($sformatf("%s: did not end with its FAULT", load.describe()));
+      end
+      expect_device_lines(load, from);
+    end
+    oldest_delay_max = saved_delay;
+    $display("CASE fault before a device page: page fault, misaligned element and fof, no device line read");
+  endtask
+
+  // A device page behind a fault-only-first cut. Load A trims at an unmapped page whose response is
+  // held, and load B waits behind it in the same slot with its device page translated. Once the
+  // response comes, A's marker cuts A and B's run leads the queue, but B's burst must still wait
+  // until A has retired.
+  task automatic device_after_cut();
+    vlu_load cut_load;
+    vlu_load device_load;
+    longint unsigned page;
+    int start;
+    int from;
+    int waited;
+    int saved_gap;
+    int saved_delay;
+    int cut_index;
+    int device_index;
+    int first_read;
+
+    page = (DEVICE_REGION + 64'h40_0000) >> 12;
+    page_table.set_fault(page + 1, CAUSE_PAGE);
+    page_table.set_device(page + 4);
+    wait_quiet();
+    wait_returns();
+    saved_gap = dispatch_gap_max;
+    saved_delay = oldest_delay_max;
+    dispatch_gap_max = 0;
+    oldest_delay_max = 0;
+    from = device_log.size();
+    start = beat_log.size();
+    xlat_held_vpn[page + 1] = 1'b1;
+    cut_load = maker.unit_load(3, ((page + 1) << 12) - 32, 16, "A, fof trimmed at an unmapped page whose response is held");
+    cut_load.fof = 1'b1;
+    device_load = maker.unit_load(3, (page + 4) << 12, 8, "B, device page behind A in its slot");
+    queue_load(cut_load);
+    queue_load(maker.unit_load(3, (page + 2) << 12, 0, "vl 0 in the other slot"));
+    queue_load(device_load);
+    wait_dispatched();
+    waited = 0;
+    while ((search.find_xlat(page + 4, start) < 0 || xlat_queue.size() > 1) && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(10);
+    cut_index = search.find_xlat(page + 1, start);
+    device_index = search.find_xlat(page + 4, start);
+    if (cut_index < 0 || device_index < 0 || beat_log[cut_index].xlat_slot != beat_log[device_index].xlat_slot) begin
+      test_fail("device page behind a cut: B did not follow A in its slot");
+    end
+    xlat_held_vpn.delete(page + 1);
+    wait_quiet();
+    dispatch_gap_max = saved_gap;
+    oldest_delay_max = saved_delay;
+    if (cut_load.state != LOAD_RETIRED || device_load.state != LOAD_RETIRED) begin
+      model_fail($sformatf("%s: it or the device-page load behind it did not complete", cut_load.describe()));
+    end
+    first_read = first_device_read(device_load.serial, from);
+    if (first_read >= 0 && first_read <= cut_load.done_cycle) begin
+      model_fail($sformatf("%s: device line read at cycle %0d, before the load ahead of it gave DONE at cycle %0d",
+                           device_load.describe(), first_read, cut_load.done_cycle));
+    end
+    expect_device_lines(device_load, from);
+    $display("CASE device page behind a cut: A trimmed and gave DONE at cycle %0d, first device line read at cycle %0d",
+             cut_load.done_cycle, first_read);
+  endtask
+
+  // An indexed load ahead of a device-page load in the other slot. The indexed load's 32 index
+  // beats come slowly, and the strided load behind it starts in a device page, so that its burst
+  // waits until the indexed load has retired. Both must finish.
+  task automatic indexed_ahead_of_device();
+    vlu_load indexed;
+    vlu_load strided;
+    longint unsigned page;
+    int from;
+    int saved_gap;
+    int saved_stream;
+    int first_read;
+
+    page = (DEVICE_REGION + 64'h30_0000) >> 12;
+    page_table.set_device(page + 8);
+    wait_quiet();
+    wait_returns();
+    saved_gap = dispatch_gap_max;
+    saved_stream = stream_gap_percent;
+    dispatch_gap_max = 0;
+    stream_gap_percent = 75;
+    from = device_log.size();
+    indexed = maker.indexed_load(3, 3, page << 12, 128, "indexed, 32 slow index beats");
+    for (int k = 0; k < 128; k++) begin
+      indexed.index_value[k] = longint'((k % 8) * 4096 + (k / 8) * 64);
+    end
+    strided = maker.strided_load(3, (page + 8) << 12, 64, 32, "strided from a device page, behind the indexed load");
+    queue_load(indexed);
+    queue_load(strided);
+    wait_quiet();
+    dispatch_gap_max = saved_gap;
+    stream_gap_percent = saved_stream;
+    if (indexed.state != LOAD_RETIRED || strided.state != LOAD_RETIRED) begin
+      model_fail($sformatf("%s: it or the device-page load behind it did not complete", indexed.describe()));
+    end
+    first_read = first_device_read(strided.serial, from);
+    if (first_read >= 0 && first_read <= indexed.done_cycle) begin
+      model_fail($sformatf("%s: device line read at cycle %0d, before the indexed load ahead of it gave DONE at cycle %0d",
+                           strided.describe(), first_read, indexed.done_cycle));
+    end
+    expect_device_lines(strided, from);
+    $display("CASE indexed load ahead of a device-page load: DONE at cycle %0d, first device line read at cycle %0d",
+             indexed.done_cycle, first_read);
+  endtask
+
+  // A full fault ring. One ordinary page, then 39 unmapped pages by a stride of 4 KiB, with every
+  // return held, so that no marker leaves and the slot's fault ring fills. FQ_FULL stays set until
+  // a 1 is written to it.
+  task automatic fault_ring_full();
+    vlu_load load;
+    longint unsigned page;
+    int start;
+    int waited;
+
+    page = (REGISTER_REGION + 64'h10_0000) >> 12;
+    for (int i = 1; i < 40; i++) begin
+      page_table.set_fault(page + longint'(i), CAUSE_PAGE);
+    end
+    wait_quiet();
+    wait_returns();
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR before a fault ring fills");
+
+    lines_gated = 1'b1;
+    start = beat_log.size();
+    load = maker.strided_load(3, (page << 12) + 64'h80, 4096, 40, "39 unmapped pages behind a held line");
+    queue_load(load);
+    wait_dispatched();
+    waited = 0;
+    while ((search.requests_since(start) < 40 || xlat_queue.size() > 0) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h4, "ERROR with a full fault ring");
+    error_full_state = 1;
+
+    lines_gated = 1'b0;
+    wait_quiet();
+    wait_returns();
+    if (load.reports_taken != 1 || load.state != LOAD_DROPPED) begin
+      model_fail($sformatf("%s: did not end with its FAULT", load.describe()));
+    end
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h4, "ERROR once the full fault ring has drained");
+    ahb_write(REG_ERROR, 32'h3);
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h4, "ERROR after writing 1 to LINE and XLAT");
+    ahb_write(REG_ERROR, 32'h4);
+    @(negedge clk);
+    error_full_state = 0;
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_ERROR, 32'h7, 32'h0, "ERROR after writing 1 to FQ_FULL");
+    $display("CASE full fault ring: FQ_FULL set with %0d translation requests out, cleared by writing 1",
+             search.requests_since(start));
+  endtask
+`endif
 
   // PROGRAM
 
