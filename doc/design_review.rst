@@ -262,3 +262,42 @@ written. The fourth column says whether our specification already answered it or
        0.4476 bursts a cycle before and 1.0000 after.
      - bench run ``workload`` (``page_bursts_per_cycle``, at least 0.95 in the sign-off
        configuration)
+
+Review of the one-a-cycle issue change
+--------------------------------------
+
+The fix of S6 changed the issue stage and the memory plan, so it went through the same kind of
+review, by a reader who had no part in it, on the RTL and the specification as changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R9
+     - Respin: the L2 grants one credit. A younger load's device burst is held, and because the
+       hold was ANDed after the credit check, it still counts as a ready burst, so the older
+       load's queued translation request waits for a second credit forever. The older load never
+       finishes and the held load never becomes oldest.
+     - serious
+     - The hold is ANDed into ``burst_base``, the burst's readiness before its credit, which the
+       base keeps as a net for the respin's gates.
+     - the review's directed case on the respin RTL (it hung before the fix); the respin bench
+       run ``credits`` with one credit
+   * - R10
+     - A walk that starts in a slot still holding runs of an earlier load made the other slot the
+       older one, so a younger load's requests and bursts went ahead of the oldest load's.
+     - minor in the base, serious with R9
+     - The older-slot choice changes only at a walk that starts in an empty slot.
+     - bench runs at seeds 1 to 3; the review's directed case
+   * - R11
+     - The line buffer marked a reservation made in a flush cycle discarded, but issue never
+       reserves in a flush cycle, so the term never acts.
+     - minor
+     - The term is removed, and the specification says that issue never reserves in a flush
+       cycle.
+     - bench run ``flush``

@@ -255,7 +255,8 @@ Left out
   at least a cycle apart, a run queue of 2 and a memory port of its own for each ring. Back-to-back
   bursts of one load, with the two-free flag and the line room that counts both, and the
   interleaving of the element map and split list over two memories came with the single-load burst
-  rate (S6 of the design review) and were checked by the bench and by a review, not by a model.
+  rate (S6 of the design review) and were checked by the bench and by the review that
+  R9 to R11 of the design review record, not by a model.
 
 Last run
 --------
