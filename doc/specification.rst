@@ -30,6 +30,24 @@ throughput target (one element per lane per cycle) is measured on a sustained st
 unit-stride loads with line-aligned bases, from the first to the last register-file write. An
 unaligned 1 KiB load of 8-byte elements spans 17 lines for 16 rows, so it is bound at 16/17.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``05a1952``. Later RTL changes need a reason from a report, a review or
+a failing test, and a change of the stepping goes through the respin's patch in ``eco/``.
+
+========================== ==========================================================
+Item                       Frozen value
+========================== ==========================================================
+``LANES``                  8
+Synthesized cells          64,462 (cell area 8,840.5 um2, 16 macros of 5,623.3 um2)
+Core                       144.072 x 216.27 um (2,668 sites by 801 rows), aspect 1.501
+Die                        148.392 x 220.59 um, 32,734 um2, with a margin of 2.16 um
+Utilization                52.0% placed, by the floorplan check, within 1.5 points
+========================== ==========================================================
+
+The floorplan and clocking note derives the outline from the placed areas.
+
 Normal operation
 ----------------
 

@@ -58,6 +58,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# OUTLINE
+# The core is the frozen one, 1.5 times taller than wide, read from the rows of the database.
+set row_boxes [lmap row [$block getRows] {box_of $row}]
+set core_w [microns [expr {[tcl::mathfunc::max {*}[lmap b $row_boxes {lindex $b 2}]]
+                            - [tcl::mathfunc::min {*}[lmap b $row_boxes {lindex $b 0}]]}]]
+set core_h [microns [expr {[tcl::mathfunc::max {*}[lmap b $row_boxes {lindex $b 3}]]
+                            - [tcl::mathfunc::min {*}[lmap b $row_boxes {lindex $b 1}]]}]]
+set aspect [expr {$core_h / $core_w}]
+verdict outline [expr {abs($core_w - $core_width) < 0.01 && abs($core_h - $core_height) < 0.01
+                       && abs($aspect - 1.5) <= 0.01}] \
+  [format "core %.3f x %.3f um, aspect %.3f (frozen %.3f x %.3f um, aspect 1.5 within 0.01)" \
+    $core_w $core_h $aspect $core_width $core_height]
+
 # UTILIZATION
 set area 0.0
 foreach inst [concat $cells $macros] {

@@ -42,6 +42,12 @@ foreach load [$output getITerms] {
   }
 }
 
+# the top twenty rows taken out, so the core is shorter than the frozen outline
+set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+foreach entry [lrange $rows 0 19] {
+  odb::dbRow_destroy [lindex $entry 1]
+}
+
 # signals allowed up to M8
 $block setMaxRoutingLayer 8
 
