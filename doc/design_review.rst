@@ -286,14 +286,16 @@ review, by a reader who had no part in it, on the RTL and the specification as c
      - serious
      - The hold is ANDed into ``burst_base``, the burst's readiness before its credit, which the
        base keeps as a net for the respin's gates.
-     - the review's directed case on the respin RTL (it hung before the fix); the respin bench
-       run ``credits`` with one credit
+     - bench run ``credits`` (held device page with one credit, with and without the respin's
+       define). It hangs on the respin RTL with both R9 and R10 undone, and passes with R10 alone
+       fixed, so R9 by itself has no failing case in the bench.
    * - R10
      - A walk that starts in a slot still holding runs of an earlier load made the other slot the
        older one, so a younger load's requests and bursts went ahead of the oldest load's.
      - minor in the base, serious with R9
      - The older-slot choice changes only at a walk that starts in an empty slot.
-     - bench runs at seeds 1 to 3; the review's directed case
+     - bench run ``credits`` (the oldest load's 28 requests and bursts all leave before the
+       younger load's first)
    * - R11
      - The line buffer marked a reservation made in a flush cycle discarded, but issue never
        reserves in a flush cycle, so the term never acts.

@@ -179,8 +179,12 @@ one a cycle. The head run sits in a register of its own, and the others wait in 
 The splitter's next-run decision takes one cycle: a 48-bit add, a page compare in each lane, a
 first-break select over the lanes, and the next-start mux. It is not pipelined.
 
-Issue takes one run a cycle, the older waiting run of the two slots first. A run that cannot
-issue never blocks the other slot's run:
+Issue takes one run a cycle, the head run of the older slot first. The older slot is set when a
+walk starts in a slot that holds no run: the other slot becomes the older one if it holds runs,
+else the walking slot. A walk that starts in a slot still holding runs of an earlier load leaves it
+as it is. Translation requests from the run queues follow the same order. Because the choice is by
+slot, a younger load of the older slot can go ahead of an older load of the other slot once the
+older slot's earlier runs are gone. A run that cannot issue never blocks the other slot's run:
 
 ============================= ==================================================================================
 Run                           Issued when

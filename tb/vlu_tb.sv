@@ -2579,6 +2579,7 @@ module vlu_tb;
     end
 
     flush_at_request_beat();
+    held_device_one_credit();
   endtask
 
   localparam longint unsigned RING_REGION = 64'h0000_2000_0000;
@@ -3104,6 +3105,29 @@ module vlu_tb;
       return count;
     endfunction
 
+    // Bursts and translation requests to the pages on beats from to last
+    function int items_in_pages(longint unsigned first_vpn, int pages, int from, int last);
+      int count = 0;
+      for (int i = from; i <= last && i < beat_log.size(); i++) begin
+        if (beat_log[i].burst && (beat_log[i].line_address >> 6) - first_vpn < longint'(pages)) begin
+          count++;
+        end
+        if (beat_log[i].xlat && beat_log[i].vpn - first_vpn < longint'(pages)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function int first_in_pages(longint unsigned first_vpn, int pages, int from);
+      for (int i = from; i < beat_log.size(); i++) begin
+        if (items_in_pages(first_vpn, pages, i, i) > 0) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
   endclass
 
   beat_search search = new();
@@ -3457,6 +3481,127 @@ module vlu_tb;
                "ERROR after responses to requests of flushed loads");
     fill_both_rings(CASE_REGION + 64'h50_0000, "flush at a request beat");
     replay_dropped = 1'b1;
+  endtask
+
+  // One credit and a held device burst. A first load leaves exactly one credit with the unit, and
+  // the L2 grants the next one only when the previous beat is complete. V (slot 1, 14 pages by a
+  // stride of 4 KiB), Y (slot 0, six pages, the first a device page) and X (slot 1, one line)
+  // follow, so that X's walk starts while slot 1 still holds V's runs. In the respin Y's device
+  // burst waits until Y is the oldest, and while it waits it must keep no request of V from the
+  // credit.
+  task automatic held_device_one_credit();
+    localparam int V_PAGES = 14;
+    localparam int Y_PAGES = 6;
+    vlu_load v;
+    vlu_load y;
+    vlu_load x;
+    vlu_load loads[$];
+    longint unsigned page;
+    longint unsigned pages[$];
+    int page_counts[$];
+    int slots[$];
+    int start;
+    int waited;
+    int first_y;
+    int v_items;
+    int index;
+    int slot;
+`ifdef VLU_RESPIN
+    int from;
+`endif
+
+    page = (CASE_REGION + 64'hC0_0000) >> 12;
+    page_table.set_device(page + 64'h40);
+    ready_low_percent = 0;
+    retire_delay_max = 0;
+    oldest_delay_max = 0;
+    line_shuffle = 1'b0;
+    lead_into_slot(0, (page + 64'h300) << 12);
+
+    // Down to one credit
+    credit_on_complete = 1'b1;
+    credit_limit = 1;
+    run_alone(maker.strided_load(0, (page + 64'h200) << 12, 4096, 20, "twenty pages to use up credits"), 1'b0);
+    wait_returns();
+    if (credit_unused != 1) begin
+      test_fail($sformatf("one credit with a held device burst: %0d credit(s) held after the first load, expected exactly one",
+                          credit_unused));
+    end
+
+    // V, Y and X
+    start = beat_log.size();
+`ifdef VLU_RESPIN
+    from = device_log.size();
+`endif
+    v = maker.strided_load(0, page << 12, 4096, V_PAGES, "V, 14 pages by a stride of 4 KiB");
+    y = maker.strided_load(0, (page + 64'h40) << 12, 4096, Y_PAGES, "Y, six pages, the first a device page");
+    x = maker.unit_load(3, (page + 64'h80) << 12, 8, "X, one line");
+    loads = '{v, y, x};
+    foreach (loads[i]) begin
+      queue_load(loads[i]);
+    end
+    waited = 0;
+    while (!quiet() && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // Read as: while V is the oldest load and has a translation request or a burst left, no beat
+    // carries one of Y's. A credit comes only once the previous beat is complete, so V's head run
+    // is translated then and is the older waiting run, and V's queued translation request rides
+    // its burst. Y's first request may only ride V's last burst.
+    first_y = search.first_in_pages(page + 64'h40, Y_PAGES, start);
+    if (first_y >= 0) begin
+      v_items = search.items_in_pages(page, V_PAGES, start, first_y);
+      if (v_items < 2 * V_PAGES) begin
+        model_fail($sformatf("one credit with a held device burst: a request of Y went out at cycle %0d while V, the oldest load, still had %0d of its %0d translation requests and bursts to send",
+                             beat_log[first_y].cycle, 2 * V_PAGES - v_items, 2 * V_PAGES));
+      end
+    end
+
+    if (!quiet()) begin
+      model_fail($sformatf("one credit with a held device burst: the loads did not finish within %0d cycles, %0d beat(s) sent",
+                           waited, beat_log.size() - start));
+      foreach (loads[i]) begin
+        $display("  %s, state %0d, last element written %0d", loads[i].describe(), loads[i].state, loads[i].last_element);
+      end
+      finish_run();
+    end
+    wait_returns();
+
+    // Pages, slots and reports
+    pages = '{page, page + 64'h40, page + 64'h80};
+    page_counts = '{V_PAGES, Y_PAGES, 1};
+    slots = '{1, 0, 1};
+    foreach (loads[i]) begin
+      for (int k = 0; k < page_counts[i]; k++) begin
+        if (search.xlat_requests_for(pages[i] + longint'(k), start) != 1 || search.bursts_in_page(pages[i] + longint'(k), start) != 1) begin
+          model_fail($sformatf("%s: page %0d had %0d translation request(s) and %0d burst(s), expected one of each",
+                               loads[i].describe(), k, search.xlat_requests_for(pages[i] + longint'(k), start),
+                               search.bursts_in_page(pages[i] + longint'(k), start)));
+        end
+      end
+      index = search.find_xlat(pages[i], start);
+      slot = index >= 0 ? beat_log[index].xlat_slot : -1;
+      if (slot != slots[i]) begin
+        test_fail($sformatf("one credit with a held device burst: %s took slot %0d, but the case needs slot %0d",
+                            loads[i].describe(), slot, slots[i]));
+      end
+      if (loads[i].state != LOAD_RETIRED || loads[i].reports_taken != 1) begin
+        model_fail($sformatf("%s: ended in state %0d after %0d report(s), expected one DONE and its retire",
+                             loads[i].describe(), loads[i].state, loads[i].reports_taken));
+      end
+    end
+`ifdef VLU_RESPIN
+    expect_device_lines(y, from);
+    $display("CASE one credit with a held device burst: Y's first request at cycle %0d, V's DONE at cycle %0d, Y's device line read at cycle %0d",
+             first_y >= 0 ? beat_log[first_y].cycle : -1, v.done_cycle, first_device_read(y.serial, from));
+`else
+    $display("CASE one credit with a held device burst: Y's first request at cycle %0d, V's DONE at cycle %0d",
+             first_y >= 0 ? beat_log[first_y].cycle : -1, v.done_cycle);
+`endif
+    credit_on_complete = 1'b0;
+    credit_limit = 15;
   endtask
 
   // Responses after a core reset. Requests of both slots are held over a core reset, and new
