@@ -8,16 +8,18 @@ index buffers feed the address generators from the west, the splitter with its s
 element maps sits at the centre, and the line banks with the extract crossbar take the east side.
 The write port's output register returns the rows to the west edge.
 
-The outline comes from the synthesized netlist of the frozen RTL (64,131 cells, LANES = 8, 304
-spare groups) and its placement. Figures further down that name an earlier netlist are marked so.
-The layout is built in stages, each starting from the previous stage's database.
+The outline was sized on the synthesized netlist of commit 0e4e996 (64,131 cells, LANES = 8, 304
+spare groups) and its placement, and the frozen RTL of commit 05a1952 (64,462 cells) keeps it.
+The layout is built in stages, each starting from the previous stage's database. The current
+layout is built from the RTL of commit 05a1952 with the scripts of commit 0422bbd, and the figures
+below are read on it. Figures that name an earlier netlist are marked so.
 
 Outline
 -------
 
 Utilization is the area of the standard cells (scan flops, spares, ties and taps included) plus the
 macros, over the core area, on the placed design before the clock tree. We sized the core for 52%
-from the placed areas below, read from the placed database.
+from the placed areas below, read from the placed database of the netlist of commit 0e4e996.
 
 =============================================== ========= =====================================
 Item                                            Area um2  Note
@@ -43,16 +45,17 @@ the floorplan check fails once it moves more than 1.5 points from 52%.
 Pins
 ----
 
-Each interface keeps to one edge, so that its registers sit at the edge they serve.
+Each interface keeps to one edge, so that its registers sit at the edge they serve. The table is
+read from the placed database of the current layout.
 
 ============================ ======= ====== ============== ===========
 Ports                        Edge    Pins   Average pitch  Slots used
 ============================ ======= ====== ============== ===========
-``dispatch_``, ``index_``,   west    976    0.21 um        26%
+``dispatch_``, ``index_``,   west    976    0.20 um        24%
 ``rf_``, ``clk``, ``rst_n``
-``req_``, ``line_``,         east    633    0.33 um        17%
+``req_``, ``line_``,         east    633    0.29 um        16%
 ``xlat_``
-``commit_``, ``fault_``,     south   159    0.88 um        6%
+``commit_``, ``fault_``,     south   159    0.91 um        6%
 ``ahb_``, ``scan_``,
 ``hclk``, ``hresetn``
 ============================ ======= ====== ============== ===========
@@ -61,9 +64,9 @@ Ports                        Edge    Pins   Average pitch  Slots used
   18 places a micron, so even the west edge is only a quarter full.
 - ``clk`` and ``rst_n`` sit on the west edge and ``hclk`` and ``hresetn`` on the south edge, each
   within 12 um of the southwest corner.
-- The AHB-Lite pins keep to the first 55 um of the south edge, which puts the fabric side of the
-  configuration unit beside its clock pin.
-- The scan pins stand in pairs (``scan_in`` then ``scan_out``) at a pitch of 7.0 um along the south
+- The AHB-Lite pins keep to the first 55 um of the south edge, towards the clock pin of the fabric
+  side of the configuration unit.
+- The scan pins stand in pairs (``scan_in`` then ``scan_out``) at a pitch of 7.5 um along the south
   edge, west to east. Chain 15, the fabric chain, is westmost, followed by chains 0 to 14.
 
 Macros
@@ -71,26 +74,26 @@ Macros
 
 Every memory has its pins on one vertical edge, on M4. R0 keeps them on the west edge and MY turns
 them to the east. Positions are lower-left corners in die coordinates, on a grid of 0.432 um (sites
-and M5 tracks) by 2.16 um (rows and M4 tracks).
+and M5 tracks) by 2.16 um (rows and M4 tracks), as placed in the current layout.
 
 ============================ ============== =========== ======================================
 Instances                    Orientation    Position    Placement
 ============================ ============== =========== ======================================
 ``u_index_buffer[0:1]``      MY             12.096,     West, one above the other about
-                                            56.160 and  mid-height, pins facing east to the
-                                            112.320     address generators
-``u_split_list[0:1]``        R0             72.576,     Centre, one stack with the element
-                                            86.400 and  maps, pins facing west to the splitter
-                                            101.520
-``u_element_map[0:1]``       R0             72.576,     Centre, above the split lists
-                                            116.640 and
-                                            125.280
-``u_line_bank[0:3]``         R0             108.864,    East, west column, banks 0 to 3 from
-                                            41.040 up   the bottom, 34.56 um apart
-``u_line_bank[4:7]``         R0             124.416,    East, east column, banks 4 to 7
-                                            41.040 up
-``u_fault_queue[0:1]``       R0             63.504 and  South, side by side
-                                            75.168,
+                                            58.320 and  mid-height, pins facing east to the
+                                            114.480     address generators
+``u_split_list[0:1]``        R0             74.304,     Centre, one stack with the element
+                                            88.560 and  maps, pins facing west to the splitter
+                                            103.680
+``u_element_map[0:1]``       R0             74.304,     Centre, above the split lists
+                                            118.800 and
+                                            127.440
+``u_line_bank[0:3]``         R0             112.320,    East, west column, banks 0 to 3 from
+                                            43.200 up   the bottom, 34.56 um apart
+``u_line_bank[4:7]``         R0             127.872,    East, east column, banks 4 to 7
+                                            43.200 up
+``u_fault_queue[0:1]``       R0             65.232 and  South, side by side
+                                            76.896,
                                             15.120
 ============================ ============== =========== ======================================
 
@@ -100,23 +103,25 @@ Channels and keep-outs
 - The west channel (9.9 um) carries the wires of the west pins past the index buffers, and the
   9.4 um channel between the two buffers lets the address generators reach the west edge.
 - The bank columns stand 7.2 um apart, so the pins of the east column face a channel of their own.
-  The east channel is 9.9 um and the south channel 13.0 um.
+  The east channel is 10.0 um and the south channel 13.0 um.
 - Rows are cut 1.08 um around every macro.
 - Every pin edge keeps a strip of rows under a soft blockage, which global placement leaves empty
   for the hold buffers of the memory inputs (50 ps of hold at every corner). A strip is deep enough
-  for five BUFx2 an input pin at 60% fill, and at least 1.08 um.
+  for five BUFx2 an input pin at 60% fill, and at least 1.08 um. The depths below are those of the
+  floorplan run of the current layout.
 
 ===================== ============ ============= ===========
 Memory                Input pins   Pin edge      Strip depth
 ===================== ============ ============= ===========
-fakeram7_64x256       265          46.8 um       4.13 um
+fakeram7_64x256       264          46.8 um       4.11 um
 fakeregfile_128x64    144          33.6 um       3.12 um
 fakeram7_64x28        36           6.0 um        4.38 um
 fakeram_32x46         53           11.2 um       3.45 um
 fakeram7_64x21        29           11.2 um       1.89 um
 ===================== ============ ============= ===========
 
-After placement the fullest strip is 4% taken, by cells that legalization pushed in.
+After placement the fullest strip, that of the first split list, is 3% taken, by cells that
+legalization pushed in (floorplan check on the placed database).
 
 Power grid
 ----------
@@ -140,8 +145,8 @@ merge need. M8 and M9 take the resistance of the extraction rules (8.4e-3 and 8.
 because the platform gives them none.
 
 We chose the pitches by the static drop that the router reports on the placed design, with every
-memory at 2 mW as in the locked limits and inputs toggling at 0.2 a cycle (112 mW in all). The
-limit is 3%.
+memory at 2 mW as in the locked limits and inputs toggling at 0.2 a cycle (112 mW in all on an
+earlier netlist, where the table below was measured). The limit is 3%.
 
 ======================================================= ========= =========
 Grid                                                    VDD drop  VSS drop
@@ -152,8 +157,9 @@ Mesh at 10.8 um, dense M5 over the memories (adopted)   1.12%     1.15%
 ======================================================= ========= =========
 
 The worst drop sat on the small memories at the centre and the south, whose current had to travel
-along M6 to the next M7 strap. The sign-off run takes the workload's activity, so these figures
-are an estimate.
+along M6 to the next M7 strap. On the current placed design (96 mW in all) the adopted grid drops
+1.04% on VDD and 1.50% on VSS, and the worst VSS drop is again at the first split list. The sign-off
+run takes the workload's activity, so these figures are an estimate.
 
 Placement and timing
 --------------------
@@ -165,21 +171,24 @@ Placement and timing
 - ``scan_en`` stays free during placement and repair, so that it gets a buffer tree, and is held
   at 0 again for the reports.
 
+The placed figures come from the placement run of the current layout. Its log gives the
+utilization, the slacks and the drop, and the issue register's slack is read on its database with
+the same estimate.
+
 =============================== ==================
 Placed figure (SS, func)        Value
 =============================== ==================
 Utilization                     52.1%
-Worst setup slack               -28.9 ps
-Total negative slack            -28.9 ps, one endpoint
-Issue register of the splitter  +146.7 ps at the worst queue bit
-IR drop estimate (2 mW a macro) 7.4 mV worst, on VSS
+Worst setup slack               +29.9 ps
+Total negative slack            0, no failing endpoint
+Issue register of the splitter  +169.8 ps at its worst bit
+IR drop estimate (2 mW a macro) 9.45 mV worst, on VSS
 =============================== ==================
 
-The one failing endpoint is ``u_splitter.lines_fit[1]``, which compares the line-ring free count of
-the line buffer on the east side with the head run's line count a cycle ahead of issue. It lies
-inside the placement budget of -60 ps. Clocks are ideal here, so hold is not judged yet. The
-global-route overflow and wire length were read on an earlier netlist only (3 gcell edges over by 3
-tracks, 466 mm).
+The worst endpoint is ``u_extract.current_vd[0]``, and the issue register's worst bit is
+``u_splitter.issue_count[4]``. Clocks are ideal here, so hold is not judged yet. A global route of
+the placed database with the routing stage's layers, adjustment and bank blockages leaves 8 gcell
+edges over their reduced capacity by 9 tracks, none over the real one, and 725 mm of wire.
 
 Scan chains
 -----------
@@ -187,17 +196,19 @@ Scan chains
 - After the floorplan, every plain flop with a scan twin is rebuilt as that twin under its own
   name, with its enable on ``scan_en``. Only the four flops of the two reset synchronizers stay
   plain, because no scan flop has an asynchronous reset.
-- After the first placement the 10,153 core flops are cut into 15 vertical stripes of equal count.
+- After the first placement the 12,319 core flops are cut into 15 vertical stripes of equal count.
   Each chain walks up the west half of its stripe and down the east half, so it starts and ends
   near its pin pair. The 162 fabric flops make chain 15.
 - The scan flops have only QN, so every chain inverts at each flop.
 - A synchronizer's first stage never ends a chain. Where the walk would end on one, the last flop
   of the chain that is none moves to the end.
 
+The chain lengths are those stitched in the placement run of the current layout.
+
 ============= ======== ===========
 Chains        Clock    Flops each
 ============= ======== ===========
-0 to 14       clk      676 or 677
+0 to 14       clk      821 or 822
 15            hclk     162
 ============= ======== ===========
 
@@ -205,32 +216,38 @@ Spare cells
 -----------
 
 A spare group is one scan flop and six gates (0.79 um2), and each of its 13 inputs has a tie cell
-beside it. The package gives 120 core groups on ``clk`` and 8 fabric groups on ``hclk``.
+beside it. The package gives 296 core groups on ``clk`` and 8 fabric groups on ``hclk``. The
+places below are read from the placed database of the current layout.
 
-- One core group sits beside the splitter's issue register. The other 119 stand on an even grid
-  over the whole core, the macros included, in 13 rows of 9 or 10. The pitch is about 15.7 um
-  upwards and 13.6 to 15.1 um across. A point over a macro is served by the groups around it.
-- The farthest point of the core lies 21.8 um from the far end of a core group, which is inside
-  the 25 um reach.
+- One core group sits beside the splitter's issue register. The other 295 stand on an even grid
+  over the whole core, the macros included, in 21 rows of 14 or 15. The pitch is about 10.3 um
+  upwards and 9.6 to 10.3 um across. A point over a macro is served by the groups around it.
+- The floorplan check finds the farthest point of the core 21.3 um from the far end of a core
+  group, which is inside the 25 um reach.
 - One fabric group sits beside the STATUS register of the fabric side, and the other seven ring the
   fabric registers at their mean distance from its centre.
-- The 128 groups hold 101 um2, which is 1.25% of the cell area after the scan swap (8,055 um2), or
-  2.1% with their tie cells. Two percent of the cell area is 161 um2, and counting the groups alone
-  that takes 205 of them. The grid follows the count, so only the package constants change.
+- On the routed netlist of the current layout the 304 groups hold 239.3 um2, which is 2.131% of
+  the cell area (11,232.0 um2), or 3.67% with their tie cells. Two percent of that area is
+  224.6 um2, which takes 286 groups. The grid follows the count, so only the package constants
+  change.
 
 Clocking plan
 -------------
 
-- ``clk`` enters on the west edge within 12 um of the southwest corner. Its 10,155 flops and the
-  24 memory clock pins (each line bank has a read and a write clock) centre at (63.6, 97.7) um.
-- The trunk runs north up the west channel to the channel between the index buffers and then east
-  through it to that centre, about 160 um on M6 and M7 at double spacing, because the kit's width table has no double width. The tree is
-  built from the end of the trunk.
+- ``clk`` enters on the west edge within 12 um of the southwest corner. Its 12,321 flops and the
+  24 memory clock pins (each line bank has a read and a write clock) centre at (68.5, 100.9) um on
+  the placed database.
+- The trunk runs north up the west channel to the channel between the index buffers, turns east at
+  110.3 um and runs through it to that centre. Routed, it is about 182 um long. Up the channel it
+  takes 80 um of M7 and 21 um of M5, and eastwards it runs on M6 for 61 of its 71 um. It keeps
+  double spacing, because the kit's width table has no double width. The tree is built from the
+  end of the trunk.
 - The memory clock pins hang on the register tree, not on a tree of their own, so that memories and
   flops are clocked together. The design review allows 350 ps of insertion and 80 ps of skew over
   all sinks.
 - ``hclk`` enters on the south edge within 12 um of the corner. Its 164 registers centre at
-  (17.6, 7.8) um beside the pin, so it gets a small tree of its own and no trunk.
+  (65.2, 6.8) um, along the south edge about 53 um east of the pin, so it gets a small tree of its
+  own and no trunk.
 
 Clock tree and routing
 ----------------------
@@ -252,22 +269,27 @@ Clock tree
 ~~~~~~~~~~
 
 - Before the tree every port but the clocks and ``scan_en`` gets a buffer (1,727 in all), because
-  sign-off wants one between each switching port and its logic, and placement had left 143 ports
-  wired straight into logic. The buffer at each port is kept from later repair, which had taken
-  out the one on ``hresetn``. The port buffers cost about 20 ps of worst setup slack after routing.
+  sign-off wants one between each switching port and its logic, and placement leaves 1,762 of the
+  1,765 other ports wired straight into logic. The buffer at each port is kept from later repair,
+  which had taken out the one on ``hresetn``. On an earlier netlist the port buffers cost about
+  20 ps of worst setup slack after routing.
 - Three BUFx16f buffers form the trunk: one beside the ``clk`` pin, one where the west channel meets
-  the channel between the index buffers (6.6, 107.6), and the root at the centre of the sinks,
-  (66.4, 98.5) on the current netlist. They are locked before the tree is built, because the tree
+  the channel between the index buffers (6.9, 110.6), and the root at the centre of the sinks,
+  (69.1, 101.1) on the current layout. They are locked before the tree is built, because the tree
   builder otherwise pulls every buffer it finds on the net to the centre.
-- The tree below the root is built of SLVT buffers with a skew limit of 40 ps. The builder balances
-  the five clock gates (257 to 589 registers each) against the rest of the tree. Built as separate
-  trees, the gated registers came about 200 ps after the others.
+- The tree below the root is built of SLVT buffers with a skew limit of 40 ps. The builder adds 588
+  buffers (544 of them leaves, eight levels at most), so that ``clk`` has 607 with the trunk and
+  the memory buffers, and ``hclk`` gets seven. It balances the five clock gates (256 to 588
+  registers each) against the rest of the tree. Built as separate trees, the gated registers came
+  about 200 ps after the others.
 - The 24 memory clock pins come off ``clk`` before the tree. Afterwards each memory gets a BUFx12f
   of its own beside its pins, driven from the net above the nearest leaf that no clock gate stands
   behind. A memory clock pin loads 25 fF, as much as fifty flops, and memories hung directly on a
   leaf arrived up to 60 ps after the flops.
 - The trunk and every tree net above the leaves keep double spacing on M4 to M7. The kit's width
   table has no double width, so the router wrote double-width wires as taper and we dropped it.
+  On the current layout the router could not keep the spacing at one place, and wrote 17 um of
+  such wire as taper.
 - With the tree built the constraints are read again, so that the port budgets follow the mean
   arrival. Setup is repaired at SS and hold at FF with 10 ps of margin, and again on the global
   routes. ``scan_en`` stays free during repair, so that the shift paths get their hold buffers too.
@@ -284,42 +306,54 @@ Routing
 
 - Signals route on M2 to M7, with a quarter of every layer held back in global routing.
 - The line banks' pins stand three M4 tracks apart. The router first reached them with vias, whose
-  M5 landings collided along the pin column, and it stopped with 2,833 violations there. M5 is now
-  blocked over each bank's pin edge and halo, so that the pins are reached on M4, and detailed
-  routing closes.
+  M5 landings collided along the pin column, and it stopped with 2,833 violations there. M5 is
+  therefore blocked over each bank's pin column, from 0.1 um inside the bank's edge to 0.3 um
+  (six M5 tracks) outside it, so that the pins are reached on M4 and no via lands beside them.
+- The block stops short of the halo on purpose. A block over the whole halo took the vertical M5
+  tracks beside the column, and on the larger netlist the router then stopped with 312 violations
+  along the west bank column.
 - Detailed routing starts only when setup misses by at most 30 ps on the global routes.
+- The routing stage fails when the router leaves any violation, and saves that layout as
+  ``5_route_unclosed`` for study instead of passing it to the finish stage.
 - The kit's technology LEF has no antenna rules and the library has no diode, so the antenna checks
   find nothing. A finding would be cured with metal bridges.
 - Filler cells of all three thresholds close the rows. Decap cells are left out, because placed
   after routing they can break spacing to the wires. KLayout merges the GDS with the platform's
   layer map, and the memories, which have no layout in the kit, stay empty.
 
-Figures on the current netlist:
+The figures below come from the clock-tree, routing and finish runs of the current layout, and
+from the clock check on its ``4_cts``, ``5_route`` and ``6_final`` databases. Run times are the
+spans between the ends of the stage logs.
 
 =================================== ============ ============ ============ ============
 Figure                              Clock tree   Global route Routed       Final
 =================================== ============ ============ ============ ============
-Worst setup slack at SS             +28.8 ps     +22.6 ps     +36.9 ps     +36.9 ps
-Worst hold slack at FF              +9.9 ps      +10.0 ps     +6.7 ps      +6.7 ps
-Insertion delay (clock check)       268.2 ps                  255.6 ps     255.6 ps
-Skew over all sinks (clock check)   19.0 ps                   22.9 ps      22.9 ps
-Hold buffers added                  5,272        1,681
-Utilization                         54.5%        55.1%        55.1%        55.1%
+Worst setup slack at SS             +41.8 ps     +36.9 ps     +55.3 ps     +55.3 ps
+Worst hold slack at FF              +10.0 ps     +10.0 ps     +6.8 ps      +6.8 ps
+Insertion delay (clock check)       284.0 ps                  272.2 ps     272.2 ps
+Skew over all sinks (clock check)   33.7 ps                   35.6 ps      35.6 ps
+Hold buffers added                  5,397        1,030
+Utilization                         54.4%        54.8%        54.8%        54.8%
 Gcell edges over real capacity                   0
-Router violations                                             0            0
-Run time on four threads            79 s         74 s in all               44 s
+Router violations                                             0
+Run time on four threads            78 s         108 s in all              42 s
 =================================== ============ ============ ============ ============
 
-Every total negative slack is zero after repair. Before it, the tree left setup at -54.6 ps on one
-endpoint and hold at -45.7 ps, worst at the line banks' inputs (50 ps of hold) and the input
-registers. Global routing ends with 12 gcell edges over their reduced capacity and none over the
-real one. Detailed routing reaches zero violations in its seventh pass (28 s), with 552 mm of
-signal wire and 779,721 vias. The clock check reads the placement estimate at the clock tree and
-extraction after routing.
+Every total negative slack is zero after repair. Before it, the tree left setup at +3.3 ps with no
+failing endpoint and hold at -45.4 ps, worst on the path from a scan input into a spare flop and
+next at the line banks' write inputs from the line input register. Global routing ends with 12 gcell
+edges over their reduced capacity and none over the real one.
 
-On the final layout, sign-off's placement, electrical, slack, routing and clocks checks pass. On its
-own extraction it reads +54.7 ps of setup at SS, +7.2 ps of hold at FF, a mean register latency of
-242 ps at SS and 21.6 ps of skew.
+Detailed routing is down to 511 violations after its first five passes and reaches zero in the
+eighth, about 23 s in. With its last checks it takes 61 s, and it leaves 583.0 mm of signal wire
+and 824,503 vias. Extraction finds no net that touches metal of another net. The finish stage
+adds fillers only, so the router's count was not taken again on the final layout.
+
+The clock check reads the placement estimate at the clock tree and extraction after routing. On
+the routed layout the latest sink is the read clock of line bank 5 and the earliest the clock of
+the first fault queue, so memory clock pins now set both ends of the skew.
+
+Sign-off was not run on this layout, so its figures are not given here.
 
 Running the flow
 ----------------
@@ -348,7 +382,8 @@ Variable             Default                            Meaning
                      folder
 ==================== ================================== ======================================
 
-On four threads the floorplan takes 3 s, the power grid 2 s and placement 37 s. The check holds
-the placed design to the utilization, the macro orientations, the keep-outs, the pin edges, the
-routing layers, the chains and the spare reach. The case ``tests/cases/floorplan_bad`` damages a
-placed design in five of these ways, and the check must fail on each.
+On four threads the floorplan takes 3 s, the power grid 2 s and placement 33 s. The check holds
+the placed design to the frozen outline, the utilization, the macro orientations, the keep-outs,
+the pin edges, the routing layers, the chains and the spare reach. The case
+``tests/cases/floorplan_bad`` damages a placed design in six of these ways, and the check must fail
+on each.
