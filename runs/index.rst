@@ -16,6 +16,7 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``79339f6`` placement     60,199           -28.9    -28.9    n/a  n/a      n/a 15,456        03-placement
 ``79339f6`` sign-off      60,199           +58.0    0        +7.9 not read 0   10,288+5,795  05-first-full-signoff
 ``53ba612`` sign-off      60,663           +68.2    0        +7.6 not read 0   10,405+5,623  06-spare-groups
+``5775e26`` sign-off      64,462           +63.9    0        +6.5 0        0   11,049+5,623  07-frozen-signoff
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,

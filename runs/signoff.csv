@@ -1,0 +1,19 @@
+name,figure,value
+vlu,bench_lanes,8
+vlu,bench_page_bursts_per_cycle,1
+vlu,bench_unit_stride_elements_per_cycle,7.6123
+vlu,cell_area_um2,11049.4
+vlu,core_area_um2,31158.5
+vlu,die_area_um2,32733.8
+vlu,excepted_endpoints,272
+vlu,exceptions,18
+vlu,hold_slack_ns,0.006457
+vlu,max_delays_ns,3.676
+vlu,page_bursts_per_cycle,1
+vlu,period_ns,1.176
+vlu,power_mw,107.213
+vlu,setup_slack_ns,0.063891
+vlu,synth_cells,64462
+vlu,timed_endpoints,53538
+vlu,unit_stride_elements_per_lane_cycle,0.951538
+vlu,wire_length_um,583049
