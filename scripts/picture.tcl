@@ -13,4 +13,4 @@ foreach macro $macro_cells {
 read_def $layout
 
 # The supply grid would hide the cells, so it is left out.
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

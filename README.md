@@ -9,39 +9,41 @@ metal-only respin, and an AHB-Lite configuration port on its own 400 MHz clock.
 
 <img src="doc/images/vlu_placed.png" alt="Placed vlu: index buffers west, split lists and element maps at the centre, line banks east, fault queues south" width="300">
 
-The picture is the placed design of commit `79339f6` (core 140.67 x 210.87 um).
+The picture is the placed design of the frozen RTL (layout scripts of commit `0422bbd`, core 144.072 x
+216.27 um), drawn by `scripts/picture.tcl`.
 
-**Status: not signed off.** The first whole sign-off run on the routed database passed 25 checks
-and failed three (`structure`, `electrical`, `record`); the first two are fixed in the committed
-configuration and layout scripts but not yet proven by a whole run, and the open items stand in
-[signoff/pending](signoff/pending). RTL freeze is not declared yet, because the spare cells fall
-under 2% of the routed cell area.
+**Status: the base is signed off; the respin is not yet.** `make signoff` on a clean clone of
+commit `5775e26` (RTL frozen at `05a1952`) gave `SIGNOFF PASS vlu: 28 passed`, and every check of
+our own passed with each of its bad inputs ([record](runs/07-frozen-signoff.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)). The respin's patch ([eco/](eco/)) and its bench cases are
+in; its metal-only layout, proof and sign-off are still open. [signoff/pending](signoff/pending)
+is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on the routed database of the RTL at `79339f6` with the
-configuration of `341ecdb` ([record](runs/05-first-full-signoff.rst)) unless the last column
-names another run.
+Figures come from that run unless the last column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 850 MHz at SS, 35 ps uncertainty, 5% OCV | +58.0 ps worst (func, SS) | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | +7.9 ps worst (FF) | sign-off `slack` |
+| Core clock, setup | 850 MHz at SS, 35 ps uncertainty, 5% OCV | +63.9 ps worst (func, SS) | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | +6.5 ps worst (FF) | sign-off `slack` |
 | Fabric clock and scan shift | 400 MHz, 100 MHz | met in both modes at SS, TT, FF | sign-off `slack` |
-| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | 254.1 ps, 20.5 ps over 11,138 sinks with the SRAM clock pins | `scripts/clock_tree.tcl` |
-| Port budgets | as locked | pass; port skew 10.8 ps | sign-off `sdc`, `clocks` |
-| Outline | 1.5:1 at 52% | 140.67 x 210.87 um core, 52.1% placed, 54.8% final | floorplan check, `79339f6` |
+| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | 272.2 ps, 35.6 ps over 12,345 sinks with the SRAM clock pins | `scripts/clock_tree.tcl` |
+| Port budgets | as locked | pass; port skew 7.8 ps | sign-off `sdc`, `clocks` |
+| Outline | 1.5:1 at 52% | 144.072 x 216.27 um core (aspect 1.501), 52.0% placed, 54.8% final | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | sign-off `routing`, `drc` |
-| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM | 2.82% (17.75 mV) | sign-off `ir` |
-| SLVT share | at most 32% of cells | 5.1% | `check-cells` on the routed netlist |
-| Spare cells | 2% of cell area, within 25 um | **1.84%** (open), 21.9 um | `check-cells`, floorplan check |
+| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM | 2.61% (16.4 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 5.7% | `check-cells` on the routed netlist |
+| Spare cells | 2% of cell area, within 25 um | 2.131%, 21.3 um | `check-cells`, floorplan check |
 | Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | sign-off `goals` |
-| Size | about 50,000 cells, LANES 6 to 8 | 60,199 cells at LANES 8 | sign-off `size` |
+| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | sign-off `goals` |
+| Size | about 50,000 cells, LANES 6 to 8 | 64,462 cells at LANES 8 | sign-off `size` |
 | Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.9%, 99.9% | sign-off `coverage` |
 | Equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl` |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
+| Power | reported | 107.2 mW at SS on the workload | sign-off `power` |
 
 Run records and the run table are in [runs/](runs/index.rst).
 
@@ -51,8 +53,9 @@ The test command is `make ci`, which CI runs on a clean clone through `.ci/run`.
 sign-off command's function checks with coverage and mutants, synthesis, the layout flow through
 placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and our own
 scan-shift, known-output and cell-mix checks, each with its bad input. `make signoff` builds every
-stage to GDS, runs our clock-tree and cell-mix checks on the routed design and then the whole
-sign-off. `make model` runs the protocol models.
+stage to GDS and the hand-off views (`make views`: LEF, Liberty at SS and FF, SPEF, SDC), runs our
+floorplan, scan-shift, clock-tree and cell-mix checks on the placed and routed design with their
+bad inputs, and then the whole sign-off; `SIGNOFF_FLAGS=--record` records its figures. `make model` runs the protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis,
 place-and-route, simulation and equivalence tools, which [tools/](tools/README.rst) names with
@@ -68,7 +71,8 @@ platform is read where it is installed.
 | `sim/` | Behavioural models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `tb/` | Self-checking testbench and reference model |
 | `model/` | Murphi models of the credit link and of the splitter and line-buffer pipeline |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
+| `eco/` | The respin's RTL patch, which make applies to a copy |
 | `flow/` | Layout stages and their settings |
 | `scripts/` | Floorplan check and layout picture |
 | `signoff/` | Sign-off configuration, locked limits and open items |
