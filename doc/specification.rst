@@ -218,7 +218,11 @@ has no fault to DEVICE_PAGES, and frees the entry, so that the ring turns over w
 still issuing.
 
 A single load whose runs each open a page (a stride of 4 KiB, for example) issues one burst a
-cycle. The bench measures it in the workload run (``page_bursts_per_cycle``).
+cycle. The bench measures it in the workload run (``page_bursts_per_cycle``) and requires at least
+0.95, the same allowance as the throughput goal. A translation response for the head run is used in
+the cycle in which it is registered, so with a credit held and room in the rings the run's burst is
+on the port three cycles after ``xlat_valid`` (edge to edge, as the TLB latency is counted): the
+response register, the issue register and the request register.
 
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
 its entries are freed only when its lines return. Such a beat is on the port in the flush cycle at

@@ -2131,6 +2131,77 @@ module vlu_tb;
       end
       run_alone(load, 1'b1);
     end
+
+    burst_after_response(maker.unit_load(3, STRIDE_REGION + 64'h700_0040, 64, "eight lines in one page"));
+    burst_after_response(maker.strided_load(3, STRIDE_REGION + 64'h710_0008, 4096, 96, "one line in each of 96 pages"));
+  endtask
+
+  // The latency breakdown of the specification (Dispatch queue) gives the burst 3 cycles after the
+  // translation response. The response is registered on the edge that samples it and the head run
+  // takes it in that cycle, the run enters the issue register on the next edge and its beat the
+  // request register on the one after, so the beat is sampled on the third edge.
+  localparam int RESPONSE_TO_BURST = 3;
+
+  // Burst latency of a load alone, with every credit held and the rings empty. The first burst
+  // and the burst of each later page leave exactly RESPONSE_TO_BURST cycles after the page's
+  // translation response, as a run of a new page never waits for anything else there.
+  task automatic burst_after_response(vlu_load load);
+    int start;
+    int waited;
+    int bursts;
+    int late;
+    int first_late;
+    int latency;
+    int first_latency;
+    longint unsigned key;
+
+    wait_quiet();
+    wait_returns();
+    waited = 0;
+    while (credit_unused < credit_limit && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (credit_unused < credit_limit) begin
+      test_fail($sformatf("burst latency: only %0d of %0d credits held before the load", credit_unused, credit_limit));
+    end
+
+    start = beat_log.size();
+    run_alone(load, 1'b1);
+
+    bursts = 0;
+    late = 0;
+    first_late = -1;
+    first_latency = 0;
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (!beat_log[i].burst) begin
+        continue;
+      end
+      key = (longint'(beat_log[i].slot) << 36) | (beat_log[i].line_address >> 6);
+      if (!translated.exists(key)) begin
+        continue;
+      end
+      latency = beat_log[i].cycle - translated[key];
+      if (bursts == 0 && latency != RESPONSE_TO_BURST) begin
+        test_fail($sformatf("burst latency: %s: the first burst (line 0x%011h) left %0d cycles after its translation response, expected %0d",
+                            load.describe(), beat_log[i].line_address, latency, RESPONSE_TO_BURST));
+      end else if (bursts > 0 && latency != RESPONSE_TO_BURST) begin
+        if (late == 0) begin
+          first_late = bursts;
+          first_latency = latency;
+        end
+        late++;
+      end
+      bursts++;
+    end
+    if (late > 0) begin
+      test_fail($sformatf("burst latency: %s: %0d of the %0d later bursts did not leave %0d cycles after their page's translation response, the first being burst %0d after %0d cycles",
+                          load.describe(), late, bursts - 1, RESPONSE_TO_BURST, first_late, first_latency));
+    end
+    if (bursts == 0) begin
+      test_fail($sformatf("burst latency: %s sent no burst", load.describe()));
+    end
+    $display("CASE burst latency: %s, %0d burst(s) checked", load.describe(), bursts);
   endtask
 
   localparam longint unsigned INDEX_REGION = 64'h0000_3330_0000;
@@ -2945,6 +3016,9 @@ module vlu_tb;
 
   localparam longint unsigned WORKLOAD_REGION = 64'h0000_6660_0000;
 
+  // One burst a cycle, less a 5% allowance
+  localparam real PAGE_BURSTS_MIN = 0.95;
+
   task automatic test_workload();
     logic [31:0] id;
     int unsigned wb;
@@ -2956,6 +3030,7 @@ module vlu_tb;
     int first_burst;
     int last_burst;
     int bursts;
+    real burst_rate;
 
     dispatch_gap_max = 0;
     stream_gap_percent = 0;
@@ -3005,8 +3080,13 @@ module vlu_tb;
     if (bursts == 0) begin
       test_fail("page bursts: the strided load of 128 pages sent no burst");
     end else begin
+      burst_rate = real'(bursts) / real'(last_burst - first_burst + 1);
       $display("WORKLOAD %0d bursts from cycle %0d to %0d", bursts, first_burst, last_burst);
-      $display("FIGURE page_bursts_per_cycle %0.4f", real'(bursts) / real'(last_burst - first_burst + 1));
+      $display("FIGURE page_bursts_per_cycle %0.4f", burst_rate);
+      if (burst_rate < PAGE_BURSTS_MIN) begin
+        test_fail($sformatf("page bursts: the strided load of 128 pages sent %0d bursts in %0d cycles, %0.4f a cycle, below the one burst a cycle of a load whose runs each open a page (%0.2f at the least)",
+                            bursts, last_burst - first_burst + 1, burst_rate, PAGE_BURSTS_MIN));
+      end
     end
   endtask
 
