@@ -95,7 +95,8 @@ export VLU_NETLIST := build/synth/$(TOP).v
 export VLU_SDC := constraints/vlu_func.sdc
 export VLU_LAYOUT_DIR := build/layout
 LAYOUT_STAGES := floorplan pdn place cts route finish
-LAYOUT_INPUTS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flow/*.tcl)) constraints/vlu_func.sdc \
+LAYOUT_INPUTS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/views.tcl flow/eco_respin.tcl,$(wildcard flow/*.tcl)) \
+  constraints/vlu_func.sdc \
   /opt/signoff/sdc.tcl
 
 # $(call layout_stage,NAME,RESULT,UPSTREAM)
@@ -279,9 +280,85 @@ check-clock-bad: build/layout/4_cts.odb
 	  { echo "missing: $$line"; exit 1; }; done < tests/cases/clock_tree_bad/expected.txt
 	echo "clock-tree check fails the damaged tree as expected"
 
-signoff: all check-floorplan check-floorplan-bad checks check-scan-final check-clock check-clock-bad
+# RESPIN
+# The respin's RTL is the committed RTL with eco/respin.patch applied to a copy. Its layout is a
+# metal-only change of the routed base that rewires spare cells alone, and the proof holds the
+# respin's routed netlist to the patched RTL.
+.PHONY: respin respin-bad
+RESPIN_DIR := build/respin
+RESPIN_RTL_FILES := $(RTL_FILES:rtl/%=$(RESPIN_DIR)/rtl/%)
+RESPIN_REFERENCE := $(RESPIN_DIR)/equiv/reference/$(TOP).v
+RESPIN_PROOF := $(RESPIN_DIR)/equiv/eco
+
+respin: $(RESPIN_PROOF)/passed
+
+$(RESPIN_DIR)/rtl/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) eco/respin.patch,)
+
+$(RESPIN_DIR)/rtl/patched: $(RESPIN_DIR)/rtl/inputs.sha256
+	rm -f $(RESPIN_DIR)/rtl/*.sv
+	cp $(RTL_FILES) $(RESPIN_DIR)/rtl/
+	patch -p2 -d $(RESPIN_DIR)/rtl --no-backup-if-mismatch --quiet < eco/respin.patch
+	touch $@
+
+$(RESPIN_DIR)/synth/inputs.sha256: $(RESPIN_DIR)/rtl/patched FORCE
+	$(call stamp,$(RESPIN_RTL_FILES) constraints/vlu_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(RESPIN_DIR)/synth/$(TOP).v: $(RESPIN_DIR)/synth/inputs.sha256
+	rm -rf $(RESPIN_DIR)/synth/stages
+	$(call run_logged,$(call SYNTH,$(TOP),$(RESPIN_DIR)/synth,$(RESPIN_RTL_FILES)),$(RESPIN_DIR)/synth/synth.log)
+	cat $(RESPIN_DIR)/synth/summary.txt
+
+$(RESPIN_DIR)/equiv/reference/inputs.sha256: $(RESPIN_DIR)/rtl/patched FORCE
+	$(call stamp,$(RESPIN_RTL_FILES) $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(RESPIN_REFERENCE): $(RESPIN_DIR)/equiv/reference/inputs.sha256
+	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(RESPIN_RTL_FILES)),$(@D)/reference.log)
+
+# The change script reads the routed base and writes only under the respin folder.
+RESPIN_LAYOUT_INPUTS = build/layout/6_final.odb flow/eco_respin.tcl flow/settings.tcl constraints/vlu_func.sdc \
+  /opt/signoff/sdc.tcl
+
+$(RESPIN_DIR)/eco.sha256: build/layout/6_final.odb FORCE
+	$(call stamp,$(RESPIN_LAYOUT_INPUTS),$(PNR_VERSION))
+
+$(RESPIN_DIR)/6_final.odb: $(RESPIN_DIR)/eco.sha256
+	$(call run_logged,VLU_RESPIN_DIR=$(RESPIN_DIR) $(call PNR,flow/eco_respin.tcl),$(RESPIN_DIR)/eco.log)
+	cat $(RESPIN_DIR)/reports/respin_summary.rpt
+
+$(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/6_final.registers: \
+  $(RESPIN_DIR)/6_final.odb
+
+$(RESPIN_PROOF)/inputs.sha256: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v FORCE
+	$(call stamp,$(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/6_final.registers $(RESPIN_REFERENCE) \
+	  $(RESPIN_DIR)/synth/$(TOP).v tools/equiv_job.tcl,$(EQUIV_VERSION))
+
+$(RESPIN_PROOF)/passed: $(RESPIN_PROOF)/inputs.sha256
+	$(call EQUIV,$(@D),$(RESPIN_REFERENCE),$(RESPIN_DIR)/6_final.v,$(RESPIN_DIR)/synth/stages,\
+	  $(RESPIN_DIR)/6_final.registers) || \
+	  { tail -n 5 $(@D)/equiv.out; exit 1; }
+	tail -n 1 $(@D)/equiv.out
+	touch $@
+
+# The proof must fail on a respin whose slot-0 hold has a NAND where the AND belongs, with the
+# verdict that expected.txt gives, and not for want of an answer.
+respin-bad: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v
+	mkdir -p $(RESPIN_DIR)/equiv/bad
+	python3 tests/cases/respin_bad/damage.py $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/equiv/bad/$(TOP).v
+	status=0; $(call EQUIV,$(RESPIN_DIR)/equiv/bad,$(RESPIN_REFERENCE),$(RESPIN_DIR)/equiv/bad/$(TOP).v,\
+	  $(RESPIN_DIR)/synth/stages,$(RESPIN_DIR)/6_final.registers) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out; \
+	then tail -n 5 $(RESPIN_DIR)/equiv/bad/equiv.out; echo "the proof did not fail the damaged respin"; exit 1; fi
+	grep -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out | tail -n 1
+	echo "the proof fails the damaged respin as expected"
+
+# SIGN-OFF OF BOTH STEPPINGS
+# The respin's whole run follows the base's, also when the base's fails, and either failure fails
+# the target.
+signoff: all check-floorplan check-floorplan-bad checks check-scan-final check-clock check-clock-bad respin respin-bad
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
-	signoff run signoff/vlu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	status=0; signoff run signoff/vlu.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vlu_respin.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; exit $$status
 
 clean:
 	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks
