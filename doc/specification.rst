@@ -492,4 +492,15 @@ load ahead of a device-page load in the other slot (R1 of the design review), an
 full fault ring and cleared by writing 1.
 
 The respin is a script on the routed base database that rewires spares only; its RTL change is a
-patch in ``eco/``.
+patch in ``eco/``. ``make respin`` applies the patch to a copy of the RTL, synthesizes it for the
+proof, runs ``flow/eco_respin.tcl`` on the base's final database and proves the respin's routed
+netlist equal to the patched RTL. The script takes each gate from the free spare group nearest its
+target net and fails if it would use more than 30 spare cells or add or move a cell. It uses:
+
+- for the device hold of each slot, an AND2 that takes over the loads of ``burst_base``, a NAND2
+  and an OR2 for the release term, and a NAND2 of the fault and cut flags, from the group beside
+  the issue register and grid groups 0.1 to 8.0 um from their nets;
+- for FQ_FULL, a group's flop with its INV, NAND2, AND2 and NOR2 for the flag, 1 to 2 um from the
+  flags, and a NOR2 and an OR2 of another group, 3.5 um away, for bit 2 of the snapshot register.
+
+Fourteen gates and one flop are used in all.
