@@ -270,24 +270,24 @@ holds it.
 Where requests meet
 -------------------
 
-===================================================== ===============================================================
-Case                                                  Outcome
-===================================================== ===============================================================
-Two returns for one line-ring entry                   The first is taken, the second is dropped and sets ERROR.LINE
-A line returns for an entry that a flush dropped      Taken into the buffer and discarded; the entry is then free
-A line returns during or after a core reset           Dropped; after reset it sets ERROR.LINE
-Two responses for one split-list entry                The first is taken, the second is dropped and sets ERROR.XLAT
+====================================================== ===============================================================
+Case                                                   Outcome
+====================================================== ===============================================================
+Two returns for one line-ring entry                    The first is taken, the second is dropped and sets ERROR.LINE
+A line returns for an entry that a flush dropped       Taken into the buffer and discarded; the entry is then free
+A line returns during or after a core reset            Dropped; after reset it sets ERROR.LINE
+Two responses for one split-list entry                 The first is taken, the second is dropped and sets ERROR.XLAT
 A translation responds for a page that a flush dropped The response is discarded; the entry is then free
-Flush and retire in one cycle                         The retire acts first
-Flush and dispatch on one edge                        The micro-op is dropped with the others and gives no report
-Flush while a report is offered                       The report is withdrawn in the next cycle
-Retire of a tag that no DONE load holds               Ignored
-A fault report waiting when the load becomes oldest   FAULT is offered within two cycles of ``commit_oldest_tag``
-Line return and extract on one line-buffer row        Not possible: a row is read only after its line is written
-Index beat and a v0 read on one index-buffer row      The beat is written first; the read waits
-Two loads of one slot write the same register row     Order of the loads' dispatch, because the slot extracts in order
-Loads of different slots write the same register row  Order is free
-AHB write to ERROR and a core set of the same bit     The set wins; the bit reads 1
-AHB write to CONTROL while the previous one is moving The second write waits in ``hreadyout`` low
-Device page (base revision)                           Read like any other page; counted in DEVICE_PAGES
-===================================================== ===============================================================
+Flush and retire in one cycle                          The retire acts first
+Flush and dispatch on one edge                         The micro-op is dropped with the others and gives no report
+Flush while a report is offered                        The report is withdrawn in the next cycle
+Retire of a tag that no DONE load holds                Ignored
+A fault report waiting when the load becomes oldest    FAULT is offered within two cycles of ``commit_oldest_tag``
+Line return and extract on one line-buffer row         Not possible: a row is read only after its line is written
+Index beat and a v0 read on one index-buffer row       The beat is written first; the read waits
+Two loads of one slot write the same register row      Order of the loads' dispatch, because the slot extracts in order
+Loads of different slots write the same register row   Order is free
+AHB write to ERROR and a core set of the same bit      The set wins; the bit reads 1
+AHB write to CONTROL while the previous one is moving  The second write waits in ``hreadyout`` low
+Device page (base revision)                            Read like any other page; counted in DEVICE_PAGES
+====================================================== ===============================================================

@@ -6,7 +6,7 @@ synthesis script, once for each allowed number of extract lanes, with everything
 (registers kept, same polarity, LVT, RVT and SLVT libraries, 4 threads).
 
 ======= ======== =============== ================ ========= =================================
-LANES   Cells    Cell area (um2) Macro area (um2) SLVT (%) Worst slack, estimate (ps)
+LANES   Cells    Cell area (um2) Macro area (um2) SLVT (%)  Worst slack, estimate (ps)
 ======= ======== =============== ================ ========= =================================
 6       55,923   7,687.6         5,623.3          3.1       -137.2
 7       56,566   7,799.9         5,623.3          2.3       -315.4

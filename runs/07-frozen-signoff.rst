@@ -1,5 +1,5 @@
 Frozen RTL: one burst a cycle, a closed route and the first signed-off run
-=========================================================================
+==========================================================================
 
 Three changes came between run 06 and this one. The issue stage now issues one per-page burst a
 cycle from a single load (S6 of the design review): a run queue of ten, back-to-back bursts of one
