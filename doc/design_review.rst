@@ -59,7 +59,8 @@ Review of the plan
      - serious
      - Translation runs ahead of issue; a burst is sent only after its page's response. The
        respin holds a device page's bursts until the load is oldest with no earlier fault.
-     - respin bench cases and the respin equivalence proof (open until the respin lands)
+     - the respin's bench cases in runs ``faults`` and ``credits`` with ``VLU_RESPIN``, and the
+       proof of the respin's routed netlist against its patched RTL (``make respin``)
    * - L2
      - Same as O4.
      - serious
@@ -87,8 +88,9 @@ Review of the plan
        keep the shifted pattern through reset.
      - minor
      - ``vlu_clock_gate`` is open while its domain's reset is asserted.
-     - ``make check-known`` (four states from power-up) and ``make check-scan`` (every chain
-       shifted, then reset and a CONTROL read); a load after the scan reset is not run yet
+     - ``make check-known`` (four states from power-up) and ``make check-scan`` on the placed and
+       routed netlists (every chain shifted, then reset, a CONTROL read and one load, whose write
+       and DONE are checked); the load passes two of the five clock gates
    * - B1
      - The 16 macros have 1,400 to 1,900 input pins with 50 ps of hold, which may need 500 to
        700 um2 of buffers beside their pin edges.
@@ -103,8 +105,8 @@ Review of the plan
      - serious
      - A spare group is placed beside the splitter's issue register, and the issue path keeps at
        least 100 ps of setup slack at SS in the base.
-     - the placed timing report of the issue path (146.7 ps at the worst queue bit); the respin
-       run under its own configuration (open until the respin lands)
+     - the base's routed timing through ``burst_base`` (124.5 ps at SS, frozen RTL); the respin's
+       change report (63.1 ps through the spare AND2 at SS) and its whole sign-off run
    * - B3
      - The command's insertion delay and skew count only registers and leave out SRAM clock pins.
      - not adopted in the limits
@@ -143,8 +145,8 @@ Review of the specification
      - serious
      - The generators serve front ends in dispatch order, and a run that cannot issue never blocks
        the other slot.
-     - respin bench case with an indexed load ahead of a device-page load (open until the respin
-       lands)
+     - respin bench run ``faults`` with ``VLU_RESPIN`` (an indexed load with slow index beats ahead
+       of a device-page load in the other slot; both finish)
    * - R2
      - Respin: a masked ``vle8ff`` faults at element 5 and its next page is device memory; the
        device run is held because a fault is recorded, so the front end and DONE never finish.
@@ -250,7 +252,7 @@ written. The fourth column says whether our specification already answered it or
      - The flag is set when a fault run of the load issues, and runs issue in element order, so
        it means a fault before the held burst. The specification says so.
      - bench run ``faults`` (device page ahead of an unmapped page, trimmed to vl 16, each device
-       line read once); the respin bench case (open until the respin lands)
+       line read once); the same case in the respin's bench with ``VLU_RESPIN``
    * - S6
      - One strided load of 128 elements with a stride of 4 KiB makes 128 one-line bursts. Each
        needs an element-map write at issue and a read by the extract, on one single-port memory a
