@@ -244,7 +244,7 @@ Address  Register       Access Fields
 0x008    ERROR          W1C    bit 0 LINE, bit 1 XLAT, bit 2 reserved (reads 0)
 0x00C    LOADS          RO     bits 15:0 loads that gave DONE, modulo 2^16
 0x010    BURSTS         RO     bits 15:0 bursts sent, modulo 2^16
-0x014    DEVICE_PAGES   RO     bits 15:0 translated device pages whose records have retired, modulo 2^16
+0x014    DEVICE_PAGES   RO     bits 15:0 device pages translated without a fault whose records have retired, mod 2^16
 0x018    ID             RO     0x564C_0000 plus LANES
 ======== ============== ====== =============================================================================
 

@@ -371,7 +371,9 @@ Fault queue    46     sequence bit (1), element (10), cause (2); bits 32:0 are w
 ============== ====== ==========================================================================================
 
 Every ring has a head and a tail pointer per slot. A full ring holds issue, or for the split list
-holds run forming, and no live entry is ever overwritten.
+holds run forming, and no live entry is ever overwritten. The split list holds at most 63 entries
+of a slot at once, because its room is judged a cycle late and one entry is kept back for the
+allocation in flight.
 
 The element map and the split list are each written and read once for every burst or page, which
 one single-port memory a slot could not serve at one a cycle. Entry ``i`` of slot ``p``'s ring

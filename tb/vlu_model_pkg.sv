@@ -41,10 +41,12 @@ package vlu_model_pkg;
   class vlu_page_table;
     int unsigned fault_cause[longint unsigned];
     bit device[longint unsigned];
+    bit faulting_device[longint unsigned];
 
     function void clear();
       fault_cause.delete();
       device.delete();
+      faulting_device.delete();
     endfunction
 
     function void set_fault(longint unsigned vpn, int unsigned cause);
@@ -53,6 +55,12 @@ package vlu_model_pkg;
 
     function void set_device(longint unsigned vpn);
       device[vpn] = 1'b1;
+    endfunction
+
+    // A faulting page whose response still carries xlat_device, which DEVICE_PAGES must not count
+    function void set_faulting_device(longint unsigned vpn, int unsigned cause);
+      fault_cause[vpn] = cause;
+      faulting_device[vpn] = 1'b1;
     endfunction
 
     function bit is_fault(longint unsigned vpn);
@@ -66,6 +74,10 @@ package vlu_model_pkg;
     // A faulting page is answered as not device to keep DEVICE_PAGES unambiguous.
     function bit is_device(longint unsigned vpn);
       return device.exists(vpn) && !fault_cause.exists(vpn);
+    endfunction
+
+    function bit answers_device(longint unsigned vpn);
+      return is_device(vpn) || faulting_device.exists(vpn);
     endfunction
   endclass
 

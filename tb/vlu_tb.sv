@@ -1459,7 +1459,7 @@ module vlu_tb;
       end else begin
         xlat_fault <= page_table.is_fault(response.vpn);
         xlat_cause <= page_table.cause_of(response.vpn) == 1;
-        xlat_device <= page_table.is_device(response.vpn);
+        xlat_device <= page_table.answers_device(response.vpn);
       end
       if (response.beat >= 0) begin
         xlat_pending[response.slot][response.entry] = 1'b0;
@@ -2590,6 +2590,7 @@ module vlu_tb;
     arrived_lines_at_flush();
     extract_line_after_flush();
     flushed_translation_response();
+    split_list_behind_flushed_response();
   endtask
 
   task automatic test_credits();
@@ -4092,6 +4093,134 @@ module vlu_tb;
       end
       replay_dropped = 1'b1;
     end
+  endtask
+
+  // Split list behind a flushed response. Load A asks for unmapped page P in slot 0 and is flushed
+  // in the next cycle with P's response held, so P's split-list entry stays allocated and is the
+  // oldest of the ring. B then walks 80 pages by a stride of 4 KiB in the same slot. Its records
+  // close behind P's entry and cannot retire, so B may take at most the other 63 entries before
+  // forming holds. Once P's response is back, B runs to its DONE. C faults on a page whose response
+  // carries xlat_device. DEVICE_PAGES must then have grown by B's six device pages alone.
+  localparam int BEHIND_PAGES = 80;
+
+  task automatic split_list_behind_flushed_response();
+    vlu_load load_b;
+    vlu_load load_c;
+    longint unsigned page_p;
+    longint unsigned first_b;
+    longint unsigned page_c;
+    logic [31:0] data;
+    int device_b[$];
+    int device_before;
+    int start;
+    int seen_flush;
+    int index_a;
+    int waited;
+    int taken;
+    int stalled;
+    int held_requests;
+
+    page_p = (CASE_REGION + 64'hD0_0000) >> 12;
+    first_b = page_p + 16;
+    page_c = page_p + 8;
+    page_table.set_fault(page_p, CAUSE_PAGE);
+    device_b = '{2, 31, 62, 63, 64, 79};
+    foreach (device_b[i]) begin
+      page_table.set_device(first_b + longint'(device_b[i]));
+    end
+    page_table.set_faulting_device(page_c, CAUSE_ACCESS);
+    dispatch_gap_max = 0;
+    xlat_extra_max = 0;
+    wait_quiet();
+    wait_returns();
+    lead_into_slot(0, (page_p + 4) << 12);
+    replay_dropped = 1'b0;
+
+    // Counter at rest
+    repeat (25) @(posedge hclk);
+    ahb_read(REG_DEVICE_PAGES, data);
+    device_before = int'(data[15:0]);
+
+    // A flushed with P's response held
+    xlat_held_vpn[page_p] = 1'b1;
+    seen_flush = flush_seen_cycle;
+    flush_at_xlat_vpn = longint'(page_p);
+    start = beat_log.size();
+    queue_load(maker.unit_load(3, (page_p << 12) + 64'h80, 8, "A, flushed with its unmapped page's response held"));
+    queue_load(maker.unit_load(3, (page_p + 2) << 12, 0, "vl 0 in the other slot"));
+    waited = 0;
+    while (flush_seen_cycle == seen_flush && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    index_a = search.find_xlat(page_p, start);
+    if (index_a < 0 || beat_log[index_a].xlat_slot != 0 || flush_seen_cycle != beat_log[index_a].cycle + 1) begin
+      test_fail("split list behind a flushed response: A's request on slot 0 was not followed by a flush in the next cycle");
+    end
+
+    // B fills the rest of the ring
+    load_b = maker.strided_load(3, (first_b << 12) + 64'h40, 4096, BEHIND_PAGES, "B, 80 pages behind a flushed response");
+    queue_load(load_b);
+    wait_dispatched();
+    taken = 0;
+    stalled = 0;
+    waited = 0;
+    while (stalled < 60 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      held_requests = 0;
+      for (int i = start; i < beat_log.size(); i++) begin
+        if (beat_log[i].xlat && beat_log[i].vpn - first_b < longint'(BEHIND_PAGES)) begin
+          held_requests++;
+        end
+      end
+      if (held_requests == taken) begin
+        stalled++;
+      end else begin
+        taken = held_requests;
+        stalled = 0;
+      end
+    end
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (beat_log[i].xlat && beat_log[i].vpn - first_b < longint'(BEHIND_PAGES) && beat_log[i].xlat_slot != 0) begin
+        test_fail($sformatf("split list behind a flushed response: B asked for page 0x%09h on slot %0d, expected slot 0",
+                            beat_log[i].vpn, beat_log[i].xlat_slot));
+        break;
+      end
+    end
+    if (taken > 63) begin
+      model_fail($sformatf("split list behind a flushed response: B took %0d split-list entries while P's response was out, but only 63 are free",
+                           taken));
+    end else if (taken == 0) begin
+      test_fail("split list behind a flushed response: B sent no translation request");
+    end
+
+    // P's response returns and B completes
+    xlat_held_vpn.delete(page_p);
+    wait_quiet();
+    wait_returns();
+    if (load_b.state != LOAD_RETIRED) begin
+      model_fail($sformatf("%s: did not complete once the flushed response was back", load_b.describe()));
+    end
+    if (search.xlat_requests_for(first_b, start) != 1 || search.xlat_requests_for(first_b + BEHIND_PAGES - 1, start) != 1) begin
+      model_fail($sformatf("%s: its first and last pages were not each asked for once", load_b.describe()));
+    end
+
+    // C's faulting page answered as device
+    load_c = maker.unit_load(3, (page_c << 12) + 64'h200, 8, "C, faulting page answered as device");
+    queue_load(load_c);
+    wait_quiet();
+    wait_returns();
+    if (load_c.reports_taken != 1 || load_c.state != LOAD_DROPPED) begin
+      model_fail($sformatf("%s: gave %0d report(s), expected its FAULT alone", load_c.describe(), load_c.reports_taken));
+    end
+
+    repeat (25) @(posedge hclk);
+    ahb_expect(REG_DEVICE_PAGES, 32'hFFFF, 32'((device_before + device_b.size()) % 65536),
+               "DEVICE_PAGES after B's six device pages and C's faulting one");
+    $display("CASE split list behind a flushed response: B took %0d split-list entries while P's response was out, DEVICE_PAGES %0d to %0d",
+             taken, device_before, device_before + device_b.size());
+    replay_dropped = 1'b1;
   endtask
 
   // Core reset with old traffic. After a clean start, a load in each slot has its first burst out
