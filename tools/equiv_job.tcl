@@ -1,4 +1,4 @@
-lassign $argv job_dir reference netlist stages registers
+lassign $argv job_dir reference netlist stages
 set inputs $job_dir/in
 file delete -force $inputs
 file mkdir $inputs
@@ -15,39 +15,6 @@ set text [read $source]
 close $source
 regsub {\s+scan_out,} $text {} text
 regsub {\moutput\s+\[15:0\]\s+scan_out;} $text {wire [15:0] scan_out;} text
-
-# A spare flop that a metal-only change put to use takes the name that synthesis gave the RTL
-# register that it holds, as the ladder of the stages lists it, so that the checker pairs the two.
-# The registers file has one "instance register" pair a line. Names guide the search only, with
-# registers free; under the plain RTL name the search found no relation in 900 s.
-if {$registers ne ""} {
-  set synthesized {}
-  set source [open $stages/ladder.txt]
-  foreach line [split [read $source] \n] {
-    set fields [split $line \t]
-    if {[llength $fields] >= 3} {
-      dict set synthesized [lindex $fields 0] [lindex $fields 2]
-    }
-  }
-  close $source
-  set source [open $registers]
-  foreach line [split [read $source] \n] {
-    if {[llength $line] != 2} {
-      continue
-    }
-    lassign $line instance register
-    if {[dict exists $synthesized $register]} {
-      set register [dict get $synthesized $register]
-    }
-    if {[regexp -all "***=\\$instance " $text] != 1} {
-      error "the netlist has no single instance $instance"
-    }
-    set text [string map [list "\\$instance " "\\$register "] $text]
-    puts "candidate register: $instance as $register"
-  }
-  close $source
-}
-
 set candidate [open $inputs/net.v w]
 puts -nonewline $candidate $text
 close $candidate

@@ -19,9 +19,9 @@ SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/
 SIM_NETLIST = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2) $(3)
 
 # EQUIVALENCE
-# $(call EQUIV,JOB_DIR,REFERENCE,NETLIST,STAGES[,REGISTERS])
+# $(call EQUIV,JOB_DIR,REFERENCE,NETLIST,STAGES)
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real
-# folder with its inputs one level down. REGISTERS names the spare flops that a respin put to use.
+# folder with its inputs one level down.
 EQUIV_VERSION := $(shell eqcheck --version)
-EQUIV = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4) $(5) && \
+EQUIV = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4) && \
   (cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > equiv.out 2>&1)
