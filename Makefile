@@ -315,27 +315,27 @@ $(RESPIN_DIR)/equiv/reference/inputs.sha256: $(RESPIN_DIR)/rtl/patched FORCE
 $(RESPIN_REFERENCE): $(RESPIN_DIR)/equiv/reference/inputs.sha256
 	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(RESPIN_RTL_FILES)),$(@D)/reference.log)
 
-# The change script reads the routed base and writes only under the respin folder.
-RESPIN_LAYOUT_INPUTS = build/layout/6_final.odb flow/eco_respin.tcl flow/settings.tcl constraints/vlu_func.sdc \
-  /opt/signoff/sdc.tcl
+# The change script reads the routed base and writes only under the respin folder. The synthesized
+# respin gives the name that the spare flop of the FQ_FULL flag takes.
+RESPIN_LAYOUT_INPUTS = build/layout/6_final.odb $(RESPIN_DIR)/synth/$(TOP).v flow/eco_respin.tcl flow/settings.tcl \
+  constraints/vlu_func.sdc /opt/signoff/sdc.tcl
 
-$(RESPIN_DIR)/eco.sha256: build/layout/6_final.odb FORCE
+$(RESPIN_DIR)/eco.sha256: build/layout/6_final.odb $(RESPIN_DIR)/synth/$(TOP).v FORCE
 	$(call stamp,$(RESPIN_LAYOUT_INPUTS),$(PNR_VERSION))
 
 $(RESPIN_DIR)/6_final.odb: $(RESPIN_DIR)/eco.sha256
-	$(call run_logged,VLU_RESPIN_DIR=$(RESPIN_DIR) $(call PNR,flow/eco_respin.tcl),$(RESPIN_DIR)/eco.log)
+	$(call run_logged,VLU_RESPIN_DIR=$(RESPIN_DIR) VLU_RESPIN_NETLIST=$(RESPIN_DIR)/synth/$(TOP).v \
+	  $(call PNR,flow/eco_respin.tcl),$(RESPIN_DIR)/eco.log)
 	cat $(RESPIN_DIR)/reports/respin_summary.rpt
 
-$(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/6_final.registers: \
-  $(RESPIN_DIR)/6_final.odb
+$(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.v: $(RESPIN_DIR)/6_final.odb
 
 $(RESPIN_PROOF)/inputs.sha256: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v FORCE
-	$(call stamp,$(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/6_final.registers $(RESPIN_REFERENCE) \
-	  $(RESPIN_DIR)/synth/$(TOP).v tools/equiv_job.tcl,$(EQUIV_VERSION))
+	$(call stamp,$(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v \
+	  tools/equiv_job.tcl,$(EQUIV_VERSION))
 
 $(RESPIN_PROOF)/passed: $(RESPIN_PROOF)/inputs.sha256
-	$(call EQUIV,$(@D),$(RESPIN_REFERENCE),$(RESPIN_DIR)/6_final.v,$(RESPIN_DIR)/synth/stages,\
-	  $(RESPIN_DIR)/6_final.registers) || \
+	$(call EQUIV,$(@D),$(RESPIN_REFERENCE),$(RESPIN_DIR)/6_final.v,$(RESPIN_DIR)/synth/stages) || \
 	  { tail -n 5 $(@D)/equiv.out; exit 1; }
 	tail -n 1 $(@D)/equiv.out
 	touch $@
@@ -346,7 +346,7 @@ respin-bad: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TO
 	mkdir -p $(RESPIN_DIR)/equiv/bad
 	python3 tests/cases/respin_bad/damage.py $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/equiv/bad/$(TOP).v
 	status=0; $(call EQUIV,$(RESPIN_DIR)/equiv/bad,$(RESPIN_REFERENCE),$(RESPIN_DIR)/equiv/bad/$(TOP).v,\
-	  $(RESPIN_DIR)/synth/stages,$(RESPIN_DIR)/6_final.registers) || status=$$?; \
+	  $(RESPIN_DIR)/synth/stages) || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out; \
 	then tail -n 5 $(RESPIN_DIR)/equiv/bad/equiv.out; echo "the proof did not fail the damaged respin"; exit 1; fi
 	grep -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out | tail -n 1

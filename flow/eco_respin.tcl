@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set respin_dir [env_or VLU_RESPIN_DIR build/respin]
+set respin_netlist [env_or VLU_RESPIN_NETLIST $respin_dir/synth/vlu.v]
 set report_dir $respin_dir/reports
 file mkdir $report_dir
 set spare_limit 30
@@ -77,10 +78,12 @@ proc complement {name} {
 }
 
 # PLACEMENT BEFORE
+# Cells go by their database id, so that a renamed cell counts as the same cell.
 proc placement {} {
   set record {}
   foreach inst [$::block getInsts] {
-    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set record [$inst getId] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [plain [$inst getName]]]
   }
   return $record
 }
@@ -202,6 +205,14 @@ foreach slot {0 1} {
 # next = !core_reset & (filled | flag & !clear). The snapshot's bit 2 today takes Q & !load, so it
 # gets an OR with flag & load.
 set flag_register u_config.fq_full
+set source [open $respin_netlist]
+set text [read $source]
+close $source
+set at [string first "\\$flag_register\$" $text]
+if {$at < 0 || ![regexp -start $at {\\(\S+)} $text -> flag_name]} {
+  fail "the synthesized respin has no register $flag_register"
+}
+
 set filled_n [complement u_fault_rings.ring_filled]
 set clear_n [complement u_config.error_clear\[2\]]
 set snapshot [register u_config.snapshot_error\[2\]]
@@ -385,6 +396,18 @@ attach $snapshot_merge A $snapshot_q
 attach $snapshot_merge B [output $snapshot_select]
 attach $snapshot D [output $snapshot_merge]
 
+# The flop takes the name that synthesis of the patched RTL gives the flag, because the proof and
+# sign-off pair registers by name, and under its spare name the flop met the tied spare of the same
+# name in the RTL. Only the name changes, so the masks stay those of the base.
+set spare_name [plain [$flag getName]]
+if {![$flag rename $flag_name]} {
+  fail "the flop $spare_name cannot take the name $flag_name"
+}
+puts "respin: $spare_name is renamed $flag_name"
+set report [open $report_dir/respin_spares.rpt a]
+puts $report "$spare_name takes the name $flag_name"
+close $report
+
 dict for {id net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -406,16 +429,16 @@ dict set after violations [detailed_route_num_drvs]
 check_placement -verbose
 set placement_after [placement]
 set changes {}
-dict for {name entry} $placement_before {
-  if {![dict exists $placement_after $name]} {
-    lappend changes "removed [plain $name]"
-  } elseif {[dict get $placement_after $name] ne $entry} {
-    lappend changes "moved or resized [plain $name]"
+dict for {id entry} $placement_before {
+  if {![dict exists $placement_after $id]} {
+    lappend changes "removed [lindex $entry end]"
+  } elseif {[lrange [dict get $placement_after $id] 0 end-1] ne [lrange $entry 0 end-1]} {
+    lappend changes "moved or resized [lindex $entry end]"
   }
 }
-dict for {name entry} $placement_after {
-  if {![dict exists $placement_before $name]} {
-    lappend changes "added [plain $name]"
+dict for {id entry} $placement_after {
+  if {![dict exists $placement_before $id]} {
+    lappend changes "added [lindex $entry end]"
   }
 }
 if {[llength $changes] > 0} {
@@ -425,13 +448,9 @@ if {[llength $changes] > 0} {
 puts "respin: no cell added, removed, moved or resized"
 
 # RESULT
-# The proof pairs each spare flop put to use with the RTL register that it now holds.
 write_db $respin_dir/6_final.odb
 write_def $respin_dir/6_final.def
 write_verilog $respin_dir/6_final.v
-set registers [open $respin_dir/6_final.registers w]
-puts $registers "[plain [$flag getName]] $flag_register"
-close $registers
 
 # GDS
 # As in the finish stage, the merge reads the LEFs from a technology file of its own.
