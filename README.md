@@ -15,9 +15,10 @@ The picture is the placed design of the frozen RTL (layout scripts of commit `04
 **Status: the base is signed off; the respin is not yet.** `make signoff` on a clean clone of
 commit `5775e26` (RTL frozen at `05a1952`) gave `SIGNOFF PASS vlu: 28 passed`, and every check of
 our own passed with each of its bad inputs ([record](runs/07-frozen-signoff.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The respin's patch ([eco/](eco/)) and its bench cases are
-in; its metal-only layout, proof and sign-off are still open. [signoff/pending](signoff/pending)
-is empty.
+[runs/signoff.csv](runs/signoff.csv)). The respin ([eco/](eco/), `make respin`) rewires 15 spare
+cells of the routed base and is proved equal to its patched RTL; its first whole sign-off run failed
+`rtl` and `equiv` on the name of one spare flop, which is fixed but not yet proven by a whole run
+([record](runs/08-respin.rst)). The open items stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
