@@ -361,6 +361,6 @@ signoff: all check-floorplan check-floorplan-bad checks check-scan-final check-c
 	signoff run signoff/vlu_respin.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; exit $$status
 
 clean:
-	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks
+	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin
 
 FORCE:

@@ -126,4 +126,3 @@ diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
    logic [1:0][2:0] head_load;
    logic [1:0][2:0] fault_load;
  
-Only in b/rtl: vlu_splitter.sv.orig
