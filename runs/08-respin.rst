@@ -33,7 +33,27 @@ base), ``lvs``, ``drc``, ``routing``, ``slack``, ``ir``, ``bench`` with the resp
 The sign-off pairs registers by name, and the flop that now holds FQ_FULL kept its spare name,
 under which the RTL has a tied spare flop. The change script now renames that flop to the name that
 synthesis of the patched RTL gives the flag (commit ``99f8b6c``), and the frozen table names the
-rename as its one exception. A partial run on that layout passed ``frozen`` (8 of 8), ``equiv``,
-``rtl``, ``lvs`` and ``slack``. The first run was stopped during its timing audits (``sdc``,
-``clocks``, ``constrained``, ``exceptions``), which therefore have no result for it, and a whole
-run of the renamed layout was started from a clean clone of ``99f8b6c``.
+rename as its one exception. The first run was stopped during its timing audits, so ``sdc``,
+``clocks``, ``constrained`` and ``exceptions`` have no result for it.
+
+Second whole run
+----------------
+
+``make respin respin-bad`` and ``signoff run signoff/vlu_respin.toml --record`` on a clean clone of
+``99f8b6c`` (61 minutes) passed 28 checks, ``rtl``, ``equiv`` and ``frozen`` (8 of 8) among them,
+and wrote the respin's rows of ``runs/signoff.csv``. Setup is +63.9 ps at SS and hold +6.5 ps at FF,
+as in the base, IR drop and power are those of the base within 0.01 mW, and the bench with the
+respin's cases, gate-level simulation and mutants pass.
+
+    SIGNOFF FAIL vlu_respin (not signed off): 28 passed; failed: goals
+
+    FAIL  goals  fail cells_added: 1 (at most 0)
+                 fail cells_removed: 1 (at most 0)
+
+Our own goals of no cell added or removed count cells by name, so the renamed flop reads as one
+cell removed and one added, although ``frozen`` finds every cell of the base at its place with its
+master and the masks below M1 equal. The rename is therefore the wrong cure. The better one keeps
+the spare name: the respin's patch would put the FQ_FULL register into that spare flop of the RTL,
+so that the proof and the sign-off pair it under the name that the layout already has. That change
+was not made in this session, and the two goal items stand in ``signoff/pending``. Excerpts are in
+``excerpts/08-respin-signoff.txt``.
