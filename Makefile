@@ -315,17 +315,16 @@ $(RESPIN_DIR)/equiv/reference/inputs.sha256: $(RESPIN_DIR)/rtl/patched FORCE
 $(RESPIN_REFERENCE): $(RESPIN_DIR)/equiv/reference/inputs.sha256
 	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(RESPIN_RTL_FILES)),$(@D)/reference.log)
 
-# The change script reads the routed base and writes only under the respin folder. The synthesized
-# respin gives the name that the spare flop of the FQ_FULL flag takes.
-RESPIN_LAYOUT_INPUTS = build/layout/6_final.odb $(RESPIN_DIR)/synth/$(TOP).v flow/eco_respin.tcl flow/settings.tcl \
+# The change script reads the routed base and writes only under the respin folder. The patched RTL
+# names the spare flop that holds the FQ_FULL flag.
+RESPIN_LAYOUT_INPUTS = build/layout/6_final.odb $(RESPIN_DIR)/rtl/$(TOP).sv flow/eco_respin.tcl flow/settings.tcl \
   constraints/vlu_func.sdc /opt/signoff/sdc.tcl
 
-$(RESPIN_DIR)/eco.sha256: build/layout/6_final.odb $(RESPIN_DIR)/synth/$(TOP).v FORCE
+$(RESPIN_DIR)/eco.sha256: build/layout/6_final.odb $(RESPIN_DIR)/rtl/patched FORCE
 	$(call stamp,$(RESPIN_LAYOUT_INPUTS),$(PNR_VERSION))
 
 $(RESPIN_DIR)/6_final.odb: $(RESPIN_DIR)/eco.sha256
-	$(call run_logged,VLU_RESPIN_DIR=$(RESPIN_DIR) VLU_RESPIN_NETLIST=$(RESPIN_DIR)/synth/$(TOP).v \
-	  $(call PNR,flow/eco_respin.tcl),$(RESPIN_DIR)/eco.log)
+	$(call run_logged,VLU_RESPIN_DIR=$(RESPIN_DIR) $(call PNR,flow/eco_respin.tcl),$(RESPIN_DIR)/eco.log)
 	cat $(RESPIN_DIR)/reports/respin_summary.rpt
 
 $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.v: $(RESPIN_DIR)/6_final.odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set respin_dir [env_or VLU_RESPIN_DIR build/respin]
-set respin_netlist [env_or VLU_RESPIN_NETLIST $respin_dir/synth/vlu.v]
+set respin_rtl_dir [env_or VLU_RESPIN_RTL $respin_dir/rtl]
 set report_dir $respin_dir/reports
 file mkdir $report_dir
 set spare_limit 30
@@ -78,7 +78,7 @@ proc complement {name} {
 }
 
 # PLACEMENT BEFORE
-# Cells go by their database id, so that a renamed cell counts as the same cell.
+# Cells go by their database id.
 proc placement {} {
   set record {}
   foreach inst [$::block getInsts] {
@@ -201,17 +201,17 @@ foreach slot {0 1} {
 }
 
 # CHANGE 2: FQ_FULL
-# The flag (fq_full in the patched RTL) lives in a spare flop by the error logic, and takes
+# The flag lives in a spare flop by the error logic, and takes
 # next = !core_reset & (filled | flag & !clear). The snapshot's bit 2 today takes Q & !load, so it
-# gets an OR with flag & load.
-set flag_register u_config.fq_full
-set source [open $respin_netlist]
+# gets an OR with flag & load. The patched RTL names the spare group whose flop holds the flag, so
+# that the flop keeps its name, and the group taken here must be that one.
+set source [open $respin_rtl_dir/vlu.sv]
 set text [read $source]
 close $source
-set at [string first "\\$flag_register\$" $text]
-if {$at < 0 || ![regexp -start $at {\\(\S+)} $text -> flag_name]} {
-  fail "the synthesized respin has no register $flag_register"
+if {![regexp {\.FLAG_GROUP\s*\(\s*(\d+)\s*\)} $text -> flag_group]} {
+  fail "the patched RTL names no spare group for the FQ_FULL flag"
 }
+set flag_name "u_spare_core.g_group\[$flag_group\].u_flop"
 
 set filled_n [complement u_fault_rings.ring_filled]
 set clear_n [complement u_config.error_clear\[2\]]
@@ -396,17 +396,11 @@ attach $snapshot_merge A $snapshot_q
 attach $snapshot_merge B [output $snapshot_select]
 attach $snapshot D [output $snapshot_merge]
 
-# The flop takes the name that synthesis of the patched RTL gives the flag, because the proof and
-# sign-off pair registers by name, and under its spare name the flop met the tied spare of the same
-# name in the RTL. Only the name changes, so the masks stay those of the base.
-set spare_name [plain [$flag getName]]
-if {![$flag rename $flag_name]} {
-  fail "the flop $spare_name cannot take the name $flag_name"
+# The flop must be the one that the patched RTL names, or the proof and sign-off would pair it
+# with a tied spare.
+if {[plain [$flag getName]] ne $flag_name} {
+  fail "the nearest free flop is [plain [$flag getName]], but the patched RTL holds the flag in $flag_name"
 }
-puts "respin: $spare_name is renamed $flag_name"
-set report [open $report_dir/respin_spares.rpt a]
-puts $report "$spare_name takes the name $flag_name"
-close $report
 
 dict for {id net} $touched {
   set wire [$net getWire]

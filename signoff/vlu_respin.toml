@@ -91,15 +91,11 @@ what = "unread_input"
 names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "only word accesses are decoded, NONSEQ and SEQ start alike, and only the low three bits of any register are writable"
 
-# The respin is a metal-only change of the routed base, made from spare cells alone. The spare flop
-# that holds FQ_FULL takes the synthesized name of that register, so that equiv and rtl pair the two.
-# Placement and the clock tree see the rename as a cell removed and one added, while base_layers
-# holds the flop to its place in the masks.
+# The respin is a metal-only change of the routed base, made from spare cells alone.
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_spare_core.g_group[22].u_flop", "u_config.fq_full$_SDFF_PP0_"]
-reason = "the next stepping changes metal and vias only, and one spare flop changes its name alone"
+reason = "the next stepping changes metal and vias only, so its masks below M1 are those of the base"
 
 [[goal]]
 figure = "cells_added"
