@@ -486,7 +486,9 @@ run of a younger load already leads the queue. Markers are never held.
 
 For the second change, the core keeps a sticky flag that takes
 ``(flag && !error_clear[2]) || ring_filled`` every cycle and is cleared by the core reset. The
-snapshot takes it into bit 2 of the error word like the other two bits.
+snapshot takes it into bit 2 of the error word like the other two bits. The flag is held in the flop
+of spare group 22, the free group nearest its inputs, and the respin's patch puts it there in the
+RTL too, so that the flop keeps its name and the proof and the sign-off pair it with the RTL.
 
 The respin's bench cases are: one device page, a stride of 4 KiB into device pages, a fault before
 a device page, a fault-only-first load whose device page comes before an unmapped page, an indexed
