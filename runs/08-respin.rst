@@ -50,10 +50,20 @@ respin's cases, gate-level simulation and mutants pass.
     FAIL  goals  fail cells_added: 1 (at most 0)
                  fail cells_removed: 1 (at most 0)
 
-Our own goals of no cell added or removed count cells by name, so the renamed flop reads as one
-cell removed and one added, although ``frozen`` finds every cell of the base at its place with its
-master and the masks below M1 equal. The rename is therefore the wrong cure. The better one keeps
-the spare name: the respin's patch would put the FQ_FULL register into that spare flop of the RTL,
-so that the proof and the sign-off pair it under the name that the layout already has. That change
-was not made in this session, and the two goal items stand in ``signoff/pending``. Excerpts are in
-``excerpts/08-respin-signoff.txt``.
+Our own goals of no cell added or removed count cells by name, so the renamed flop read as one
+cell removed and one added, although ``frozen`` found every cell of the base at its place with its
+master and the masks below M1 equal.
+
+Third layout: the flag in the spare flop of the RTL
+---------------------------------------------------
+
+The rename was the wrong cure. From commit ``9e77b4d`` the respin's patch gives the spare module a
+flag input and output and holds FQ_FULL in the flop of group 22 in the RTL as well, so the flop
+keeps its name, and the change script fails if the group that it finds nearest is not the one
+that the patch names. The frozen table needs no exception. ``make respin`` proved the layout equal
+to the new patched RTL without any renaming, and the proof failed on the NAND-for-AND copy. A
+partial run passed ``frozen`` (7 of 7) and ``equiv``, and the four cell goals (added, removed,
+moved and resized, all 0). A whole run with ``--record`` on a clean clone of ``9e77b4d`` was under
+way when this record was written; its first checks (lock, size, structure, coverage, design,
+bench, equiv, placement, grid, frozen, crossings, lvs, parasitics, electrical, slack and corners)
+passed. Excerpts of the second run are in ``excerpts/08-respin-signoff.txt``.

@@ -16,10 +16,11 @@ The picture is the placed design of the frozen RTL (layout scripts of commit `04
 commit `5775e26` (RTL frozen at `05a1952`) gave `SIGNOFF PASS vlu: 28 passed`, and every check of
 our own passed with each of its bad inputs ([record](runs/07-frozen-signoff.rst), figures in
 [runs/signoff.csv](runs/signoff.csv)). The respin ([eco/](eco/), `make respin`) rewires 15 spare
-cells of the routed base and is proved equal to its patched RTL. Its whole sign-off run on commit
-`99f8b6c` passed 28 checks, `frozen`, `rtl` and `equiv` among them, and failed our own goals of no
-cell added or removed, because the FQ_FULL spare flop is renamed ([record](runs/08-respin.rst)).
-Both items stand in [signoff/pending](signoff/pending).
+cells of the routed base and is proved equal to its patched RTL. Its whole run on `99f8b6c` passed
+28 checks and failed our goals of no cell added or removed on a renamed flop; commit `9e77b4d`
+keeps the flop's name, and a partial run passed `frozen`, `equiv` and those goals, but its whole
+run has not yet been recorded ([record](runs/08-respin.rst), open items in
+[signoff/pending](signoff/pending)).
 
 ## Targets and results
 
