@@ -63,7 +63,8 @@ keeps its name, and the change script fails if the group that it finds nearest i
 that the patch names. The frozen table needs no exception. ``make respin`` proved the layout equal
 to the new patched RTL without any renaming, and the proof failed on the NAND-for-AND copy. A
 partial run passed ``frozen`` (7 of 7) and ``equiv``, and the four cell goals (added, removed,
-moved and resized, all 0). A whole run with ``--record`` on a clean clone of ``9e77b4d`` was under
-way when this record was written; its first checks (lock, size, structure, coverage, design,
-bench, equiv, placement, grid, frozen, crossings, lvs, parasitics, electrical, slack and corners)
-passed. Excerpts of the second run are in ``excerpts/08-respin-signoff.txt``.
+moved and resized, all 0). The whole run with ``--record`` on a clean clone of ``9e77b4d`` gave:
+
+    SIGNOFF FAIL vlu_respin (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+and replaced the respin's rows of ``runs/signoff.csv``. Excerpts of the second and third runs are in ``excerpts/08-respin-signoff.txt``.

@@ -31,7 +31,7 @@ vlu_respin,page_bursts_per_cycle,1
 vlu_respin,period_ns,1.176
 vlu_respin,power_mw,107.214
 vlu_respin,setup_slack_ns,0.063891
-vlu_respin,synth_cells,64590
+vlu_respin,synth_cells,64499
 vlu_respin,timed_endpoints,53540
 vlu_respin,unit_stride_elements_per_lane_cycle,0.951538
 vlu_respin,wire_length_um,583562
