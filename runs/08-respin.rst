@@ -67,4 +67,9 @@ moved and resized, all 0). The whole run with ``--record`` on a clean clone of `
 
     SIGNOFF FAIL vlu_respin (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
-and replaced the respin's rows of ``runs/signoff.csv``. Excerpts of the second and third runs are in ``excerpts/08-respin-signoff.txt``.
+and replaced the respin's rows of ``runs/signoff.csv``. Every check but ``goals`` passed, ``frozen``,
+``equiv``, ``rtl``, ``slack``, ``drc``, ``lvs``, ``ir``, ``bench``, ``gatesim`` and ``mutants`` among them,
+and every goal item passed too, the four cell goals at 0. ``goals`` failed only because the two
+rows of ``signoff/pending`` had nothing left under them, which the check requires to be removed;
+they are. A run with the rows removed, of ``frozen``, ``design``, ``bench`` and ``goals`` alone, was
+started at the end of the session. Excerpts of the second and third runs are in ``excerpts/08-respin-signoff.txt``.

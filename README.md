@@ -12,15 +12,15 @@ metal-only respin, and an AHB-Lite configuration port on its own 400 MHz clock.
 The picture is the placed design of the frozen RTL (layout scripts of commit `0422bbd`, core 144.072 x
 216.27 um), drawn by `scripts/picture.tcl`.
 
-**Status: the base is signed off; the respin is not yet.** `make signoff` on a clean clone of
-commit `5775e26` (RTL frozen at `05a1952`) gave `SIGNOFF PASS vlu: 28 passed`, and every check of
-our own passed with each of its bad inputs ([record](runs/07-frozen-signoff.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The respin ([eco/](eco/), `make respin`) rewires 15 spare
-cells of the routed base and is proved equal to its patched RTL. Its whole run on `99f8b6c` passed
-28 checks and failed our goals of no cell added or removed on a renamed flop; commit `9e77b4d`
-keeps the flop's name, and a partial run passed `frozen`, `equiv` and those goals, but its whole
-run has not yet been recorded ([record](runs/08-respin.rst), open items in
-[signoff/pending](signoff/pending)).
+**Status: the base is signed off; the respin passed every item but needs one clean verdict.**
+`make signoff` on a clean clone of commit `5775e26` (RTL frozen at `05a1952`) gave
+`SIGNOFF PASS vlu: 28 passed`, and every check of our own passed with each of its bad inputs
+([record](runs/07-frozen-signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)). The respin
+([eco/](eco/), `make respin`) rewires 15 spare cells of the routed base and is proved equal to its
+patched RTL. Its whole run on `9e77b4d` passed 28 checks and every goal item, and reported
+`SIGNOFF FAIL` only because two rows of the pending list had nothing left under them. The rows are
+removed, and a run that gives the respin's `SIGNOFF PASS` is still to be made
+([record](runs/08-respin.rst)).
 
 ## Targets and results
 
