@@ -71,5 +71,6 @@ and replaced the respin's rows of ``runs/signoff.csv``. Every check but ``goals`
 ``equiv``, ``rtl``, ``slack``, ``drc``, ``lvs``, ``ir``, ``bench``, ``gatesim`` and ``mutants`` among them,
 and every goal item passed too, the four cell goals at 0. ``goals`` failed only because the two
 rows of ``signoff/pending`` had nothing left under them, which the check requires to be removed;
-they are. A run with the rows removed, of ``frozen``, ``design``, ``bench`` and ``goals`` alone, was
-started at the end of the session. Excerpts of the second and third runs are in ``excerpts/08-respin-signoff.txt``.
+they are. A run with the rows removed, of ``frozen``, ``design``, ``bench`` and ``goals`` alone, on a
+clean clone of ``0fcaf4a``, passed all four (goals 6 of 6); being partial, it prints no
+``SIGNOFF PASS``. Excerpts of the second and third runs are in ``excerpts/08-respin-signoff.txt``.

@@ -19,7 +19,8 @@ The picture is the placed design of the frozen RTL (layout scripts of commit `04
 ([eco/](eco/), `make respin`) rewires 15 spare cells of the routed base and is proved equal to its
 patched RTL. Its whole run on `9e77b4d` passed 28 checks and every goal item, and reported
 `SIGNOFF FAIL` only because two rows of the pending list had nothing left under them. The rows are
-removed, and a run that gives the respin's `SIGNOFF PASS` is still to be made
+removed; a partial run of `frozen`, `design`, `bench` and `goals` then passed, and a whole run that
+prints the respin's `SIGNOFF PASS` is still to be made
 ([record](runs/08-respin.rst)).
 
 ## Targets and results
