@@ -75,3 +75,9 @@ load_ff = 5.0
 figure = "unit_stride_elements_per_lane_cycle"
 value = "bench_unit_stride_elements_per_cycle / bench_lanes"
 min = 0.95
+
+# Outline fixed at RTL freeze: die 148.392 x 220.59 um around a core of 144.072 x 216.27 um
+[[goal]]
+figure = "die_area_um2"
+min = 32733
+max = 32735
