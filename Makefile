@@ -39,6 +39,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early views \
   check-floorplan check-floorplan-bad check-scan check-scan-final check-scan-bad check-scan-load-bad \
+  check-scan-gate-bad \
   check-known check-known-bad check-cells check-cells-bad check-clock check-clock-bad checks ci signoff \
   clean FORCE
 
@@ -206,6 +207,13 @@ check-scan-load-bad: build/layout/3_place.v
 	@$(call expect_failure,$(call scan_shift,build/checks/scan_load_bad/vlu.v,build/checks/scan_load_bad,$(SCAN_REPORT)),\
 	  tests/cases/scan_load_bad,build/checks/scan_load_bad/check.log)
 
+# The v0 gate's enable is tied low, so the gate opens only while the chains shift.
+check-scan-gate-bad: build/layout/3_place.v
+	mkdir -p build/checks/scan_gate_bad
+	python3 tests/cases/scan_gate_bad/damage.py build/layout/3_place.v build/checks/scan_gate_bad/vlu.v
+	@$(call expect_failure,$(call scan_shift,build/checks/scan_gate_bad/vlu.v,build/checks/scan_gate_bad,$(SCAN_REPORT)),\
+	  tests/cases/scan_gate_bad,build/checks/scan_gate_bad/check.log)
+
 # $(call known_outputs,DIR,RTL_FILES)
 known_outputs = mkdir -p $(1) && status=0 && ( \
   printf '%s\n' $(2) $(wildcard sim/*.sv) scripts/known_outputs_tb.sv > $(1)/files.f && \
@@ -232,7 +240,7 @@ check-cells-bad:
 	@$(call expect_failure,python3 scripts/cell_mix.py tests/cases/cell_mix_bad/vlu.v --lib $(SLOW_LIBS) \
 	  --lef $(KIT_LEFS),tests/cases/cell_mix_bad,build/checks/cells_bad/check.log)
 
-checks: check-scan check-scan-bad check-scan-load-bad check-known check-known-bad check-cells check-cells-bad
+checks: check-scan check-scan-bad check-scan-load-bad check-scan-gate-bad check-known check-known-bad check-cells check-cells-bad
 
 # MODEL AND BENCH
 model:
