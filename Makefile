@@ -41,7 +41,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
   check-floorplan check-floorplan-bad check-scan check-scan-final check-scan-bad check-scan-load-bad \
   check-scan-gate-bad \
   check-known check-known-bad check-cells check-cells-bad check-clock check-clock-bad checks ci signoff \
-  clean FORCE
+  check-base-layers check-base-layers-bad clean FORCE
 
 all: synth equiv layout equiv-place views
 
@@ -358,6 +358,24 @@ respin-bad: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TO
 	then tail -n 5 $(RESPIN_DIR)/equiv/bad/equiv.out; echo "the proof did not fail the damaged respin"; exit 1; fi
 	grep -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out | tail -n 1
 	echo "the proof fails the damaged respin as expected"
+
+# BASE LAYERS
+# The respin may change M1 and above only, so every layer below M1 must XOR clean against the base's
+# stream. The bad case moves one logic cell of the respin by one site.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+compare_base_layers = timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(1) $(2) \
+  --threads $(THREADS) --report $(3)
+
+check-base-layers: build/layout/6_final.gds $(RESPIN_DIR)/6_final.gds
+	mkdir -p build/checks/base_layers
+	$(call compare_base_layers,build/layout/6_final.gds,$(RESPIN_DIR)/6_final.gds,build/checks/base_layers/report.txt)
+
+check-base-layers-bad: build/layout/6_final.gds $(RESPIN_DIR)/6_final.gds
+	mkdir -p build/checks/base_layers_bad
+	$(KLAYOUT_PYTHON) tests/cases/base_layers_bad/damage.py $(RESPIN_DIR)/6_final.gds \
+	  build/checks/base_layers_bad/6_final.gds
+	@$(call expect_failure,$(call compare_base_layers,build/layout/6_final.gds,build/checks/base_layers_bad/6_final.gds,\
+	  build/checks/base_layers_bad/report.txt),tests/cases/base_layers_bad,build/checks/base_layers_bad/check.log)
 
 # SIGN-OFF OF BOTH STEPPINGS
 # The respin's whole run follows the base's, also when the base's fails, and either failure fails
