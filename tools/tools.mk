@@ -23,5 +23,7 @@ SIM_NETLIST = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timesc
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down.
 EQUIV_VERSION := $(shell eqcheck --version)
+# The verdict of a proof that found a difference, which a bad-input target must see
+EQUIV_REFUTED := Verdict: NOT-EQUIVALENT (exit 1)
 EQUIV = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4) && \
   (cd "$$(readlink -f $(1))" && eqcheck --config job.yaml > equiv.out 2>&1)
