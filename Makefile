@@ -37,13 +37,14 @@ endef
 # $(call run_logged,COMMAND,LOG) keeps the tool's output in the log and shows its end on a failure.
 run_logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
-.PHONY: all synth equiv equiv-place model bench floorplan place layout signoff-function signoff-early views \
+.PHONY: all synth equiv equiv-place equiv-final equiv-final-bad model bench floorplan place layout \
+  signoff-function signoff-early views views-respin \
   check-floorplan check-floorplan-bad check-scan check-scan-final check-scan-bad check-scan-load-bad \
   check-scan-gate-bad \
   check-known check-known-bad check-cells check-cells-bad check-clock check-clock-bad checks ci signoff \
   check-base-layers check-base-layers-bad clean FORCE
 
-all: synth equiv layout equiv-place views
+all: synth equiv layout equiv-place equiv-final views
 
 # SYNTHESIS
 SYNTH_INPUTS = design.json $(RTL_FILES) constraints/vlu_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl \
@@ -90,6 +91,30 @@ build/equiv/place/passed: build/equiv/place/inputs.sha256
 	tail -n 1 $(@D)/equiv.out
 	touch $@
 
+equiv-final: build/equiv/final/passed
+
+build/equiv/final/inputs.sha256: build/layout/6_final.v $(REFERENCE) FORCE
+	$(call stamp,build/layout/6_final.v $(REFERENCE) tools/equiv_job.tcl,$(EQUIV_VERSION))
+
+build/equiv/final/passed: build/equiv/final/inputs.sha256
+	$(call EQUIV,$(@D),$(REFERENCE),build/layout/6_final.v,build/synth/stages) || \
+	  { tail -n 5 $(@D)/equiv.out; exit 1; }
+	tail -n 1 $(@D)/equiv.out
+	touch $@
+
+# The proof must fail on a routed netlist with one AND of the logic turned into a NAND, with the
+# refuting verdict that tools/tools.mk names, and not for want of an answer.
+equiv-final-bad: build/layout/6_final.v $(REFERENCE)
+	mkdir -p build/equiv/final_bad
+	rm -f build/equiv/final_bad/equiv.out
+	python3 tests/cases/equiv_final_bad/damage.py build/layout/6_final.v build/equiv/final_bad/$(TOP).v
+	status=0; $(call EQUIV,build/equiv/final_bad,$(REFERENCE),build/equiv/final_bad/$(TOP).v,\
+	  build/synth/stages) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q -F "$(EQUIV_REFUTED)" build/equiv/final_bad/equiv.out; \
+	then tail -n 5 build/equiv/final_bad/equiv.out; echo "the proof did not fail the damaged routed netlist"; exit 1; fi
+	grep -F "$(EQUIV_REFUTED)" build/equiv/final_bad/equiv.out | tail -n 1
+	echo "the proof fails the damaged routed netlist as expected"
+
 # LAYOUT
 # Each stage is one run of the router on its script under flow/, from the repository root.
 export VLU_NETLIST := build/synth/$(TOP).v
@@ -124,28 +149,57 @@ place: build/layout/3_place.odb
 layout: build/layout/6_final.def build/layout/6_final.gds
 
 # VIEWS
-# One session of the router a corner, on the final database, because with both corners loaded the
-# fast model takes the slow clock-to-output. The slow session also writes the LEF abstract, the SPEF
-# and the constraints for integration.
-VIEWS_INPUTS = build/layout/6_final.odb flow/views.tcl flow/settings.tcl constraints/vlu_views.sdc \
-  constraints/vlu_func.sdc /opt/signoff/sdc.tcl
+# A stepping's hand-off set goes to build/views/STEPPING, and its stamps and logs to
+# build/views/work/STEPPING. The timing views take one session of the router a corner, because with
+# both corners loaded the fast model takes the slow clock-to-output. The slow session also writes the
+# LEF abstract, the SPEF and the constraints. The layout's own files are copied as they are.
+VIEWS_SCRIPTS = flow/views.tcl flow/settings.tcl constraints/vlu_views.sdc constraints/vlu_func.sdc \
+  /opt/signoff/sdc.tcl
+VIEWS_COPIED := gds v odb def
+VIEWS_FILES := $(VIEWS_COPIED:%=$(TOP).%) $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).spef $(TOP).sdc
 
-views: build/layout/views/vlu_ss.lib build/layout/views/vlu_ff.lib
+# $(call handoff_views,STEPPING,LAYOUT_DIR)
+define handoff_views
+build/views/work/$(1)/timing.sha256: $(2)/6_final.odb FORCE
+	$$(call stamp,$(2)/6_final.odb $$(VIEWS_SCRIPTS),$$(PNR_VERSION))
 
-build/layout/views/inputs.sha256: build/layout/6_final.odb FORCE
-	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION))
+build/views/work/$(1)/layout.sha256: $(VIEWS_COPIED:%=$(2)/6_final.%) FORCE
+	$$(call stamp,$(VIEWS_COPIED:%=$(2)/6_final.%),)
 
-build/layout/views/vlu_ss.lib: build/layout/views/inputs.sha256
-	$(call run_logged,VLU_VIEWS_CORNER=slow $(call PNR,flow/views.tcl),build/layout/views/slow.log)
+build/views/$(1)/$(TOP)_ss.lib: build/views/work/$(1)/timing.sha256
+	$$(call run_logged,VLU_VIEWS_DB=$(2)/6_final.odb VLU_VIEWS_DIR=$$(@D) VLU_VIEWS_CORNER=slow \
+	  $$(call PNR,flow/views.tcl),build/views/work/$(1)/slow.log)
 
-build/layout/views/vlu_ff.lib: build/layout/views/inputs.sha256
-	$(call run_logged,VLU_VIEWS_CORNER=fast $(call PNR,flow/views.tcl),build/layout/views/fast.log)
+build/views/$(1)/$(TOP)_ff.lib: build/views/work/$(1)/timing.sha256
+	$$(call run_logged,VLU_VIEWS_DB=$(2)/6_final.odb VLU_VIEWS_DIR=$$(@D) VLU_VIEWS_CORNER=fast \
+	  $$(call PNR,flow/views.tcl),build/views/work/$(1)/fast.log)
 
-build/layout/views/vlu.lef build/layout/views/vlu.spef build/layout/views/vlu.sdc: build/layout/views/vlu_ss.lib
+build/views/$(1)/$(TOP).lef build/views/$(1)/$(TOP).spef build/views/$(1)/$(TOP).sdc: build/views/$(1)/$(TOP)_ss.lib
+
+$(VIEWS_COPIED:%=build/views/$(1)/$(TOP).%): build/views/$(1)/$(TOP).%: build/views/work/$(1)/layout.sha256
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.$$* $$@
+endef
+
+views: $(VIEWS_FILES:%=build/views/base/%)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+
+$(eval $(call handoff_views,base,build/layout))
+
+FLOORPLAN_FIGURES := build/layout/reports/floorplan_placed.txt
 
 check-floorplan: build/layout/3_place.odb
-	$(call run_logged,$(call PNR,scripts/check_floorplan.tcl),build/layout/check_floorplan.log)
+	$(call run_logged,VLU_CHECK_WRITE=$(FLOORPLAN_FIGURES) $(call PNR,scripts/check_floorplan.tcl),\
+	  build/layout/check_floorplan.log)
 	tail -n 5 build/layout/check_floorplan.log
+
+# The final database keeps the outline, the chains and the spares' reach of the placed one, and its
+# figures file passes the placed utilization and the final cell area on to the respin's check.
+check-floorplan-final: build/layout/6_final.odb check-floorplan
+	$(call run_logged,VLU_CHECK_LAYOUT=$< VLU_CHECK_STAGE=final VLU_CHECK_FIGURES=$(FLOORPLAN_FIGURES) \
+	  VLU_CHECK_WRITE=build/layout/reports/floorplan_final.txt $(call PNR,scripts/check_floorplan.tcl),\
+	  build/layout/check_floorplan_final.log)
+	grep -v '^\[' build/layout/check_floorplan_final.log | tail -n 9
 
 # The check must fail on a placed design damaged in five ways, each named in expected.txt.
 check-floorplan-bad: build/layout/3_place.odb
@@ -292,7 +346,8 @@ check-clock-bad: build/layout/4_cts.odb
 # The respin's RTL is the committed RTL with eco/respin.patch applied to a copy. Its layout is a
 # metal-only change of the routed base that rewires spare cells alone, and the proof holds the
 # respin's routed netlist to the patched RTL.
-.PHONY: respin respin-bad
+.PHONY: respin respin-bad respin-checks check-floorplan-final check-floorplan-respin check-floorplan-respin-bad \
+  check-clock-respin check-cells-respin check-cells-respin-bad check-scan-respin scan-enable-report pictures
 RESPIN_DIR := build/respin
 RESPIN_RTL_FILES := $(RTL_FILES:rtl/%=$(RESPIN_DIR)/rtl/%)
 RESPIN_REFERENCE := $(RESPIN_DIR)/equiv/reference/$(TOP).v
@@ -337,6 +392,11 @@ $(RESPIN_DIR)/6_final.odb: $(RESPIN_DIR)/eco.sha256
 
 $(RESPIN_DIR)/6_final.def $(RESPIN_DIR)/6_final.gds $(RESPIN_DIR)/6_final.v: $(RESPIN_DIR)/6_final.odb
 
+views-respin: $(VIEWS_FILES:%=build/views/respin/%)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+
+$(eval $(call handoff_views,respin,$(RESPIN_DIR)))
+
 $(RESPIN_PROOF)/inputs.sha256: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v FORCE
 	$(call stamp,$(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v \
 	  tools/equiv_job.tcl,$(EQUIV_VERSION))
@@ -348,16 +408,86 @@ $(RESPIN_PROOF)/passed: $(RESPIN_PROOF)/inputs.sha256
 	touch $@
 
 # The proof must fail on a respin whose slot-0 hold has a NAND where the AND belongs, with the
-# verdict that expected.txt gives, and not for want of an answer.
+# refuting verdict that tools/tools.mk names, and not for want of an answer.
 respin-bad: $(RESPIN_DIR)/6_final.v $(RESPIN_REFERENCE) $(RESPIN_DIR)/synth/$(TOP).v
 	mkdir -p $(RESPIN_DIR)/equiv/bad
 	python3 tests/cases/respin_bad/damage.py $(RESPIN_DIR)/6_final.v $(RESPIN_DIR)/equiv/bad/$(TOP).v
 	status=0; $(call EQUIV,$(RESPIN_DIR)/equiv/bad,$(RESPIN_REFERENCE),$(RESPIN_DIR)/equiv/bad/$(TOP).v,\
 	  $(RESPIN_DIR)/synth/stages) || status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out; \
+	if [ $$status -ne 1 ] || ! grep -q -F "$(EQUIV_REFUTED)" $(RESPIN_DIR)/equiv/bad/equiv.out; \
 	then tail -n 5 $(RESPIN_DIR)/equiv/bad/equiv.out; echo "the proof did not fail the damaged respin"; exit 1; fi
-	grep -F -f tests/cases/respin_bad/expected.txt $(RESPIN_DIR)/equiv/bad/equiv.out | tail -n 1
+	grep -F "$(EQUIV_REFUTED)" $(RESPIN_DIR)/equiv/bad/equiv.out | tail -n 1
 	echo "the proof fails the damaged respin as expected"
+
+# SCAN ENABLE
+# The worst shift-mode paths from scan_en on the base, at both corners, on the parasitics of the last
+# whole sign-off run. The sign-off command judges them; this only prints them for the run record.
+scan-enable-report: build/layout/6_final.odb
+	mkdir -p build/checks/scan_enable
+	for corner in SS:slow FF:fast; do \
+	  VLU_REPORT_SPEF=build/signoff/vlu/parasitics/$${corner%:*}.spef VLU_REPORT_CORNER=$${corner#*:} \
+	  VLU_REPORT_FILE=build/checks/scan_enable/$${corner%:*}.rpt \
+	  $(call PNR,scripts/report_scan_enable.tcl) > build/checks/scan_enable/$${corner%:*}.log 2>&1 || \
+	  { tail -n 5 build/checks/scan_enable/$${corner%:*}.log; exit 1; }; \
+	  grep -B1 -A4 'Slack$$' build/checks/scan_enable/$${corner%:*}.rpt | grep -v '^--' ; \
+	done
+
+# PICTURES
+# The routed base, and the respin's used spare cells with the wires of their nets alone, one picture
+# for each cluster of them. The pictures are drawn by OpenROAD, because the router draws none.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) scripts/picture.tcl
+
+pictures: build/layout/6_final.def $(RESPIN_DIR)/6_final.odb
+	mkdir -p build/pictures
+	VLU_PICTURE_DEF=build/layout/6_final.def VLU_PICTURE=build/pictures/vlu_routed.png $(PICTURE) \
+	  > build/pictures/vlu_routed.log 2>&1 || { tail -n 5 build/pictures/vlu_routed.log; exit 1; }
+	$(call run_logged,VLU_MARK_DIR=build/pictures/respin $(call PNR,scripts/mark_spares.tcl),build/pictures/mark.log)
+	area=0; while read -r box; do area=$$((area + 1)); \
+	  VLU_PICTURE_DEF=build/pictures/respin/marked.def VLU_PICTURE=build/pictures/respin_$$area.png \
+	  VLU_PICTURE_AREA="$$box" $(PICTURE) > build/pictures/respin_$$area.log 2>&1 || \
+	  { tail -n 5 build/pictures/respin_$$area.log; exit 1; }; \
+	done < build/pictures/respin/areas.txt
+	ls build/pictures/*.png
+
+# RESPIN CHECKS
+# The project's own checks run on the respin's final database as on the base's. A spare cell that
+# the respin wired counts neither towards the spare area nor towards their reach.
+check-floorplan-respin: $(RESPIN_DIR)/6_final.odb check-floorplan-final
+	$(call run_logged,VLU_CHECK_LAYOUT=$< VLU_CHECK_STAGE=final \
+	  VLU_CHECK_FIGURES=build/layout/reports/floorplan_final.txt $(call PNR,scripts/check_floorplan.tcl),\
+	  $(RESPIN_DIR)/check_floorplan.log)
+	grep -v '^\[' $(RESPIN_DIR)/check_floorplan.log | tail -n 16
+
+# Spare flops of the groups around group 22 get their D input from the flag's, so they count as
+# used and the reach near the flag fails.
+check-floorplan-respin-bad: $(RESPIN_DIR)/6_final.odb
+	mkdir -p $(RESPIN_DIR)/bad
+	$(call run_logged,VLU_RESPIN_DIR=$(RESPIN_DIR) $(call PNR,tests/cases/spare_reach_bad/damage.tcl),\
+	  $(RESPIN_DIR)/bad/damage.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(RESPIN_DIR)/bad/6_final.odb VLU_CHECK_STAGE=final \
+	  VLU_CHECK_FIGURES=build/layout/reports/floorplan_final.txt $(call PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/spare_reach_bad,$(RESPIN_DIR)/bad/check_floorplan.log)
+
+check-clock-respin: $(RESPIN_DIR)/6_final.odb
+	$(call run_logged,VLU_CLOCK_LAYOUT=$< $(call PNR,scripts/clock_tree.tcl),$(RESPIN_DIR)/clock_tree.log)
+	tail -n 1 $(RESPIN_DIR)/clock_tree.log
+
+check-cells-respin: $(RESPIN_DIR)/6_final.v
+	@python3 scripts/cell_mix.py $< --lib $(SLOW_LIBS) --lef $(KIT_LEFS)
+
+# Every spare flop's D input is wired to scan_en, so the flops count as used and the spare area
+# falls below its share.
+check-cells-respin-bad: $(RESPIN_DIR)/6_final.v
+	mkdir -p $(RESPIN_DIR)/bad
+	python3 tests/cases/cell_mix_used_bad/damage.py $< $(RESPIN_DIR)/bad/cells.v
+	@$(call expect_failure,python3 scripts/cell_mix.py $(RESPIN_DIR)/bad/cells.v --lib $(SLOW_LIBS) \
+	  --lef $(KIT_LEFS),tests/cases/cell_mix_used_bad,$(RESPIN_DIR)/bad/check_cells.log)
+
+check-scan-respin: $(RESPIN_DIR)/6_final.v
+	@$(call scan_shift,$<,build/checks/scan_respin,$(SCAN_REPORT))
+
+respin-checks: check-floorplan-respin check-floorplan-respin-bad check-clock-respin check-cells-respin \
+  check-cells-respin-bad check-scan-respin
 
 # BASE LAYERS
 # The respin may change M1 and above only, so every layer below M1 must XOR clean against the base's
@@ -378,14 +508,31 @@ check-base-layers-bad: build/layout/6_final.gds $(RESPIN_DIR)/6_final.gds
 	  build/checks/base_layers_bad/report.txt),tests/cases/base_layers_bad,build/checks/base_layers_bad/check.log)
 
 # SIGN-OFF OF BOTH STEPPINGS
-# The respin's whole run follows the base's, also when the base's fails, and either failure fails
-# the target.
-signoff: all check-floorplan check-floorplan-bad checks check-scan-final check-clock check-clock-bad respin respin-bad
+# The two configurations run side by side, each on SIGNOFF_JOBS cores, and either failure fails the
+# target. A recording run takes them one after the other, because both write runs/signoff.csv.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CONFIGS := vlu vlu_respin
+OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-final checks check-scan-final check-clock \
+  check-clock-bad equiv-final-bad respin respin-bad respin-checks check-base-layers check-base-layers-bad
+
+signoff: all views-respin $(OWN_CHECKS)
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
-	status=0; signoff run signoff/vlu.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/vlu_respin.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; exit $$status
+	mkdir -p build/signoff
+	status=0; \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  done; \
+	else \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$config.out 2>&1 & \
+	  done; \
+	  for config in $(SIGNOFF_CONFIGS); do wait -n || status=1; done; \
+	  for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.out; done; \
+	fi; \
+	exit $$status
 
 clean:
-	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin
+	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin build/views
 
 FORCE:

@@ -23,10 +23,137 @@ Pins                         west: ``dispatch_``, ``index_``, ``rf_``; east: ``r
 SRAMs inside                 16, typical-only views, so paths through them are estimates
 ============================ ===============================================================
 
-The make targets write the routed database, DEF, GDS and netlist of the block, and ``make views``
-writes a LEF abstract, Liberty views at SS and FF, the SPEF and the hand-off SDC into
-``build/layout/views/``. The table is read from the final database and the LEF abstract of the
-layout built from the RTL of commit 05a1952 with the scripts of commit 0422bbd.
+The table is read from the final database and the LEF abstract of the layout built from the RTL of
+commit 05a1952 with the scripts of commit 0422bbd. The files that the chip takes are listed under
+Hand-off.
+
+Hand-off
+--------
+
+Both steppings are handed off as the same nine files under the same names, so that the chip can
+take the respin in place of the base. ``make views`` writes the base's set from
+``build/layout/6_final.*`` and ``make views-respin`` writes the respin's from
+``build/respin/6_final.*``. The GDS, netlist, database and DEF are copies of the layout's own files.
+The LEF, Liberty, SPEF and SDC are written by ``flow/views.tcl`` in one session of the router a
+corner, because a session with both corners loaded gives the fast view the slow clock-to-output.
+The stamps and logs of these sessions are kept in ``build/views/work/``, and a set is written again
+only when the content of its layout files, scripts or constraints changes.
+
+===================== ================================================================ =====================
+File in build/views   Content                                                          Target
+===================== ================================================================ =====================
+``base/vlu.gds``      GDS of the routed block with the kit's cells merged in. The      ``make views``
+                      memories are empty cells, because the kit has no layout for
+                      them.
+``base/vlu.lef``      LEF abstract: signal pins on M4 to M7, VDD and VSS on M9 and on  ``make views``
+                      the M8 mesh straps, obstructions on M1 to M7
+``base/vlu_ss.lib``   Timing model at SS (library ``vlu_ss``, cell ``vlu``)            ``make views``
+``base/vlu_ff.lib``   Timing model at FF (library ``vlu_ff``, cell ``vlu``)            ``make views``
+``base/vlu.v``        Routed netlist, with the scan chains, tie cells, taps and        ``make views``
+                      fillers
+``base/vlu.spef``     Extracted parasitics with couplings, one file for both corners   ``make views``
+``base/vlu.sdc``      Functional constraints with the port budgets below, each counted ``make views``
+                      from a reference register of the routed clock tree
+``base/vlu.odb``      The router's database of the routed block                        ``make views``
+``base/vlu.def``      DEF of the routed block, for tools that do not read the database ``make views``
+``respin/vlu.gds``    GDS of the routed respin                                         ``make views-respin``
+``respin/vlu.lef``    LEF abstract of the respin                                       ``make views-respin``
+``respin/vlu_ss.lib`` Timing model of the respin at SS (library ``vlu_ss``)            ``make views-respin``
+``respin/vlu_ff.lib`` Timing model of the respin at FF (library ``vlu_ff``)            ``make views-respin``
+``respin/vlu.v``      Routed netlist of the respin                                     ``make views-respin``
+``respin/vlu.spef``   Extracted parasitics of the respin                               ``make views-respin``
+``respin/vlu.sdc``    Functional constraints of the respin                             ``make views-respin``
+``respin/vlu.odb``    The router's database of the respin                              ``make views-respin``
+``respin/vlu.def``    DEF of the respin                                                ``make views-respin``
+===================== ================================================================ =====================
+
+The timing models are measured from the ports under ``constraints/vlu_views.sdc``, which sets no
+port budget, driver or load, so the chip's own constraints apply at the boundary. The memories
+inside have typical views only. The extraction rules hold a single model, so one SPEF serves both
+corners.
+
+Base and respin
+~~~~~~~~~~~~~~~
+
+The respin is a metal-only change of the routed base. Every cell keeps its master, place and
+orientation, and the clock tree and the scan chains are those of the base. The function changes in
+two ways, which the specification describes under Respin:
+
+- Device hold: a burst of a page whose translation has ``xlat_device`` set is sent only once its
+  load is the oldest at commit and has no recorded fault.
+- FQ_FULL: ERROR bit 2, read through the STATUS and ERROR snapshot, is set when a fault ring of
+  either slot fills and cleared by writing 1. In the base it reads 0.
+
+The change rewires 15 spare cells of the core groups, 14 gates and one flop, each the free cell of
+its kind nearest its target (``build/respin/reports/respin_spares.rpt``):
+
+========================= =========================================== ===============
+Function                  Spare groups and cells                      Distance
+========================= =========================================== ===============
+Device hold, slot 0       150: AND2, NAND2, OR2; 136: NAND2           0.1 to 3.4 um
+Device hold, slot 1       0: AND2, NAND2, OR2; 137: NAND2             4.5 to 8.0 um
+FQ_FULL flag              22: flop, INV, NAND2, AND2, NOR2            1.1 to 2.1 um
+ERROR snapshot bit 2      8: NOR2, OR2                                3.4 to 3.6 um
+========================= =========================================== ===============
+
+Their 28 inputs are lifted from their tie cells, which stay in place and drive nothing. The wires
+of the 58 nets whose pins change, those tie nets included, are removed, and the router joins the
+nets again around the wires that stand, with no violation in either stepping. The change report
+(``build/respin/reports/respin_summary.rpt``) gives:
+
+======================================= =========== ===========
+Figure                                  Base        Respin
+======================================= =========== ===========
+Worst setup at SS                       +55.3 ps    +55.3 ps
+Worst hold at FF                        +6.8 ps     +6.8 ps
+Setup through ``burst_base[0]`` at SS   +129.4 ps   +66.4 ps
+Setup through ``burst_base[1]`` at SS   +124.5 ps   +63.1 ps
+Router violations                       0           0
+======================================= =========== ===========
+
+The two sets of views differ as follows:
+
+- ``vlu.lef`` has the same outline and pins. Its obstructions differ on M1 to M7 where nets were
+  rerouted.
+- ``vlu_ss.lib`` and ``vlu_ff.lib`` have the same pins and arcs. Their table values move by at most
+  1.08 ps at SS and 0.59 ps at FF, the most on ``commit_oldest_tag``, which now feeds the hold.
+- ``vlu.sdc`` has the same constraints and budgets. The budgets on ``clk`` name another register of
+  the tree as their reference pin.
+- ``vlu.v``, ``vlu.spef``, ``vlu.def``, ``vlu.odb`` and ``vlu.gds`` carry the rewired spares and
+  the rerouted nets.
+
+Spare cells and the proof
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vlu_spare`` instantiates the kit's cells directly, 296 groups on ``clk`` and 8 on ``hclk``, each
+of one flop and six gates (INV, NAND2, NOR2, AND2, OR2 and AO21). In the RTL every input is tied
+low and every output is left open, and the cells are kept by their ``keep`` attribute and by
+``dont_touch`` in synthesis. The respin's patch gives the module a flag input and output and
+connects them to the flop of group 22 alone (D takes the flag's next state, QN gives its
+complement). Every other spare input stays tied low. In the layout the spare flops become scan
+flops on the chains, and every tied input has a tie-low cell of its own beside it, so that a change
+can lift one input at a time. There are 3,952 such inputs in the base (13 a group) and 3,924 in the
+respin.
+
+``make equiv-final`` proves the base's routed netlist equal to the frozen RTL, and ``make respin``
+proves the respin's routed netlist equal to the patched RTL, with the same job. ``scan_en`` is held
+at 0, ``scan_out`` is taken off both sides, and taps and fillers are dropped. The claim in the
+checker's report (``build/respin/equiv/eco/report.json``) is one-way and leaves registers unpaired:
+from every power-up state of the netlist the RTL can start in a state from which the 747 output bits
+and the 1,940 pins of the 16 memories agree at every clock (3,310 points, all compared). The claim
+names no register and no spare cell.
+
+- An unused spare drives nothing in either design. In the layout a spare flop's output reaches only
+  the next flop's scan input, which is not read while ``scan_en`` is 0. The unused spares therefore
+  lie outside the cone of every compared point and are neither compared nor paired, and their tie
+  cells are read as constants.
+- The flag's flop lies in the cone of ``ahb_hrdata[2]``. It is matched through the relation between
+  the registers that the checker's search finds, and the search pairs registers by name or by
+  behaviour. The patch holds the flag in ``u_spare_core.g_group[22].u_flop``, so the flop has the
+  same name in the RTL and in the layout, and the respin's proof takes about 25 s. On a copy of the
+  respin's netlist with that one flop renamed, the proof ended without an answer, because the search
+  found no relation within its 810 s share of the 900 s budget. The sign-off's ``rtl`` and
+  ``equiv`` checks passed on the respin with the flop under that name.
 
 Clocks and resets
 -----------------

@@ -488,7 +488,8 @@ For the second change, the core keeps a sticky flag that takes
 ``(flag && !error_clear[2]) || ring_filled`` every cycle and is cleared by the core reset. The
 snapshot takes it into bit 2 of the error word like the other two bits. The flag is held in the flop
 of spare group 22, the free group nearest its inputs, and the respin's patch puts it there in the
-RTL too, so that the flop keeps its name and the proof and the sign-off pair it with the RTL.
+RTL too, so that the flop keeps its name, and the proof finds the flop's partner in the RTL by that
+name.
 
 The respin's bench cases are: one device page, a stride of 4 KiB into device pages, a fault before
 a device page, a fault-only-first load whose device page comes before an unmapped page, an indexed
@@ -508,3 +509,13 @@ target net and fails if it would use more than 30 spare cells or add or move a c
   flags, and a NOR2 and an OR2 of another group, 3.5 um away, for bit 2 of the snapshot register.
 
 Fourteen gates and one flop are used in all.
+
+Both steppings are handed off as the same nine files. ``make views`` writes the base's into
+``build/views/base/`` and ``make views-respin`` writes the respin's into ``build/views/respin/``,
+as the integration note lists them. The respin's set keeps the base's outline, pins and port
+budgets, and differs in the 15 rewired spare cells, the 58 nets that are routed again, and the
+obstructions, parasitics and timing arcs that follow from them. The unused spare inputs are tied low
+in both designs, by constants in the RTL and by a tie cell each in the layout, and the unused spares
+drive nothing, so the proof neither compares nor pairs them. The proof leaves registers unpaired in
+its claim and matches the flag's flop through the relation that its search finds, by the name that
+the flop shares with the RTL. ``make equiv-final`` proves the base's routed netlist in the same way.

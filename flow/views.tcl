@@ -1,7 +1,8 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
 set corner [env_or VLU_VIEWS_CORNER slow]
-set views_dir [env_or VLU_VIEWS_DIR $layout_dir/views]
+set views_db [env_or VLU_VIEWS_DB $layout_dir/6_final.odb]
+set views_dir [env_or VLU_VIEWS_DIR build/views/base]
 set views_sdc [env_or VLU_VIEWS_SDC constraints/vlu_views.sdc]
 file mkdir $views_dir
 
@@ -11,7 +12,7 @@ file mkdir $views_dir
 foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
-read_db $layout_dir/6_final.odb
+read_db $views_db
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

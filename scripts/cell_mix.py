@@ -5,7 +5,9 @@ import pathlib
 import re
 import sys
 
-INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(', re.M)
+INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
+PORT = re.compile(r'^\s*(?:input|output|inout)\b[^;]*?(\\\S+|[A-Za-z_]\w*)\s*;', re.M)
 LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', re.M)
 LIBERTY_AREA = re.compile(r'^\s*area\s*:\s*([0-9.eE+-]+)', re.M)
 LEF_MACRO = re.compile(r'^MACRO\s+(\S+)(.*?)^END\s+\1\b', re.M | re.S)
@@ -17,6 +19,7 @@ VT = re.compile(r'_(LVT|RVT|SLVT|SRAM)_')
 PHYSICAL = ('TAPCELL', 'FILLER', 'DECAP')
 UNCOUNTED = ('FILLER', 'DECAP')
 TIES = ('TIEHI', 'TIELO')
+SPARE_OUTPUTS = ('Y', 'QN')
 
 
 def read_text(path):
@@ -75,10 +78,33 @@ def main():
     try:
         library = read_liberty(arguments.lib)
         outlines = read_lef(arguments.lef)
-        instances = INSTANCE.findall(read_text(arguments.netlist))
-        instances = [(cell, name.lstrip('\\')) for cell, name in instances if cell != 'module']
+        text = read_text(arguments.netlist)
+        instances = [(cell, name.lstrip('\\'), dict(PIN.findall(body)))
+                     for cell, name, body in INSTANCE.findall(text) if cell != 'module']
         if not library or not instances:
             raise ValueError(f'{len(library)} library cells and {len(instances)} instances read')
+
+        # USED SPARES
+        # A spare gate is used once its output has a reader or an input is driven by anything but a
+        # tie cell, and a spare flop once its D input is. A flop's other pins are on the clock tree
+        # and its scan chain in every stepping. A used cell no longer counts as a spare.
+        references = collections.Counter(net for _, _, pins in instances for net in pins.values() if net)
+        references.update(name.lstrip('\\') for name in PORT.findall(text))
+        tied = {net for cell, _, pins in instances if cell.startswith(TIES) for net in pins.values()}
+        used = set()
+        for cell, name, pins in instances:
+            if not name.startswith(arguments.spare_prefix) or cell.startswith(TIES):
+                continue
+            flop = 'CLK' in pins
+            for pin, net in pins.items():
+                if flop:
+                    read = pin == 'D' and net not in tied
+                elif pin in SPARE_OUTPUTS:
+                    read = bool(net) and references[net] > 1
+                else:
+                    read = net not in tied
+                if read:
+                    used.add(name)
 
         # CELLS
         unknown = collections.Counter()
@@ -89,7 +115,8 @@ def main():
         spare_cells = 0
         spare_ties = 0.0
         groups = set()
-        for cell, name in instances:
+        used_area = 0.0
+        for cell, name, _ in instances:
             vt, cell_area = library.get(cell, (None, None))
             if cell_area is None:
                 cell_area = outlines.get(cell)
@@ -105,6 +132,8 @@ def main():
             if name.startswith(arguments.spare_prefix):
                 if cell.startswith(TIES):
                     spare_ties += cell_area
+                elif name in used:
+                    used_area += cell_area
                 else:
                     spare_area += cell_area
                     spare_cells += 1
@@ -124,8 +153,10 @@ def main():
         share = 100.0 * spare_area / area if area else 0.0
         with_ties = 100.0 * (spare_area + spare_ties) / area if area else 0.0
         verdict(area > 0 and share >= arguments.spare_least, 'spares',
-                f'{len(groups)} groups of {spare_cells} cells hold {spare_area:.1f} of {area:.1f} um2 cell area'
-                f' ({share:.3f}%, at least {arguments.spare_least:g}%; {with_ties:.2f}% with their tie cells)')
+                f'{len(groups)} groups of {spare_cells} unused cells hold {spare_area:.1f} of {area:.1f} um2 cell area'
+                f' ({share:.3f}%, at least {arguments.spare_least:g}%; {with_ties:.2f}% with their tie cells);'
+                f' {len(used)} used cells ({used_area:.1f} um2) not counted'
+                + (f' ({", ".join(sorted(used)[:3])}{", ..." if len(used) > 3 else ""})' if used else ''))
     except (OSError, ValueError, EOFError) as error:
         verdict(False, 'input', str(error))
 

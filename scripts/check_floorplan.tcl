@@ -1,6 +1,8 @@
 source flow/settings.tcl
 
 set layout [env_or VLU_CHECK_LAYOUT $layout_dir/3_place.odb]
+set stage [env_or VLU_CHECK_STAGE placed]
+set figures_file [env_or VLU_CHECK_FIGURES ""]
 foreach lib $slow_libs {
   read_liberty $lib
 }
@@ -78,9 +80,36 @@ foreach inst [concat $cells $macros] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% of the core (target %.1f%%, %d cells and %d macros)" \
-    $utilization $utilization_target [llength $cells] [llength $macros]]
+if {$stage eq "placed"} {
+  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% of the core (target %.1f%%, %d cells and %d macros)" \
+      $utilization $utilization_target [llength $cells] [llength $macros]]
+} else {
+  # The target holds for the placed database, whose check writes its figure. A final database carries
+  # the clock tree and the repair buffers as well, and a later stepping's must hold exactly the cell
+  # area of the base's final database.
+  set reference {}
+  if {[file readable $figures_file]} {
+    set source [open $figures_file]
+    set reference [read $source]
+    close $source
+  }
+  set area_um2 [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
+  if {[dict exists $reference placed_utilization]} {
+    set placed [dict get $reference placed_utilization]
+    set same 1
+    set base_text ""
+    if {[dict exists $reference final_area_um2]} {
+      set same [expr {abs($area_um2 - [dict get $reference final_area_um2]) < 0.01}]
+      set base_text [format ", base final %.2f um2" [dict get $reference final_area_um2]]
+    }
+    verdict utilization [expr {abs($placed - $utilization_target) <= $utilization_tolerance && $same}] \
+      [format "%.1f%% of the core on the final database (%.2f um2 of cells and macros%s), placed %.1f%% (target %.1f%%)" \
+        $utilization $area_um2 $base_text $placed $utilization_target]
+  } else {
+    verdict utilization 0 "no placed utilization in the figures file '$figures_file'"
+  }
+}
 
 # MACROS
 set wrong {}
@@ -392,46 +421,141 @@ verdict chains [expr {$chain_faults eq "" && $loose == 0}] \
    $loose scan flops off the chains[examples $chain_faults]"
 
 # SPARE REACH
-set groups {}
+# Every point of the core must reach an unused spare flop and an unused spare gate of each kind on the
+# core clock. A gate is used once its output has a reader or an input is driven by anything but a tie
+# cell, and a flop once its D input is, since its clock and scan pins are wired in every stepping.
+proc driven_by_tie {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_used {inst} {
+  set flop [[$inst getMaster] isSequential]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    set name [[$pin getMTerm] getName]
+    if {$flop} {
+      if {$name eq "D" && ![driven_by_tie $net]} {
+        return 1
+      }
+    } elseif {[$pin isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return 1
+      }
+    } elseif {![driven_by_tie $net]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set free {}
+set used {}
+set group_names {}
 foreach inst $cells {
   set name [$inst getName]
-  if {[string match $spare_pattern $name]} {
-    dict lappend groups [regsub {\.[^.]*$} $name ""] $inst
+  if {![string match $spare_pattern $name] || [string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group [regsub {\.[^.]*$} $name ""]
+  set kind [regsub {^.*\.u_} $name ""]
+  dict set group_names $group 1
+  if {[dict exists $domain $group.u_flop] && [dict get $domain $group.u_flop] eq "hclk"} {
+    continue
+  }
+  if {[spare_used $inst]} {
+    dict lappend used $group $kind
+  } else {
+    lassign [box_of $inst] x0 y0 x1 y1
+    dict lappend free $kind [list $x0 $y0 $x1 $y1]
   }
 }
-set core_boxes {}
-dict for {group insts} $groups {
-  set fabric 0
-  foreach inst $insts {
-    if {[dict exists $domain [$inst getName]] && [dict get $domain [$inst getName]] eq "hclk"} {
-      set fabric 1
-    }
-  }
-  if {!$fabric} {
-    set box [box_of [lindex $insts 0]]
-    foreach inst $insts {
-      lassign [box_of $inst] x0 y0 x1 y1
-      set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
-        [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
-    }
-    lappend core_boxes $box
-  }
-}
-set worst 0.0
-set step [ord::microns_to_dbu 2.0]
-for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
-  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+
+# Distance from a point to the far corner of the nearest free cell of each kind
+proc reach_at {x y} {
+  set reach {}
+  dict for {kind boxes} $::free {
     set nearest Inf
-    foreach box $core_boxes {
+    foreach box $boxes {
       lassign $box x0 y0 x1 y1
       set nearest [expr {min($nearest, hypot(max($x - $x0, $x1 - $x), max($y - $y0, $y1 - $y)))}]
     }
-    set worst [expr {max($worst, $nearest)}]
+    dict set reach $kind $nearest
+  }
+  return $reach
+}
+
+set kinds {flop inv nand nor and or ao21}
+set worst {}
+set used_boxes {}
+dict for {group names} $used {
+  set inst [$block findInst $group.u_flop]
+  lassign [box_of $inst] x0 y0 x1 y1
+  dict set used_boxes $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] {}]
+}
+set step [ord::microns_to_dbu 2.0]
+set near [ord::microns_to_dbu $spare_reach]
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+    set reach [reach_at $x $y]
+    foreach kind $kinds {
+      set distance [expr {[dict exists $reach $kind] ? [dict get $reach $kind] : Inf}]
+      if {![dict exists $worst $kind] || $distance > [dict get $worst $kind]} {
+        dict set worst $kind $distance
+      }
+    }
+    dict for {group box} $used_boxes {
+      lassign $box cx cy local
+      if {hypot($x - $cx, $y - $cy) <= $near} {
+        foreach kind $kinds {
+          set distance [expr {[dict exists $reach $kind] ? [dict get $reach $kind] : Inf}]
+          if {![dict exists $local $kind] || $distance > [dict get $local $kind]} {
+            dict set local $kind $distance
+          }
+        }
+        dict set used_boxes $group [list $cx $cy $local]
+      }
+    }
   }
 }
-verdict spares [expr {$core_boxes ne "" && [microns $worst] <= $spare_reach}] \
-  [format "%d groups, %d on the core clock, every point within %.1f um of a core group (at most %.1f)" \
-    [dict size $groups] [llength $core_boxes] [microns [expr {min($worst, 1e9)}]] $spare_reach]
+
+proc reach_text {reach} {
+  join [lmap kind $::kinds {format "%s %.1f" $kind [microns [expr {min([dict get $reach $kind], 1e9)}]]}] {, }
+}
+
+set farthest [tcl::mathfunc::max {*}[dict values $worst]]
+set used_count [llength [concat {*}[dict values $used]]]
+verdict spares [expr {[dict size $free] == [llength $kinds] && [microns [expr {min($farthest, 1e9)}]] <= $spare_reach}] \
+  [format "%d groups, %d used cells in %d groups, every point within %.1f um of an unused spare of each kind (at most %.1f; %s um)" \
+    [dict size $group_names] $used_count [dict size $used] [microns [expr {min($farthest, 1e9)}]] $spare_reach \
+    [reach_text $worst]]
+dict for {group box} $used_boxes {
+  lassign $box cx cy local
+  puts [format "  %s, %s used: within %.0f um of it, %s um" [string map {\\ ""} $group] \
+    [join [dict get $used $group] {, }] \
+    $spare_reach [reach_text $local]]
+}
+
+set written [env_or VLU_CHECK_WRITE ""]
+if {$written ne ""} {
+  set sink [open $written w]
+  if {$stage eq "placed"} {
+    puts $sink [format "placed_utilization %.2f" $utilization]
+  } elseif {[info exists placed]} {
+    puts $sink [format "placed_utilization %.2f\nfinal_area_um2 %.4f" $placed $area_um2]
+  }
+  close $sink
+}
 
 puts "floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -12,5 +12,11 @@ foreach macro $macro_cells {
 }
 read_def $layout
 
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+set area [env_or VLU_PICTURE_AREA ""]
+if {$area ne ""} {
+  lappend options -area $area
+}
+
 # The supply grid would hide the cells, so it is left out.
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+save_image -width 640 {*}$options $picture
