@@ -4,10 +4,6 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# TEST MODE
-# Shift mode holds every scan mux on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
@@ -28,7 +24,9 @@ set fabric [at_mean_arrival hclk]
 
 # CLK: SCAN AND CORE PORTS
 # Chains 0 to 14 hold the core registers. The functional ports keep the tester's budget as well, so that
-# no path is left untimed while shifting.
+# no path is left untimed while shifting. scan_en has no case analysis here, because the tester switches
+# it between shift and capture: its network to every scan mux and clock-gate test pin is timed with the
+# same budget, and capture paths are timed beside shift paths.
 set core_ports {dispatch_* index_* rf_* req_* line_* xlat_* commit_* fault_* scan_en}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -49,6 +47,18 @@ set_input_delay {*}$fabric -max 2000 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max 2000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
+
+# SCAN ENABLE ON BOTH CLOCKS
+# scan_en also reaches chain 15 and the fabric's scan muxes, so it takes the fabric budget as well.
+set_input_delay {*}$fabric -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# Each chain's flops see scan_en against their own clock. Its launch against the other clock exists
+# only because the port carries both budgets, so it is bounded by one shift period instead of the
+# crossings' core period, without a hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # RESETS
 # rst_n and hresetn are bounded as in functional mode, without an input delay or a hold check.
