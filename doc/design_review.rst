@@ -288,9 +288,9 @@ review, by a reader who had no part in it, on the RTL and the specification as c
      - serious
      - The hold is ANDed into ``burst_base``, the burst's readiness before its credit, which the
        base keeps as a net for the respin's gates.
-     - bench run ``credits`` (held device page with one credit, with and without the respin's
-       define). It hangs on the respin RTL with both R9 and R10 undone, and passes with R10 alone
-       fixed, so R9 by itself has no failing case in the bench.
+     - bench run ``credits``, case ``held_device_behind_other_slot``: a younger device load in
+       the older slot, one credit, and an older load of the other slot with pages left to ask
+       for. It hangs on the respin RTL with R9 alone undone and passes with the respin's define.
    * - R10
      - A walk that starts in a slot still holding runs of an earlier load made the other slot the
        older one, so a younger load's requests and bursts went ahead of the oldest load's.

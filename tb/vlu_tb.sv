@@ -2344,6 +2344,7 @@ module vlu_tb;
     end
 
     response_while_forming();
+    v0_reads_meet_beats();
   endtask
 
   localparam longint unsigned FAULT_REGION = 64'h0000_0BAD_0000;
@@ -2652,6 +2653,7 @@ module vlu_tb;
 
     flush_at_request_beat();
     held_device_one_credit();
+    held_device_behind_other_slot();
   endtask
 
   localparam longint unsigned RING_REGION = 64'h0000_2000_0000;
@@ -3685,6 +3687,139 @@ module vlu_tb;
     credit_limit = 15;
   endtask
 
+  // One credit and a held device burst ahead of an older load of the other slot. W (slot 1, two
+  // pages), X (slot 0, six pages) and Y (slot 1, a device page, then an ordinary page) follow one
+  // another. X's walk and Y's walk both start while slot 1 still holds W's runs, so slot 1 stays
+  // the older slot and Y's requests go ahead of X's. Once W's runs are gone, Y's translated device
+  // run leads slot 1 while X still has pages to ask for. In the respin that run is held until Y
+  // is the oldest, so it must not count as a ready burst when X's request asks for the one credit.
+  task automatic held_device_behind_other_slot();
+    localparam int W_PAGES = 2;
+    localparam int X_PAGES = 6;
+    localparam int Y_PAGES = 2;
+    vlu_load w;
+    vlu_load x;
+    vlu_load y;
+    vlu_load loads[$];
+    longint unsigned page;
+    longint unsigned pages[$];
+    longint unsigned device_key;
+    int page_counts[$];
+    int slots[$];
+    int start;
+    int waited;
+    int index;
+    int slot;
+    int first_y;
+    int last_x;
+    int device_answer;
+`ifdef VLU_RESPIN
+    int from;
+    int device_burst;
+`endif
+
+    page = (CASE_REGION + 64'hE0_0000) >> 12;
+    page_table.set_device(page + 64'h40);
+    ready_low_percent = 0;
+    retire_delay_max = 0;
+    oldest_delay_max = 0;
+    line_shuffle = 1'b0;
+    lead_into_slot(0, (page + 64'h300) << 12);
+
+    // Down to one credit
+    credit_on_complete = 1'b1;
+    credit_limit = 1;
+    run_alone(maker.strided_load(0, (page + 64'h200) << 12, 4096, 20, "twenty pages to use up credits"), 1'b0);
+    wait_returns();
+    if (credit_unused != 1) begin
+      test_fail($sformatf("held device burst behind the other slot: %0d credit(s) held after the first load, expected exactly one",
+                          credit_unused));
+    end
+
+    // W, X and Y
+    start = beat_log.size();
+`ifdef VLU_RESPIN
+    from = device_log.size();
+`endif
+    w = maker.strided_load(0, page << 12, 4096, W_PAGES, "W, two pages by a stride of 4 KiB");
+    x = maker.strided_load(0, (page + 64'h20) << 12, 4096, X_PAGES, "X, six pages by a stride of 4 KiB");
+    y = maker.strided_load(0, (page + 64'h40) << 12, 4096, Y_PAGES, "Y, a device page and an ordinary page");
+    loads = '{w, x, y};
+    foreach (loads[i]) begin
+      queue_load(loads[i]);
+    end
+    waited = 0;
+    while (!quiet() && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!quiet()) begin
+      model_fail($sformatf("held device burst behind the other slot: the loads did not finish within %0d cycles, %0d beat(s) sent, %0d credit(s) unused",
+                           waited, beat_log.size() - start, credit_unused));
+      foreach (loads[i]) begin
+        $display("  %s, state %0d, last element written %0d", loads[i].describe(), loads[i].state, loads[i].last_element);
+      end
+      finish_run();
+    end
+    wait_returns();
+
+    // The case needs Y's device page answered while X still had a translation request to send.
+    first_y = search.find_xlat(page + 64'h40, start);
+    last_x = -1;
+    for (int i = start; i < beat_log.size(); i++) begin
+      if (beat_log[i].xlat && beat_log[i].vpn - (page + 64'h20) < longint'(X_PAGES)) begin
+        last_x = i;
+      end
+    end
+    device_key = (64'd1 << 36) | (page + 64'h40);
+    device_answer = translated.exists(device_key) ? translated[device_key] : -1;
+    if (first_y < 0 || last_x < 0 || device_answer < 0 || device_answer >= beat_log[last_x].cycle) begin
+      test_fail($sformatf("held device burst behind the other slot: Y's device page was answered at cycle %0d, not before X's last translation request at cycle %0d",
+                          device_answer, last_x >= 0 ? beat_log[last_x].cycle : -1));
+    end
+
+    // Pages, slots and reports
+    pages = '{page, page + 64'h20, page + 64'h40};
+    page_counts = '{W_PAGES, X_PAGES, Y_PAGES};
+    slots = '{1, 0, 1};
+    foreach (loads[i]) begin
+      for (int k = 0; k < page_counts[i]; k++) begin
+        if (search.xlat_requests_for(pages[i] + longint'(k), start) != 1 || search.bursts_in_page(pages[i] + longint'(k), start) != 1) begin
+          model_fail($sformatf("%s: page %0d had %0d translation request(s) and %0d burst(s), expected one of each",
+                               loads[i].describe(), k, search.xlat_requests_for(pages[i] + longint'(k), start),
+                               search.bursts_in_page(pages[i] + longint'(k), start)));
+        end
+      end
+      index = search.find_xlat(pages[i], start);
+      slot = index >= 0 ? beat_log[index].xlat_slot : -1;
+      if (slot != slots[i]) begin
+        test_fail($sformatf("held device burst behind the other slot: %s took slot %0d, but the case needs slot %0d",
+                            loads[i].describe(), slot, slots[i]));
+      end
+      if (loads[i].state != LOAD_RETIRED || loads[i].reports_taken != 1) begin
+        model_fail($sformatf("%s: ended in state %0d after %0d report(s), expected one DONE and its retire",
+                             loads[i].describe(), loads[i].state, loads[i].reports_taken));
+      end
+    end
+
+`ifdef VLU_RESPIN
+    // Read as: Y's device burst waits for X, the older load, to send all it has.
+    device_burst = search.find_burst((page + 64'h40) << 6, start);
+    if (device_burst >= 0 && search.items_in_pages(page + 64'h20, X_PAGES, device_burst, beat_log.size() - 1) != 0) begin
+      model_fail($sformatf("%s: device burst at cycle %0d went ahead of a request or burst of X, the older load",
+                           y.describe(), beat_log[device_burst].cycle));
+    end
+    expect_device_lines(y, from);
+    $display("CASE held device burst behind the other slot: Y's device page answered at cycle %0d, X's last request at cycle %0d, X's DONE at cycle %0d, Y's device line read at cycle %0d",
+             device_answer, last_x >= 0 ? beat_log[last_x].cycle : -1, x.done_cycle, first_device_read(y.serial, from));
+`else
+    $display("CASE held device burst behind the other slot: Y's device page answered at cycle %0d, X's last request at cycle %0d, X's DONE at cycle %0d",
+             device_answer, last_x >= 0 ? beat_log[last_x].cycle : -1, x.done_cycle);
+`endif
+    credit_on_complete = 1'b0;
+    credit_limit = 15;
+  endtask
+
   // Responses after a core reset. Requests of both slots are held over a core reset, and new
   // loads take the same split-list entries while no credit comes. The old responses then return
   // with a fault, which the unit must drop.
@@ -3813,6 +3948,72 @@ module vlu_tb;
       run_alone(load, 1'b1);
     end
     $display("CASE response and run forming in one cycle: 20 loads of two runs in one page");
+  endtask
+
+  // Index beats and v0 reads of one slot. A masked unit-stride load A (e64, vl 128, every other
+  // element active) takes slot s and B, a strided load of 64 one-element runs, takes the other
+  // slot, so that C, an indexed load with 32 index beats and a v0 copy, follows A into slot s. C's
+  // stream is written while A's rows leave the write port, each with a v0 read of slot s. A read
+  // that met a beat and took the write cycle's data would enable A's inactive elements.
+  task automatic v0_reads_meet_beats();
+    vlu_load a;
+    vlu_load b;
+    vlu_load c;
+    longint unsigned base;
+    int beats_during;
+    int waited;
+    int start;
+    int index;
+
+    dispatch_gap_max = 0;
+    stream_gap_percent = 30;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int round = 0; round < 3; round++) begin
+        base = INDEX_REGION + 64'h80_0000 + longint'(slot * 3 + round) * 64'h1_0000;
+        lead_into_slot(slot, base + 64'h8000);
+        start = beat_log.size();
+        a = maker.unit_load(3, base, 128, "A, masked, rows leaving while C streams");
+        maker.set_mask(a, MASK_ALTERNATE);
+        b = maker.strided_load(3, base + 64'h2000, 72, 64, "B, one-element runs in the other slot");
+        c = maker.indexed_load(0, 3, base + 64'h5000, 128, "C, 32 index beats behind A");
+        for (int k = 0; k < 128; k++) begin
+          c.index_value[k] = longint'(maker.random(512) * 8);
+        end
+        maker.set_mask(c, MASK_RANDOM);
+        queue_load(a);
+        queue_load(b);
+        queue_load(c);
+
+        // Read as: some index beat is driven while A has rows left to write.
+        beats_during = 0;
+        waited = 0;
+        while (!quiet() && waited < 3000) begin
+          @(negedge clk);
+          waited++;
+          if (index_valid === 1'b1 && a.last_element >= 0 && a.last_element < 127 && a.state == LOAD_LIVE) begin
+            beats_during++;
+          end
+        end
+        wait_quiet();
+        if (beats_during == 0) begin
+          test_fail($sformatf("v0 reads and index beats, slot %0d round %0d: no index beat came while A's rows were being written",
+                              slot, round));
+        end
+        index = search.find_burst(base >> 6, start);
+        if (index < 0 || beat_log[index].slot != slot) begin
+          test_fail($sformatf("v0 reads and index beats, slot %0d round %0d: A took slot %0d, but the case needs slot %0d",
+                              slot, round, index >= 0 ? beat_log[index].slot : -1, slot));
+        end
+        index = search.find_xlat((base + 64'h5000) >> 12, start);
+        if (index < 0 || beat_log[index].xlat_slot != slot) begin
+          test_fail($sformatf("v0 reads and index beats, slot %0d round %0d: C took slot %0d, but the case needs slot %0d",
+                              slot, round, index >= 0 ? beat_log[index].xlat_slot : -1, slot));
+        end
+        $display("CASE v0 reads and index beats, slot %0d round %0d: %0d index beat(s) while A's rows were written",
+                 slot, round, beats_during);
+      end
+    end
+    dispatch_gap_max = 2;
   endtask
 
   // Element-map read at a flush. A load whose first page faults is flushed from the response's
