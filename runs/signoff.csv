@@ -5,16 +5,16 @@ vlu,bench_unit_stride_elements_per_cycle,7.6123
 vlu,cell_area_um2,11049.4
 vlu,core_area_um2,31158.5
 vlu,die_area_um2,32733.8
-vlu,excepted_endpoints,272
-vlu,exceptions,18
+vlu,excepted_endpoints,50216
+vlu,exceptions,21
 vlu,hold_slack_ns,0.006457
-vlu,max_delays_ns,3.676
+vlu,max_delays_ns,13.676
 vlu,page_bursts_per_cycle,1
 vlu,period_ns,1.176
 vlu,power_mw,107.213
 vlu,setup_slack_ns,0.063891
 vlu,synth_cells,64462
-vlu,timed_endpoints,53538
+vlu,timed_endpoints,66024
 vlu,unit_stride_elements_per_lane_cycle,0.951538
 vlu,wire_length_um,583049
 vlu_respin,bench_lanes,8
@@ -23,15 +23,15 @@ vlu_respin,bench_unit_stride_elements_per_cycle,7.6123
 vlu_respin,cell_area_um2,11049.4
 vlu_respin,core_area_um2,31158.5
 vlu_respin,die_area_um2,32733.8
-vlu_respin,excepted_endpoints,272
-vlu_respin,exceptions,18
+vlu_respin,excepted_endpoints,50216
+vlu_respin,exceptions,21
 vlu_respin,hold_slack_ns,0.006457
-vlu_respin,max_delays_ns,3.676
+vlu_respin,max_delays_ns,13.676
 vlu_respin,page_bursts_per_cycle,1
 vlu_respin,period_ns,1.176
 vlu_respin,power_mw,107.214
 vlu_respin,setup_slack_ns,0.063891
 vlu_respin,synth_cells,64499
-vlu_respin,timed_endpoints,53540
+vlu_respin,timed_endpoints,66026
 vlu_respin,unit_stride_elements_per_lane_cycle,0.951538
 vlu_respin,wire_length_um,583562
