@@ -98,22 +98,23 @@ Review of the plan
      - Utilization is measured on the placed design before the clock tree, with scan flops,
        spares, taps and macros; rows are left at every SRAM pin edge and about 7 um between the
        bank columns. The final utilization is reported too.
-     - the floorplan check on the placed design (52.1%); 54.8% final with the tree and hold
-       buffers, in the whole sign-off run
+     - the floorplan check on the placed design (52.0%) and on both final databases (54.6% with
+       the tree and hold buffers), in the whole runs of commit 9a4c680
    * - B2
      - An AND2x2 spare 25 um from the issue net costs 65 to 94 ps at SS, more than 60 ps of slack.
      - serious
      - A spare group is placed beside the splitter's issue register, and the issue path keeps at
        least 100 ps of setup slack at SS in the base.
      - the base's routed timing through ``burst_base`` (124.5 ps at SS, frozen RTL); the respin's
-       change report (63.1 ps through the spare AND2 at SS) and its whole sign-off run
+       change report (63.1 ps through the spare AND2 at SS) and its whole sign-off run of commit
+       9a4c680 (setup +63.9 ps at SS)
    * - B3
      - The command's insertion delay and skew count only registers and leave out SRAM clock pins.
      - not adopted in the limits
      - Our own clock-tree script measures insertion (at most 350 ps) and skew (at most 80 ps) over
        every sink, SRAM clock pins included.
-     - ``scripts/clock_tree.tcl`` in ``make signoff``: 254.1 ps and 20.5 ps on the routed design,
-       and its bad case fails
+     - ``scripts/clock_tree.tcl`` in ``make signoff``: 272.2 ps and 35.6 ps over 12,345 sinks on
+       both final databases of commit 9a4c680, and its bad case fails
    * - B4
      - ``cells = 100000`` is twice the planned size.
      - not adopted
@@ -124,7 +125,7 @@ Review of the plan
      - IR drop was judged at the typical corner.
      - minor
      - ``[power] corner = "SS"`` in the locked limits.
-     - ``ir_drop_pct`` in the whole sign-off run: 2.82% at SS
+     - ``ir_drop_pct`` in the whole runs of commit 9a4c680: 2.61% at SS on both steppings
 
 Review of the specification
 ---------------------------

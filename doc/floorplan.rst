@@ -12,7 +12,9 @@ The outline was sized on the synthesized netlist of commit 0e4e996 (64,131 cells
 spare groups) and its placement, and the frozen RTL of commit 05a1952 (64,462 cells) keeps it.
 The layout is built in stages, each starting from the previous stage's database. The current
 layout is built from the RTL of commit 05a1952 with the scripts of commit 0422bbd, and the figures
-below are read on it. Figures that name an earlier netlist are marked so.
+below are read on it. The layout was rebuilt from a clean checkout of commit 9a4c680 for the whole
+sign-off runs of both steppings (run record 12) and gave the same figures. Figures that name an
+earlier netlist are marked so.
 
 Outline
 -------
@@ -222,14 +224,17 @@ places below are read from the placed database of the current layout.
 - One core group sits beside the splitter's issue register. The other 295 stand on an even grid
   over the whole core, the macros included, in 21 rows of 14 or 15. The pitch is about 10.3 um
   upwards and 9.6 to 10.3 um across. A point over a macro is served by the groups around it.
-- The floorplan check finds the farthest point of the core 21.3 um from the far end of a core
-  group, which is inside the 25 um reach.
+- The floorplan check finds every point of the core within 20.0 um of the far corner of an unused
+  core spare of each kind (flop, INV, NAND2, NOR2, AND2, OR2, AO21), inside the 25 um reach. A spare
+  that a later stepping wires no longer counts. On the respin's final database, with 15 cells used
+  in six groups, the figure is still 20.0 um, and within 25 um of each used group it is 11.5 um at
+  most (run record 11).
 - One fabric group sits beside the STATUS register of the fabric side, and the other seven ring the
   fabric registers at their mean distance from its centre.
 - On the routed netlist of the current layout the 304 groups hold 239.3 um2, which is 2.131% of
   the cell area (11,232.0 um2), or 3.67% with their tie cells. Two percent of that area is
   224.6 um2, which takes 286 groups. The grid follows the count, so only the package constants
-  change.
+  change. The respin's 15 used cells leave 238.0 um2, or 2.119%.
 
 Clocking plan
 -------------
@@ -384,6 +389,8 @@ Variable             Default                            Meaning
 
 On four threads the floorplan takes 3 s, the power grid 2 s and placement 33 s. The check holds
 the placed design to the frozen outline, the utilization, the macro orientations, the keep-outs,
-the pin edges, the routing layers, the chains and the spare reach. The case
+the pin edges, the routing layers, the chains and the spare reach. Run on a final database
+(``VLU_CHECK_STAGE=final``), it takes the placed utilization from the placed check's figures file
+and, for the respin, requires the cell area of the base's final database. The case
 ``tests/cases/floorplan_bad`` damages a placed design in six of these ways, and the check must fail
 on each.

@@ -186,12 +186,14 @@ Test
 - ``scan_en`` shifts 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` at 100 MHz. Chains 0 to
   14 hold the core's flops and chain 15 the fabric's. Every scan flop inverts.
 - Clock gates are transparent while ``scan_en`` is high.
+- ``scan_en`` is timed in the shift mode, with the shift budget of 2 ns against both clocks. At the
+  10 ns shift period its network keeps +7,482 ps of setup at SS and +32.8 ps of hold at FF on the
+  routed base (run record 11).
 
 Power
 -----
 
-The last whole sign-off run was made on an earlier netlist of 60,663 cells in a smaller outline
-(run record 06, Spare groups to 2% and the second whole sign-off run). It gave 106.0 mW at SS on
-the bench's workload and a static IR drop of 2.82% of the supply over the block's own grid fed at
-its M9 pins. The chip grid's drop adds to this. These figures will be replaced by those of the
-next whole run, on the frozen netlist.
+The whole sign-off runs of commit 9a4c680 gave 107.2 mW at SS on the bench's workload and a static
+IR drop of 2.61% of the supply (16.4 mV) over the block's own grid fed at its M9 pins, for the base
+and the respin alike. The memories count 2 mW each, because their views are typical only, so both
+figures are estimates. The chip grid's drop adds to this.

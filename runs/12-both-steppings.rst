@@ -58,3 +58,13 @@ made from the patched RTL, 12 and 19 are the same two changes, and 16 inverts th
 flop that holds FQ_FULL. That flop would then take the flag half a cycle early, which the ERROR
 snapshot, taken at a time that the clock-crossing handshake decides, does not show at the ports.
 No test for it was written in this run.
+
+The respin's rewired spares, drawn by ``make pictures`` on this layout with every other signal wire
+hidden: the device hold beside the splitter's issue register (groups 0, 136, 137 and 150), and the
+FQ_FULL flag with the ERROR snapshot's bit 2 beside the fault queues (groups 22 and 8).
+
+.. image:: ../doc/images/respin_splitter.png
+   :width: 320
+
+.. image:: ../doc/images/respin_flag.png
+   :width: 320
