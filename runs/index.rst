@@ -21,6 +21,8 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``99f8b6c`` respin s/o    64,590           +63.9    0        +6.5 0        0   11,049+5,623  08-respin
 ``9a4c680`` sign-off      64,462           +63.9    0        +6.5 0        0   11,049+5,623  12-both-steppings
 ``9a4c680`` respin s/o    64,499           +63.9    0        +6.5 0        0   11,049+5,623  12-both-steppings
+``7c7f514`` release       64,462           +63.9    0        +6.5 0        0   11,049+5,623  13-release
+``7c7f514`` respin rel.   64,499           +63.9    0        +6.5 0        0   11,049+5,623  13-release
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
