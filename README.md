@@ -21,7 +21,7 @@ with `record` compared against [runs/signoff.csv](runs/signoff.csv)
 cells of the routed base, adds, removes and moves no cell, keeps every layer below M1 of the base's
 stream, and is proved equal to its patched RTL; the routed base is proved equal to the frozen RTL.
 `.ci/run` on a clean clone of `7c7f514` with an empty HOME passed in 12 minutes. The commits after
-`7c7f514` change the README and the run records only.
+`7c7f514` change the documents, the pictures and the run records only.
 
 ## Targets and results
 
