@@ -28,7 +28,12 @@ set_dont_touch [get_cells -hierarchical u_spare*]
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/vlu_func.sdc
+# The functional constraints of the grade being built, named by VLU_SDC; those of 850 MHz by default
+set sdc_file constraints/vlu_func.sdc
+if {[info exists env(VLU_SDC)]} {
+  set sdc_file $env(VLU_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
 file mkdir $out_dir
