@@ -125,21 +125,26 @@ LAYOUT_INPUTS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/views.tcl flow/e
   constraints/vlu_func.sdc \
   /opt/signoff/sdc.tcl
 
-# $(call layout_stage,NAME,RESULT,UPSTREAM)
+# $(call layout_stage,NAME,RESULT,UPSTREAM,LAYOUT_DIR,INPUTS,ENVIRONMENT)
 define layout_stage
-build/layout/$(1).sha256: $(3) FORCE
-	$$(call stamp,$(3) flow/$(1).tcl $$(LAYOUT_INPUTS),$$(PNR_VERSION))
+$(4)/$(1).sha256: $(3) FORCE
+	$$(call stamp,$(3) flow/$(1).tcl $(5),$$(PNR_VERSION))
 
-build/layout/$(2).odb: build/layout/$(1).sha256
-	$$(call run_logged,$$(call PNR,flow/$(1).tcl),build/layout/$(1).log)
+$(4)/$(2).odb: $(4)/$(1).sha256
+	$$(call run_logged,$(6) $$(call PNR,flow/$(1).tcl),$(4)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,1_floorplan,build/synth/$(TOP).v))
-$(eval $(call layout_stage,pdn,2_pdn,build/layout/1_floorplan.odb))
-$(eval $(call layout_stage,place,3_place,build/layout/2_pdn.odb))
-$(eval $(call layout_stage,cts,4_cts,build/layout/3_place.odb))
-$(eval $(call layout_stage,route,5_route,build/layout/4_cts.odb))
-$(eval $(call layout_stage,finish,6_final,build/layout/5_route.odb))
+# $(call layout_stages,LAYOUT_DIR,NETLIST,INPUTS,ENVIRONMENT)
+define layout_stages
+$(call layout_stage,floorplan,1_floorplan,$(2),$(1),$(3),$(4))
+$(call layout_stage,pdn,2_pdn,$(1)/1_floorplan.odb,$(1),$(3),$(4))
+$(call layout_stage,place,3_place,$(1)/2_pdn.odb,$(1),$(3),$(4))
+$(call layout_stage,cts,4_cts,$(1)/3_place.odb,$(1),$(3),$(4))
+$(call layout_stage,route,5_route,$(1)/4_cts.odb,$(1),$(3),$(4))
+$(call layout_stage,finish,6_final,$(1)/5_route.odb,$(1),$(3),$(4))
+endef
+
+$(eval $(call layout_stages,build/layout,build/synth/$(TOP).v,$$(LAYOUT_INPUTS),))
 
 build/layout/3_place.def build/layout/3_place.v: build/layout/3_place.odb
 build/layout/6_final.def build/layout/6_final.gds build/layout/6_final.v: build/layout/6_final.odb
@@ -158,20 +163,20 @@ VIEWS_SCRIPTS = flow/views.tcl flow/settings.tcl constraints/vlu_views.sdc const
 VIEWS_COPIED := gds v odb def
 VIEWS_FILES := $(VIEWS_COPIED:%=$(TOP).%) $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).spef $(TOP).sdc
 
-# $(call handoff_views,STEPPING,LAYOUT_DIR)
+# $(call handoff_views,STEPPING,LAYOUT_DIR,ENVIRONMENT,CONSTRAINTS)
 define handoff_views
 build/views/work/$(1)/timing.sha256: $(2)/6_final.odb FORCE
-	$$(call stamp,$(2)/6_final.odb $$(VIEWS_SCRIPTS),$$(PNR_VERSION))
+	$$(call stamp,$(2)/6_final.odb $$(VIEWS_SCRIPTS) $(4),$$(PNR_VERSION))
 
 build/views/work/$(1)/layout.sha256: $(VIEWS_COPIED:%=$(2)/6_final.%) FORCE
 	$$(call stamp,$(VIEWS_COPIED:%=$(2)/6_final.%),)
 
 build/views/$(1)/$(TOP)_ss.lib: build/views/work/$(1)/timing.sha256
-	$$(call run_logged,VLU_VIEWS_DB=$(2)/6_final.odb VLU_VIEWS_DIR=$$(@D) VLU_VIEWS_CORNER=slow \
+	$$(call run_logged,$(3) VLU_VIEWS_DB=$(2)/6_final.odb VLU_VIEWS_DIR=$$(@D) VLU_VIEWS_CORNER=slow \
 	  $$(call PNR,flow/views.tcl),build/views/work/$(1)/slow.log)
 
 build/views/$(1)/$(TOP)_ff.lib: build/views/work/$(1)/timing.sha256
-	$$(call run_logged,VLU_VIEWS_DB=$(2)/6_final.odb VLU_VIEWS_DIR=$$(@D) VLU_VIEWS_CORNER=fast \
+	$$(call run_logged,$(3) VLU_VIEWS_DB=$(2)/6_final.odb VLU_VIEWS_DIR=$$(@D) VLU_VIEWS_CORNER=fast \
 	  $$(call PNR,flow/views.tcl),build/views/work/$(1)/fast.log)
 
 build/views/$(1)/$(TOP).lef build/views/$(1)/$(TOP).spef build/views/$(1)/$(TOP).sdc: build/views/$(1)/$(TOP)_ss.lib
@@ -325,7 +330,8 @@ signoff-function:
 signoff-early: build/layout/3_place.def
 	signoff run signoff/vlu.toml --early $< -j $(THREADS)
 
-ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks
+ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks \
+  grade-950-place signoff-early-950 check-floorplan-950 check-floorplan-950-bad
 
 # CLOCK TREE
 # Insertion delay and skew of clk over every sink, the memories' clock pins included, on the routed
@@ -507,15 +513,190 @@ check-base-layers-bad: build/layout/6_final.gds $(RESPIN_DIR)/6_final.gds
 	@$(call expect_failure,$(call compare_base_layers,build/layout/6_final.gds,build/checks/base_layers_bad/6_final.gds,\
 	  build/checks/base_layers_bad/report.txt),tests/cases/base_layers_bad,build/checks/base_layers_bad/check.log)
 
-# SIGN-OFF OF BOTH STEPPINGS
-# The two configurations run side by side, each on SIGNOFF_JOBS cores, and either failure fails the
-# target. A recording run takes them one after the other, because both write runs/signoff.csv.
+# SPEED GRADE VLU_950
+# Stepping B at 950 MHz in the same outline: the committed RTL with eco/respin.patch applied to a copy,
+# synthesized afresh for 1.052 ns, laid out by the same stage scripts with the grade's constraints and
+# its own settings file, and built in its own folder.
+.PHONY: grade-950 grade-950-place grade-950-synth grade-950-equiv grade-950-checks grade-950-first-run \
+  views-950 signoff-early-950
+G950 := build/vlu_950
+G950_SDC := constraints/vlu_950_func.sdc
+G950_SETTINGS := flow/vlu_950/settings.tcl
+G950_RTL_FILES := $(RTL_FILES:rtl/%=$(G950)/rtl/%)
+G950_REFERENCE := $(G950)/equiv/reference/$(TOP).v
+G950_ENV := VLU_NETLIST=$(G950)/synth/$(TOP).v VLU_SDC=$(G950_SDC) VLU_LAYOUT_DIR=$(G950)/layout \
+  VLU_GRADE_SETTINGS=$(G950_SETTINGS)
+G950_LAYOUT_INPUTS = $(LAYOUT_INPUTS) $(G950_SDC) $(G950_SETTINGS)
+
+grade-950: $(G950)/layout/6_final.def $(G950)/layout/6_final.gds
+grade-950-place: $(G950)/layout/3_place.def $(G950)/layout/3_place.v
+grade-950-synth: $(G950)/synth/$(TOP).v
+
+$(G950)/rtl/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) eco/respin.patch,)
+
+$(G950)/rtl/patched: $(G950)/rtl/inputs.sha256
+	rm -f $(G950)/rtl/*.sv
+	cp $(RTL_FILES) $(G950)/rtl/
+	patch -p2 -d $(G950)/rtl --no-backup-if-mismatch --quiet < eco/respin.patch
+	touch $@
+
+$(G950)/synth/inputs.sha256: $(G950)/rtl/patched FORCE
+	$(call stamp,$(G950_RTL_FILES) $(G950_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(G950)/synth/$(TOP).v: $(G950)/synth/inputs.sha256
+	rm -rf $(G950)/synth/stages
+	$(call run_logged,VLU_SDC=$(G950_SDC) $(call SYNTH,$(TOP),$(G950)/synth,$(G950_RTL_FILES)),$(G950)/synth/synth.log)
+	cat $(G950)/synth/summary.txt
+
+$(eval $(call layout_stages,$(G950)/layout,$(G950)/synth/$(TOP).v,$$(G950_LAYOUT_INPUTS),$$(G950_ENV)))
+
+$(G950)/layout/3_place.def $(G950)/layout/3_place.v: $(G950)/layout/3_place.odb
+$(G950)/layout/6_final.def $(G950)/layout/6_final.gds $(G950)/layout/6_final.v: $(G950)/layout/6_final.odb
+
+# The proofs hold the grade's synthesized, placed and routed netlists to the patched RTL.
+$(G950)/equiv/reference/inputs.sha256: $(G950)/rtl/patched FORCE
+	$(call stamp,$(G950_RTL_FILES) $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(G950_REFERENCE): $(G950)/equiv/reference/inputs.sha256
+	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(G950_RTL_FILES)),$(@D)/reference.log)
+
+# $(call grade_proof,NAME,NETLIST)
+define grade_proof
+$(G950)/equiv/$(1)/inputs.sha256: $(2) $(G950_REFERENCE) FORCE
+	$$(call stamp,$(2) $(G950_REFERENCE) tools/equiv_job.tcl,$$(EQUIV_VERSION))
+
+$(G950)/equiv/$(1)/passed: $(G950)/equiv/$(1)/inputs.sha256
+	$$(call EQUIV,$$(@D),$(G950_REFERENCE),$(2),$(G950)/synth/stages) || \
+	  { tail -n 5 $$(@D)/equiv.out; exit 1; }
+	tail -n 1 $$(@D)/equiv.out
+	touch $$@
+endef
+
+$(eval $(call grade_proof,synth,$(G950)/synth/$(TOP).v))
+$(eval $(call grade_proof,place,$(G950)/layout/3_place.v))
+$(eval $(call grade_proof,final,$(G950)/layout/6_final.v))
+
+grade-950-equiv: $(G950)/equiv/synth/passed $(G950)/equiv/place/passed $(G950)/equiv/final/passed
+
+# The grade's hand-off set goes to build/views/vlu_950, timed with the grade's constraints.
+views-950: $(VIEWS_FILES:%=build/views/vlu_950/%)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+
+$(eval $(call handoff_views,vlu_950,$(G950)/layout,$(G950_ENV) VLU_VIEWS_SDC=constraints/vlu_950_views.sdc,\
+  $(G950_SDC) constraints/vlu_950_views.sdc $(G950_SETTINGS)))
+
+# GRADE CHECKS
+# The project's own checks run on the grade's placed and final databases as on the 850 MHz grade's,
+# with the grade's constraints and settings, and each fails on its bad input. The floorplan check
+# holds the grade's utilization bars, placed at most 56% and final at most 60%.
+.PHONY: check-floorplan-950 check-floorplan-950-final check-floorplan-950-bad check-clock-950 \
+  check-clock-950-bad check-cells-950 check-scan-950 check-scan-950-final check-scan-950-bad \
+  check-known-950 check-known-950-bad equiv-950-final-bad
+G950_PNR = $(G950_ENV) $(call PNR,$(1))
+G950_FIGURES := $(G950)/layout/reports/floorplan_placed.txt
+G950_SCAN_REPORT := $(G950)/layout/reports/scan_chains.rpt
+
+check-floorplan-950: $(G950)/layout/3_place.odb
+	$(call run_logged,VLU_CHECK_WRITE=$(G950_FIGURES) $(call G950_PNR,scripts/check_floorplan.tcl),\
+	  $(G950)/layout/check_floorplan.log)
+	grep -v '^\[' $(G950)/layout/check_floorplan.log | tail -n 9
+
+check-floorplan-950-final: $(G950)/layout/6_final.odb check-floorplan-950
+	$(call run_logged,VLU_CHECK_LAYOUT=$< VLU_CHECK_STAGE=final VLU_CHECK_FIGURES=$(G950_FIGURES) \
+	  VLU_CHECK_WRITE=$(G950)/layout/reports/floorplan_final.txt $(call G950_PNR,scripts/check_floorplan.tcl),\
+	  $(G950)/layout/check_floorplan_final.log)
+	grep -v '^\[' $(G950)/layout/check_floorplan_final.log | tail -n 9
+
+# The 850 MHz grade's five damages, and a placed database 4.5% of the core over its bar.
+check-floorplan-950-bad: $(G950)/layout/3_place.odb
+	mkdir -p $(G950)/layout/bad
+	$(call run_logged,$(call G950_PNR,tests/cases/floorplan_bad/damage.tcl),$(G950)/layout/bad/damage.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(G950)/layout/bad/3_place.odb $(call G950_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/floorplan_bad,$(G950)/layout/bad/check.log)
+	$(call run_logged,$(call G950_PNR,tests/cases/utilization_bad/damage.tcl),$(G950)/layout/bad/damage_area.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(G950)/layout/bad/3_place_area.odb $(call G950_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/utilization_bad,$(G950)/layout/bad/check_area.log)
+
+check-clock-950: $(G950)/layout/6_final.odb
+	$(call run_logged,VLU_CLOCK_LAYOUT=$< $(call G950_PNR,scripts/clock_tree.tcl),$(G950)/layout/clock_tree.log)
+	tail -n 1 $(G950)/layout/clock_tree.log
+
+check-clock-950-bad: $(G950)/layout/4_cts.odb
+	mkdir -p $(G950)/layout/bad
+	$(call run_logged,$(call G950_PNR,tests/cases/clock_tree_bad/damage.tcl),$(G950)/layout/bad/clock_damage.log)
+	@$(call expect_failure,VLU_CLOCK_LAYOUT=$(G950)/layout/bad/4_cts.odb $(call G950_PNR,scripts/clock_tree.tcl),\
+	  tests/cases/clock_tree_bad,$(G950)/layout/bad/clock_tree.log)
+
+check-cells-950: $(G950)/layout/6_final.v
+	@python3 scripts/cell_mix.py $< --lib $(SLOW_LIBS) --lef $(KIT_LEFS)
+
+check-scan-950: $(G950)/layout/3_place.v
+	@$(call scan_shift,$<,$(G950)/checks/scan,$(G950_SCAN_REPORT))
+
+check-scan-950-final: $(G950)/layout/6_final.v
+	@$(call scan_shift,$<,$(G950)/checks/scan_final,$(G950_SCAN_REPORT))
+
+check-scan-950-bad: $(G950)/layout/3_place.v
+	mkdir -p $(G950)/checks/scan_bad
+	python3 tests/cases/scan_chain_bad/damage.py $< $(G950)/checks/scan_bad/vlu.v
+	@$(call expect_failure,$(call scan_shift,$(G950)/checks/scan_bad/vlu.v,$(G950)/checks/scan_bad,$(G950_SCAN_REPORT)),\
+	  tests/cases/scan_chain_bad,$(G950)/checks/scan_bad/check.log)
+
+check-known-950: $(G950)/rtl/patched
+	@$(call known_outputs,$(G950)/checks/known,$(G950_RTL_FILES))
+
+G950_KNOWN_BAD_FILES = $(foreach file,$(G950_RTL_FILES),\
+  $(firstword $(wildcard tests/cases/known_outputs_bad/$(notdir $(file))) $(file)))
+
+check-known-950-bad: $(G950)/rtl/patched
+	mkdir -p $(G950)/checks/known_bad
+	@$(call expect_failure,$(call known_outputs,$(G950)/checks/known_bad,$(G950_KNOWN_BAD_FILES)),\
+	  tests/cases/known_outputs_bad,$(G950)/checks/known_bad/check.log)
+
+# The proof must fail on the grade's routed netlist with one AND turned into a NAND.
+equiv-950-final-bad: $(G950)/layout/6_final.v $(G950_REFERENCE)
+	mkdir -p $(G950)/equiv/final_bad
+	rm -f $(G950)/equiv/final_bad/equiv.out
+	python3 tests/cases/equiv_final_bad/damage.py $< $(G950)/equiv/final_bad/$(TOP).v
+	status=0; $(call EQUIV,$(G950)/equiv/final_bad,$(G950_REFERENCE),$(G950)/equiv/final_bad/$(TOP).v,\
+	  $(G950)/synth/stages) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q -F "$(EQUIV_REFUTED)" $(G950)/equiv/final_bad/equiv.out; \
+	then tail -n 5 $(G950)/equiv/final_bad/equiv.out; echo "the proof did not fail the damaged routed netlist"; exit 1; fi
+	grep -F "$(EQUIV_REFUTED)" $(G950)/equiv/final_bad/equiv.out | tail -n 1
+	echo "the proof fails the grade's damaged routed netlist as expected"
+
+G950_CHECKS := check-floorplan-950 check-floorplan-950-final check-floorplan-950-bad check-clock-950 \
+  check-clock-950-bad check-cells-950 check-cells-bad check-scan-950 check-scan-950-final check-scan-950-bad \
+  check-known-950 check-known-950-bad grade-950-equiv equiv-950-final-bad
+
+grade-950-checks: $(G950_CHECKS)
+
+# The grade's early sign-off of its placed database, and the figures of its first run record: the
+# 850 MHz placed database timed and its drop estimated under the grade's constraints and settings.
+signoff-early-950: $(G950)/layout/3_place.def
+	signoff run signoff/vlu_950.toml --early $< -j $(THREADS) --out build/signoff/early_950
+
+grade-950-first-run: build/layout/3_place.odb
+	mkdir -p $(G950)/first_run
+	$(call run_logged,VLU_CLASSES_LAYOUT=$< VLU_CLASSES_DIR=$(G950)/first_run \
+	  $(call G950_PNR,scripts/path_classes.tcl),$(G950)/first_run/run.log)
+	grep -A2 'setup (SS)\|hold (FF)' $(G950)/first_run/run.log
+	grep 'Percentage drop' $(G950)/first_run/run.log
+	python3 scripts/path_classes.py $(G950)/first_run/setup_summary.rpt --title setup --limit 30
+	python3 scripts/path_classes.py $(G950)/first_run/hold_summary.rpt --title hold --limit 10
+
+# SIGN-OFF OF ALL CONFIGURATIONS
+# The base, the respin and the 950 MHz grade run side by side, each on SIGNOFF_JOBS cores, and any
+# failure fails the target. SIGNOFF_CONFIGS names fewer of them, such as SIGNOFF_CONFIGS=vlu_950 for
+# the grade alone. A recording run takes them one after the other, because each writes
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIGS := vlu vlu_respin
+SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-final checks check-scan-final check-clock \
   check-clock-bad equiv-final-bad respin respin-bad respin-checks check-base-layers check-base-layers-bad
 
-signoff: all views-respin $(OWN_CHECKS)
+signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS)
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
 	mkdir -p build/signoff
 	status=0; \
@@ -533,6 +714,6 @@ signoff: all views-respin $(OWN_CHECKS)
 	exit $$status
 
 clean:
-	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin build/views
+	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin build/views build/vlu_950
 
 FORCE:

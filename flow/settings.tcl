@@ -223,3 +223,10 @@ set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERx
 set extraction_rules $platform_dir/rcx_patterns.rules
 set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set gds_allow_empty {fake.*}  ;# the memories have no layout in the kit
+
+# SPEED GRADE
+# A speed grade's layout reads the values above and then its own file, named by VLU_GRADE_SETTINGS,
+# which changes only what the grade needs.
+if {[info exists ::env(VLU_GRADE_SETTINGS)]} {
+  source $::env(VLU_GRADE_SETTINGS)
+}

@@ -80,7 +80,33 @@ foreach inst [concat $cells $macros] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-if {$stage eq "placed"} {
+if {[info exists utilization_bars]} {
+  # A grade in the fixed outline holds bars on the placed and the final utilization instead of the
+  # target. The final database reads its placed figure from the placed check's figures file.
+  set placed_bar [dict get $utilization_bars placed]
+  set final_bar [dict get $utilization_bars final]
+  if {$stage eq "placed"} {
+    verdict utilization [expr {$utilization <= $placed_bar}] \
+      [format "%.1f%% of the core placed (at most %.1f%%, %d cells and %d macros)" \
+        $utilization $placed_bar [llength $cells] [llength $macros]]
+  } else {
+    set reference {}
+    if {[file readable $figures_file]} {
+      set source [open $figures_file]
+      set reference [read $source]
+      close $source
+    }
+    set area_um2 [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
+    if {[dict exists $reference placed_utilization]} {
+      set placed [dict get $reference placed_utilization]
+      verdict utilization [expr {$utilization <= $final_bar && $placed <= $placed_bar}] \
+        [format "%.1f%% of the core final (at most %.1f%%, %.2f um2 of cells and macros), placed %.1f%% (at most %.1f%%)" \
+          $utilization $final_bar $area_um2 $placed $placed_bar]
+    } else {
+      verdict utilization 0 "no placed utilization in the figures file '$figures_file'"
+    }
+  }
+} elseif {$stage eq "placed"} {
   verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
     [format "%.1f%% of the core (target %.1f%%, %d cells and %d macros)" \
       $utilization $utilization_target [llength $cells] [llength $macros]]
