@@ -518,7 +518,7 @@ check-base-layers-bad: build/layout/6_final.gds $(RESPIN_DIR)/6_final.gds
 # synthesized afresh for 1.052 ns, laid out by the same stage scripts with the grade's constraints and
 # its own settings file, and built in its own folder.
 .PHONY: grade-950 grade-950-place grade-950-synth grade-950-equiv grade-950-checks grade-950-first-run \
-  views-950 signoff-early-950
+  views-950 signoff-early-950 crossing-report-950
 G950 := build/vlu_950
 G950_SDC := constraints/vlu_950_func.sdc
 G950_SETTINGS := flow/vlu_950/settings.tcl
@@ -676,6 +676,16 @@ grade-950-checks: $(G950_CHECKS)
 # 850 MHz placed database timed and its drop estimated under the grade's constraints and settings.
 signoff-early-950: $(G950)/layout/3_place.def
 	signoff run signoff/vlu_950.toml --early $< -j $(THREADS) --out build/signoff/early_950
+
+# The worst crossing paths of the grade at SS, with the bound that the constraints give them, on the
+# parasitics of the grade's last whole sign-off run (design review V1). The sign-off command judges
+# them; this only prints them for the run record.
+crossing-report-950: $(G950)/layout/6_final.odb
+	mkdir -p $(G950)/checks/crossings
+	$(call run_logged,VLU_REPORT_SPEF=build/signoff/vlu_950/parasitics/SS.spef \
+	  VLU_REPORT_FILE=$(G950)/checks/crossings/SS.rpt $(call G950_PNR,scripts/report_crossings.tcl),\
+	  $(G950)/checks/crossings/SS.log)
+	grep -E 'max_delay|slack|^Startpoint|^Endpoint' $(G950)/checks/crossings/SS.rpt | head -n 12
 
 grade-950-first-run: build/layout/3_place.odb
 	mkdir -p $(G950)/first_run

@@ -306,3 +306,67 @@ review, by a reader who had no part in it, on the RTL and the specification as c
      - The term is removed, and the specification says that issue never reserves in a flush
        cycle.
      - bench run ``flush``
+
+Review of the speed-grade plan
+------------------------------
+
+The plan of the 950 MHz grade (Specification, Faster speed grade) went through the same kind of
+review before the grade was built: the budgets of the grade were recomputed from the requirements,
+the plan and the draft limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The 850 MHz crossing bound of 1,176 ps is longer than the grade's core period. A Gray
+       counter can step every 1.052 ns: bit 0 toggling at 0 ns and arriving at 1.17 ns, and bit 1
+       toggling at 1.052 ns and arriving at 1.062 ns, let an ``hclk`` sample between the two read
+       a count that was never held.
+     - serious
+     - The grade's constraints bound both directions of the crossings, and the core reset, to
+       1.052 ns. The bound is not a locked maximum on every ``set_max_delay``, since the shift
+       mode's scan-enable bound (10 ns) and the fabric reset's (2.5 ns) are right as they are.
+     - ``constraints/vlu_950_func.sdc`` and ``constraints/vlu_950_shift.sdc``; sign-off
+       ``constrained``, ``exceptions`` and ``crossings`` in the grade's whole run; the worst
+       crossing paths against the 1,052 ps bound in ``runs/15`` (``make crossing-report-950``)
+   * - V2
+     - The IR drop has no margin at 950 MHz: 2.61% x 950.6/850 = 2.92% (18.3 of 18.9 mV) before
+       SLVT leakage, and the SRAMs at 2 mW ignore the faster clock.
+     - serious
+     - Each SRAM is taken at 2.24 mW in the grade's limits and in the flow's estimate. The grid is
+       strengthened from the first placement (M5 and M6 at half the pitch, M7 half as wide again,
+       M8 and M9 2.0 um wide), with the M9 straps at the same pitch and offsets.
+     - the static drop at placement (``runs/14``, ``runs/15``) and sign-off ``ir`` in the grade's
+       whole run
+   * - V3
+     - The hold mechanism was misstated: the period does not enter a hold check. An SLVT scan
+       flop's clock-to-Q at FF is about 10 ps shorter, more than the 6.5 ps margin, and useful
+       skew takes hold slack ps for ps.
+     - minor
+     - Flops stay LVT unless a report shows the need, and hold at FF is timed in both modes after
+       each step. No report called for SLVT flops or useful skew.
+     - sign-off ``slack`` at FF in both modes in the grade's whole run; hold after each step in
+       ``runs/15``; hold at both periods on the same placement in ``runs/14``
+   * - V4
+     - No utilization bar in the fixed outline: one point is about 312 um2, so any upsizing breaks
+       the 52% that the floorplan check holds.
+     - minor
+     - The grade holds placed at most 56% and final at most 60%, in its settings, and the
+       project's floorplan check reads them.
+     - ``make check-floorplan-950`` and ``check-floorplan-950-final`` on the grade's placed and
+       final databases, and the case ``tests/cases/utilization_bad``, 4.5% of the core over the
+       bar, which the check must fail
+   * - V5
+     - The count of failing paths was wrong: a register path on ``clk`` loses 124 ps, so it misses
+       when its 850 MHz slack is below 124 ps; port paths lose 62 to 75 ps, since their budgets
+       scale.
+     - minor
+     - The first run record sorts the path classes by their slack at 1.052 ns with the grade's
+       constraints.
+     - ``runs/14`` (``make grade-950-first-run``)
