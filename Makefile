@@ -526,7 +526,7 @@ G950_RTL_FILES := $(RTL_FILES:rtl/%=$(G950)/rtl/%)
 G950_REFERENCE := $(G950)/equiv/reference/$(TOP).v
 G950_ENV := VLU_NETLIST=$(G950)/synth/$(TOP).v VLU_SDC=$(G950_SDC) VLU_LAYOUT_DIR=$(G950)/layout \
   VLU_GRADE_SETTINGS=$(G950_SETTINGS)
-G950_LAYOUT_INPUTS = $(LAYOUT_INPUTS) $(G950_SDC) $(G950_SETTINGS)
+G950_LAYOUT_INPUTS = $(LAYOUT_INPUTS) $(G950_SDC) $(G950_SETTINGS) build/layout/1_floorplan.def
 
 grade-950: $(G950)/layout/6_final.def $(G950)/layout/6_final.gds
 grade-950-place: $(G950)/layout/3_place.def $(G950)/layout/3_place.v
@@ -550,6 +550,10 @@ $(G950)/synth/$(TOP).v: $(G950)/synth/inputs.sha256
 	cat $(G950)/synth/summary.txt
 
 $(eval $(call layout_stages,$(G950)/layout,$(G950)/synth/$(TOP).v,$$(G950_LAYOUT_INPUTS),$$(G950_ENV)))
+
+# The grade's pins are copied from the 850 MHz floorplan.
+build/layout/1_floorplan.def: build/layout/1_floorplan.odb
+$(G950)/layout/floorplan.sha256: build/layout/1_floorplan.def
 
 $(G950)/layout/3_place.def $(G950)/layout/3_place.v: $(G950)/layout/3_place.odb
 $(G950)/layout/6_final.def $(G950)/layout/6_final.gds $(G950)/layout/6_final.v: $(G950)/layout/6_final.odb
@@ -592,7 +596,7 @@ $(eval $(call handoff_views,vlu_950,$(G950)/layout,$(G950_ENV) VLU_VIEWS_SDC=con
 # holds the grade's utilization bars, placed at most 56% and final at most 60%.
 .PHONY: check-floorplan-950 check-floorplan-950-final check-floorplan-950-bad check-clock-950 \
   check-clock-950-bad check-cells-950 check-scan-950 check-scan-950-final check-scan-950-bad \
-  check-known-950 check-known-950-bad equiv-950-final-bad
+  check-known-950 check-known-950-bad equiv-950-final-bad check-abstract-950 check-abstract-950-bad
 G950_PNR = $(G950_ENV) $(call PNR,$(1))
 G950_FIGURES := $(G950)/layout/reports/floorplan_placed.txt
 G950_SCAN_REPORT := $(G950)/layout/reports/scan_chains.rpt
@@ -666,9 +670,21 @@ equiv-950-final-bad: $(G950)/layout/6_final.v $(G950_REFERENCE)
 	grep -F "$(EQUIV_REFUTED)" $(G950)/equiv/final_bad/equiv.out | tail -n 1
 	echo "the proof fails the grade's damaged routed netlist as expected"
 
+# The grade replaces the 850 MHz block in its slot, so its LEF abstract must have the same outline
+# and the same signal pins, shape for shape; the supply pins may differ in width only. The bad case
+# moves one signal pin by one pin pitch.
+check-abstract-950: build/views/base/$(TOP).lef build/views/vlu_950/$(TOP).lef
+	@python3 scripts/compare_abstracts.py $^
+
+check-abstract-950-bad: build/views/base/$(TOP).lef build/views/vlu_950/$(TOP).lef
+	mkdir -p $(G950)/checks/abstract_bad
+	python3 tests/cases/abstract_bad/damage.py build/views/vlu_950/$(TOP).lef $(G950)/checks/abstract_bad/$(TOP).lef
+	@$(call expect_failure,python3 scripts/compare_abstracts.py build/views/base/$(TOP).lef \
+	  $(G950)/checks/abstract_bad/$(TOP).lef,tests/cases/abstract_bad,$(G950)/checks/abstract_bad/check.log)
+
 G950_CHECKS := check-floorplan-950 check-floorplan-950-final check-floorplan-950-bad check-clock-950 \
   check-clock-950-bad check-cells-950 check-cells-bad check-scan-950 check-scan-950-final check-scan-950-bad \
-  check-known-950 check-known-950-bad grade-950-equiv equiv-950-final-bad
+  check-known-950 check-known-950-bad grade-950-equiv equiv-950-final-bad check-abstract-950 check-abstract-950-bad
 
 grade-950-checks: $(G950_CHECKS)
 

@@ -167,31 +167,79 @@ foreach name $macros {
 }
 
 # PINS
-foreach {pattern region} $pin_regions {
-  set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
-}
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:0-$corner_reach
-set_io_pin_constraint -pin_names [get_ports {hclk hresetn}] -region bottom:0-$corner_reach
-
-# Scan pins go in pairs along the south edge, the fabric chain westmost, so that each chain can start
-# and end in its own stretch of the core.
-set pair_order [list $scan_fabric_chain]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  if {$chain != $scan_fabric_chain} {
-    lappend pair_order $chain
+# A speed grade that replaces a layout in the chip takes every pin's layer, shape and place from that
+# layout's DEF, so that the two abstracts have the same pins. Otherwise the pins are placed here.
+proc copy_pins_from_def {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set source [open $path]
+  set text [read $source]
+  close $source
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "$path: no DEF units, or units other than the database's"
   }
-}
-set pairs_left [expr {$core_left + 2 * $corner_reach}]
-set pair_pitch [expr {($core_right - $pairs_left) / $scan_chains}]
-set x [expr {$pairs_left + $pair_pitch / 4}]
-foreach chain $pair_order {
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + $pair_pitch / 2}] 0] \
-    -force_to_die_boundary
-  set x [expr {$x + $pair_pitch}]
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < $start} {
+    error "$path: no PINS section"
+  }
+  set copied {}
+  foreach entry [lrange [split [string range $text $start $end] ";"] 1 end-1] {
+    if {![regexp {^\s*-\s+(\S+)\s.*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> name layer x0 y0 x1 y1 status x y]} {
+      error "$path: unread pin entry: [string trim $entry]"
+    }
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      error "$path: pin $name is no port of this design"
+    }
+    foreach old [$port getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+      [expr {$x + $x1}] [expr {$y + $y1}]
+    # The database calls the DEF's FIXED status FIRM.
+    $pin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    dict set copied $name 1
+  }
+  foreach port [$block getBTerms] {
+    if {[[$port getNet] getSigType] ni {POWER GROUND} && ![dict exists $copied [$port getName]]} {
+      error "$path: no pin for port [$port getName]"
+    }
+  }
+  puts "[dict size $copied] pins copied from $path"
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+if {$pins_from_def ne ""} {
+  copy_pins_from_def $pins_from_def
+} else {
+  foreach {pattern region} $pin_regions {
+    set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
+  }
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:0-$corner_reach
+  set_io_pin_constraint -pin_names [get_ports {hclk hresetn}] -region bottom:0-$corner_reach
+
+  # Scan pins go in pairs along the south edge, the fabric chain westmost, so that each chain can
+  # start and end in its own stretch of the core.
+  set pair_order [list $scan_fabric_chain]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain != $scan_fabric_chain} {
+      lappend pair_order $chain
+    }
+  }
+  set pairs_left [expr {$core_left + 2 * $corner_reach}]
+  set pair_pitch [expr {($core_right - $pairs_left) / $scan_chains}]
+  set x [expr {$pairs_left + $pair_pitch / 4}]
+  foreach chain $pair_order {
+    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + $pair_pitch / 2}] 0] \
+      -force_to_die_boundary
+    set x [expr {$x + $pair_pitch}]
+  }
+
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 # REPORTS
 report_design_area

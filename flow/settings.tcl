@@ -158,6 +158,8 @@ set corner_reach 12.0         ;# clock and reset pins from the southwest corner
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
+set pins_from_def {}          ;# a DEF whose pins a grade takes as they are
+
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25           ;# the kit allows 30 um along a well
 

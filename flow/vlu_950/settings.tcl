@@ -1,6 +1,11 @@
 # Settings of the 950 MHz grade (Specification, Faster speed grade). The outline, pins, macros and
 # flow are those of the 850 MHz grade; only the values below differ.
 
+# PINS
+# The grade replaces the 850 MHz block in the same slot, so its pins are those of the 850 MHz
+# floorplan, copied shape for shape: the two abstracts then have the same pins.
+set pins_from_def build/layout/1_floorplan.def
+
 # POWER GRID
 # Each memory is taken at 2.24 mW, as the grade's sign-off limits take it.
 set macro_power 0.00224
