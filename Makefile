@@ -703,6 +703,14 @@ crossing-report-950: $(G950)/layout/6_final.odb
 	  $(G950)/checks/crossings/SS.log)
 	grep -E 'max_delay|slack|^Startpoint|^Endpoint' $(G950)/checks/crossings/SS.rpt | head -n 12
 
+# The routed 950 MHz grade, drawn as the base is.
+.PHONY: pictures-950
+pictures-950: $(G950)/layout/6_final.def
+	mkdir -p build/pictures
+	VLU_PICTURE_DEF=$< VLU_PICTURE=build/pictures/vlu_950_routed.png $(PICTURE) \
+	  > build/pictures/vlu_950_routed.log 2>&1 || { tail -n 5 build/pictures/vlu_950_routed.log; exit 1; }
+	ls build/pictures/vlu_950_routed.png
+
 grade-950-first-run: build/layout/3_place.odb
 	mkdir -p $(G950)/first_run
 	$(call run_logged,VLU_CLASSES_LAYOUT=$< VLU_CLASSES_DIR=$(G950)/first_run \

@@ -377,15 +377,17 @@ Placement        ``flow/place.tcl``, with              ``3_place`` and its netli
 Check            ``scripts/check_floorplan.tcl``       verdicts, exit 1 on any failure
 ================ ===================================== ==========================================
 
-==================== ================================== ======================================
-Variable             Default                            Meaning
-==================== ================================== ======================================
-``VLU_NETLIST``      ``build/synth/vlu.v``              Synthesized netlist
-``VLU_SDC``          ``constraints/vlu_func.sdc``       Functional constraints
-``VLU_LAYOUT_DIR``   ``build/layout``                   Databases, DEFs and reports
-``VLU_CHECK_LAYOUT`` ``3_place.odb`` in the layout      Database that the check reads
-                     folder
-==================== ================================== ======================================
+====================== ================================== ======================================
+Variable               Default                            Meaning
+====================== ================================== ======================================
+``VLU_NETLIST``        ``build/synth/vlu.v``              Synthesized netlist
+``VLU_SDC``            ``constraints/vlu_func.sdc``       Functional constraints
+``VLU_LAYOUT_DIR``     ``build/layout``                   Databases, DEFs and reports
+``VLU_CHECK_LAYOUT``   ``3_place.odb`` in the layout      Database that the check reads
+                       folder
+``VLU_GRADE_SETTINGS`` none                               A speed grade's settings file, read
+                                                          after ``flow/settings.tcl``
+====================== ================================== ======================================
 
 On four threads the floorplan takes 3 s, the power grid 2 s and placement 33 s. The check holds
 the placed design to the frozen outline, the utilization, the macro orientations, the keep-outs,
@@ -394,3 +396,41 @@ the pin edges, the routing layers, the chains and the spare reach. Run on a fina
 and, for the respin, requires the cell area of the base's final database. The case
 ``tests/cases/floorplan_bad`` damages a placed design in six of these ways, and the check must fail
 on each.
+
+Speed grade vlu_950
+-------------------
+
+The 950 MHz grade keeps this outline, the pin plan, the macros' places and orientations, the hold
+strips, the channels, the spare grid, the chains and the clock tree's plan. Its settings file,
+``flow/vlu_950/settings.tcl``, changes three things and leaves the stage scripts as they are.
+
+**Grid.** The 850 MHz grid would drop about 2.92% at the grade's power (design review V2), and its
+worst drop sat at the small memories (the element maps, 6 um tall, under one M6 strap of each net).
+The grade's grid:
+
+=========== ========= ========= ==================================================================
+Layer       Width um  Pitch um  Change from 850 MHz
+=========== ========= ========= ==================================================================
+M5          0.12      2.7       Half the pitch
+M6          0.288     2.7       Half the pitch: two or three straps of each net over every memory
+M7          0.816     10.8      Half as wide again, centred under the M9 straps as before
+M8          2.0       10.8      The widest that the kit allows (1.6 before)
+M9          2.0       10.8      The same pitch and offset (4.0 um), so that the chip's grid meets
+                                the abstract where it met the 850 MHz one
+M5 (macro)  0.12      1.08      Unchanged
+=========== ========= ========= ==================================================================
+
+The flow's estimate at placement, with inputs toggling at 0.2 a cycle and each memory at 2.24 mW,
+fell from 1.19% on VDD and 1.71% on VSS (the grade's netlist on the 850 MHz grid) to 0.93% and
+0.72%. The denser M5 and M6 straps took routing resources: after global routing the M6 usage rose
+from 33.7% to 35.0% of what was left, with the same overflow-free result (``runs/15``).
+
+**Memories' power.** Each memory is taken at 2.24 mW in the estimate, as in the grade's limits.
+
+**Utilization bars.** In the fixed outline the floorplan check holds the grade to at most 56%
+placed and at most 60% final (design review V4), in place of the 850 MHz target. The grade placed
+at 52.2% and ends at 55.1% with the tree, the hold buffers and the repairs.
+
+The grade runs the same stages with ``VLU_NETLIST``, ``VLU_SDC``, ``VLU_LAYOUT_DIR`` and
+``VLU_GRADE_SETTINGS`` set by ``make grade-950``; its databases and reports are in
+``build/vlu_950/layout``.

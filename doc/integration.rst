@@ -155,6 +155,34 @@ names no register and no spare cell.
   found no relation within its 810 s share of the 900 s budget. The sign-off's ``rtl`` and
   ``equiv`` checks passed on the respin with the flop under that name.
 
+Speed grade vlu_950
+~~~~~~~~~~~~~~~~~~~
+
+The 950 MHz grade is handed off as the same nine files under the same names, so that the chip can
+take it in place of the 850 MHz block in the same slot. ``make views-950`` writes them into
+``build/views/vlu_950/`` from ``build/vlu_950/layout/6_final.*``, with the timing models measured
+under ``constraints/vlu_950_views.sdc`` and the constraints written from
+``constraints/vlu_950_func.sdc``.
+
+Against the 850 MHz abstract, ``make check-abstract-950`` finds the same outline and the same 1,768
+signal pins, each with the same direction, layer and shape, because the grade's floorplan copies
+the pins of the 850 MHz floorplan. The differences:
+
+- ``vlu.lef``: the VDD and VSS pins are the M9 straps and the M8 mesh straps, as before, at the same
+  pitch and offsets, but 2.0 um wide instead of 1.6. A chip grid that lands on the 850 MHz straps
+  lands on these. The obstructions on M1 to M7 follow the grade's own routing.
+- ``vlu_ss.lib`` and ``vlu_ff.lib``: the same pins and the same number of timing groups (3,464 at
+  SS); their values are the grade's.
+- ``vlu.sdc``: ``clk`` at 1.052 ns, the grade's port budgets (below), and the crossings and the
+  core reset bounded to 1.052 ns.
+- ``vlu.v``, ``vlu.spef``, ``vlu.def``, ``vlu.odb`` and ``vlu.gds``: the grade's own netlist and
+  layout, stepping B's function (the respin's), synthesized and laid out afresh.
+
+The chip's constraints for the grade owe the block no more than these core-clock budgets: 475 ps
+in for dispatch, index, translation responses and ``req_credit``, and each way for commit and
+fault; 421 ps out for the register-file write and in for line return; 528 ps out for requests.
+AHB-Lite keeps 1,250 ps each way on ``hclk``.
+
 Clocks and resets
 -----------------
 

@@ -519,3 +519,51 @@ in both designs, by constants in the RTL and by a tie cell each in the layout, a
 drive nothing, so the proof neither compares nor pairs them. The proof leaves registers unpaired in
 its claim and matches the flag's flop through the relation that its search finds, by the name that
 the flop shares with the RTL. ``make equiv-final`` proves the base's routed netlist in the same way.
+
+Faster speed grade
+------------------
+
+The grade ``vlu_950`` is stepping B at 950 MHz for the SoC's upper bin, a drop-in replacement for
+the 850 MHz block in the same slot of the chip floorplan. Its function is the respin's: the frozen
+RTL with the respin's patch applied, synthesized afresh for the grade's period, with no functional
+change, and its bench is the release 1.0 bench with the respin's cases at the grade's period.
+
+=============================== ==================================================================
+Item                            950 MHz grade
+=============================== ==================================================================
+Core clock ``clk``              1.052 ns (950.6 MHz)
+Fabric clock ``hclk``           2.5 ns, as at 850 MHz
+Scan shift                      10 ns on both clocks, as at 850 MHz
+Uncertainty, derates            35 ps setup, 8 ps hold; 5% on cells and wires, 10% on the memories
+Core-clock port budgets         475 ps dispatch, index, commit, fault, translation and credit;
+                                421 ps ``rf_`` out and ``line_`` in; 528 ps ``req_`` out
+AHB-Lite and scan budgets       1,250 ps on ``hclk``; 2 ns in shift
+Crossings and core reset        bounded to one core period, 1.052 ns, in both directions
+Outline and pins                those of the 850 MHz grade: die 148.392 x 220.59 um, core
+                                144.072 x 216.27 um, the same pin edges and pin order
+Macros                          the same places and orientations
+Utilization                     placed at most 56%, final at most 60%
+IR drop                         at most 3% per rail, each SRAM taken at 2.24 mW
+Clock tree                      insertion at most 350 ps and skew at most 80 ps over every sink
+Other targets                   as at 850 MHz: M1 to M7, SLVT at most 32% of cells, spares at 2%
+                                of cell area within 25 um, the unit-stride throughput goal
+=============================== ==================================================================
+
+The port budgets keep their share of the period (x 1.052/1.176, rounded up to the picosecond). The
+crossing bound is one core period because a Gray-coded counter steps at most once a core cycle: a
+longer bound would let an ``hclk`` sample read a code that the counter never held.
+
+The grade changes the implementation, not the design:
+
+- Synthesis for 1.052 ns, which picks faster and SLVT cells in the long cones. Flops stay LVT.
+- The power grid is stronger from the first placement: M5 and M6 straps at half the pitch
+  (2.7 um), M7 straps of 0.816 um and an M8 and M9 mesh of 2.0 um, with the M9 straps at the
+  pitch and offsets of the 850 MHz grade, so that the chip's grid meets the abstract as before.
+  The floorplan note gives the table.
+- Everything else stays: the floorplan, the pin plan, the macro places, the clock tree's plan, the
+  scan chains, the spare groups, the flow's stages and repair margins.
+
+The grade builds in ``build/vlu_950/`` (``make grade-950``), with its constraints in
+``constraints/vlu_950_*.sdc``, its settings in ``flow/vlu_950/settings.tcl`` and its sign-off
+configuration in ``signoff/vlu_950.toml``. ``make views-950`` writes its hand-off set into
+``build/views/vlu_950/``.
