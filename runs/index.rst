@@ -23,7 +23,13 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``9a4c680`` respin s/o    64,499           +63.9    0        +6.5 0        0   11,049+5,623  12-both-steppings
 ``7c7f514`` release       64,462           +63.9    0        +6.5 0        0   11,049+5,623  13-release
 ``7c7f514`` respin rel.   64,499           +63.9    0        +6.5 0        0   11,049+5,623  13-release
+``7fe7b2f`` 950 placed    64,462 (850 MHz) -94.1    -7,890   -9.6 n/a      n/a n/a           14-grade-first-run
+``7fe7b2f`` 950 routed    64,833           +39.9    0        +7.9 0        0   n/a           15-grade-closure
+``7fe7b2f`` 950 routed    64,833           +45.9    0        +8.9 0        0   n/a           15-grade-closure
+``8470fa2`` 950 routed    64,833           +42.0    0        +8.4 0        0   n/a           15-grade-closure
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
-taps, ties and macros.
+taps, ties and macros. The 950 MHz grade's rows give the flow's own figures; its first routed run
+was made with the grade's settings file holding the memories' power alone, before the grid went in
+with ``7fe7b2f``.
