@@ -340,7 +340,7 @@ the plan and the draft limits.
        SLVT leakage, and the SRAMs at 2 mW ignore the faster clock.
      - serious
      - Each SRAM is taken at 2.24 mW in the grade's limits and in the flow's estimate. The grid is
-       strengthened from the first placement (M5 and M6 at half the pitch, M7 half as wide again,
+       strengthened from the first placement (M5 and M6 at half the pitch, M7 0.64 um wide,
        M8 and M9 2.0 um wide), with the M9 straps at the same pitch and offsets.
      - the static drop at placement (``runs/14``, ``runs/15``) and sign-off ``ir`` in the grade's
        whole run

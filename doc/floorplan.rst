@@ -413,7 +413,8 @@ Layer       Width um  Pitch um  Change from 850 MHz
 =========== ========= ========= ==================================================================
 M5          0.12      2.7       Half the pitch
 M6          0.288     2.7       Half the pitch: two or three straps of each net over every memory
-M7          0.816     10.8      Half as wide again, centred under the M9 straps as before
+M7          0.64      10.8      The widest that rule M7.W.2 allows (0.544 before), centred under
+                                the M9 straps as before
 M8          2.0       10.8      The widest that the kit allows (1.6 before)
 M9          2.0       10.8      The same pitch and offset (4.0 um), so that the chip's grid meets
                                 the abstract where it met the 850 MHz one

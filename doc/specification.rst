@@ -557,7 +557,7 @@ The grade changes the implementation, not the design:
 
 - Synthesis for 1.052 ns, which picks faster and SLVT cells in the long cones. Flops stay LVT.
 - The power grid is stronger from the first placement: M5 and M6 straps at half the pitch
-  (2.7 um), M7 straps of 0.816 um and an M8 and M9 mesh of 2.0 um, with the M9 straps at the
+  (2.7 um), M7 straps of 0.64 um and an M8 and M9 mesh of 2.0 um, with the M9 straps at the
   pitch and offsets of the 850 MHz grade, so that the chip's grid meets the abstract as before.
   The floorplan note gives the table.
 - Everything else stays: the floorplan, the pin plan, the macro places, the clock tree's plan, the

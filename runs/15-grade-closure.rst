@@ -17,6 +17,7 @@ Run   Change                                    Placed    After tree   Global ro
 1     Synthesis for 1.052 ns; 850 MHz grid       +32.3 ps +30.0, +9.8  +28.8, +10.0 +39.9, +7.9  1.19%, 1.71%
 2     Run 1 and the grade's grid                -105.5 ps +38.1, +9.9  +31.3, +10.0 +45.9, +8.9  0.93%, 0.72%
 3     Run 2 and the 850 MHz pins, copied        +29.4 ps  +28.6, +10.0 +30.7, +10.0 +42.0, +8.4  0.55%, 0.70%
+4     Run 3 with the M7 straps at 0.64 um       -3.2 ps   +27.7, +9.8  +16.3, +10.1 +24.5, +8.7  0.67%, 0.73%
 ===== ========================================= ========= ============ ============ ============ ===========
 
 The drop at placement is the flow's estimate on VDD and VSS, with each memory at 2.24 mW and inputs
@@ -59,7 +60,7 @@ Run 3: the 850 MHz pins
 The grade's floorplan now copies every pin's layer, shape and place from the 850 MHz floorplan's
 DEF (``pins_from_def``), and ``make check-abstract-950`` holds the two abstracts equal at every
 signal pin. The placement of run 3 no longer built the chain: +29.4 ps placed, +42.0 ps and +8.4 ps
-routed, 0.55% and 0.70% of drop at placement. This is the grade's layout.
+routed, 0.55% and 0.70% of drop at placement.
 
 The project's checks on run 3 (``make grade-950-checks``):
 
@@ -79,6 +80,21 @@ Proofs                                        synthesized, placed and routed net
 Abstract against 850 MHz                      0 of 1,768 signal pins differ; VDD and VSS straps on M8 and
                                               M9 2.0 um wide (1.6 before); one pin moved fails
 ============================================= ============================================================
+
+The whole sign-off run of run 3 passed every check that it reached but one: ``drc`` found 26
+markers of rule M7.W.2 in the 69 windows that it drew, the widest horizontal extent of an M7 shape
+being 640 nm. Every one lay on a 0.816 um M7 strap of the grade's grid; the router's own checks
+pass such straps, since the technology LEF sets no widest width on M7.
+
+Run 4: M7 straps within the rule
+--------------------------------
+
+The M7 straps are now 0.64 um wide, the widest that the rule allows, centred where the 850 MHz
+ones stood (offset 4.48 um). The drop at placement rose a little, to 0.67% and 0.73%. Setup fell to
++24.5 ps after routing; the worst paths are now the commit unit's fault record
+(``u_commit.oldest_tag`` to ``fault_tag`` and ``fault_element``), then the splitter's base to the
+AGUs' addresses at +28.0 ps. This is the grade's layout; its checks and its sign-off are in the
+release record.
 
 No ECO stage was needed: the routed database met every target that the flow's reports and the
 sign-off command judge, so there was no last violation to fix. The stage stays unwritten for the

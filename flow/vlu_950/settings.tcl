@@ -13,13 +13,14 @@ set macro_power 0.00224
 # The 850 MHz grid has no margin at the grade's power (design review V2): its drop was worst at the
 # small memories in the centre, each under one M6 strap a net, and scales with the clock to about
 # 2.9% before the SLVT leakage and the memories' 2.24 mW. The M5 and M6 straps therefore stand at
-# half the pitch, with two or three M6 straps of each net over every memory. The M7 straps are half
-# as wide again and the M8 and M9 mesh 2.0 um wide, the widest that the kit allows on them, for more
-# cuts at every crossing; the M7 straps keep their centres under the M9 straps. The M9 straps keep
+# half the pitch, with two or three M6 straps of each net over every memory. The M7 straps are
+# 0.64 um wide, the widest that the kit's rules allow on M7 (M7.W.2), and the M8 and M9 mesh 2.0 um,
+# the widest that the kit allows on them, for more cuts at every crossing; the M7 straps keep their
+# centres under the M9 straps. The M9 straps keep
 # their pitch and offset, so that the chip's grid meets the abstract where it met the 850 MHz one.
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
-set m7_strap {width 0.816 pitch 10.8 offset 4.392}
+set m7_strap {width 0.64 pitch 10.8 offset 4.48}
 set mesh_strap {width 2.0 pitch 10.8 offset 4.0}
 
 # UTILIZATION
