@@ -17,6 +17,24 @@ vlu,synth_cells,64462
 vlu,timed_endpoints,66024
 vlu,unit_stride_elements_per_lane_cycle,0.951538
 vlu,wire_length_um,583049
+vlu_950,bench_lanes,8
+vlu_950,bench_page_bursts_per_cycle,1
+vlu_950,bench_unit_stride_elements_per_cycle,7.6123
+vlu_950,cell_area_um2,11111.1
+vlu_950,core_area_um2,31158.5
+vlu_950,die_area_um2,32733.8
+vlu_950,excepted_endpoints,50216
+vlu_950,exceptions,21
+vlu_950,hold_slack_ns,0.008525
+vlu_950,max_delays_ns,13.552
+vlu_950,page_bursts_per_cycle,1
+vlu_950,period_ns,1.052
+vlu_950,power_mw,120.182
+vlu_950,setup_slack_ns,0.042062
+vlu_950,synth_cells,64833
+vlu_950,timed_endpoints,66026
+vlu_950,unit_stride_elements_per_lane_cycle,0.951538
+vlu_950,wire_length_um,600983
 vlu_respin,bench_lanes,8
 vlu_respin,bench_page_bursts_per_cycle,1
 vlu_respin,bench_unit_stride_elements_per_cycle,7.6123
