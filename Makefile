@@ -721,11 +721,13 @@ grade-950-first-run: build/layout/3_place.odb
 	python3 scripts/path_classes.py $(G950)/first_run/hold_summary.rpt --title hold --limit 10
 
 # SIGN-OFF OF ALL CONFIGURATIONS
-# The base, the respin and the 950 MHz grade run side by side, each on SIGNOFF_JOBS cores, and any
-# failure fails the target. SIGNOFF_CONFIGS names fewer of them, such as SIGNOFF_CONFIGS=vlu_950 for
-# the grade alone. A recording run takes them one after the other, because each writes
-# runs/signoff.csv.
+# The base, the respin and the 950 MHz grade run side by side, SIGNOFF_PARALLEL at a time and each on
+# SIGNOFF_JOBS cores, and any failure fails the target. Three at a time took more than the 48 GB of
+# the release machine, which killed one of them, so two run at a time by default. SIGNOFF_CONFIGS
+# names fewer of them, such as SIGNOFF_CONFIGS=vlu_950 for the grade alone. A recording run takes
+# them one after the other, because each writes runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-final checks check-scan-final check-clock \
   check-clock-bad equiv-final-bad respin respin-bad respin-checks check-base-layers check-base-layers-bad
@@ -739,10 +741,13 @@ signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS)
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  done; \
 	else \
+	  running=0; \
 	  for config in $(SIGNOFF_CONFIGS); do \
+	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$config.out 2>&1 & \
+	    running=$$((running + 1)); \
 	  done; \
-	  for config in $(SIGNOFF_CONFIGS); do wait -n || status=1; done; \
+	  while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	  for config in $(SIGNOFF_CONFIGS); do cat build/signoff/$$config.out; done; \
 	fi; \
 	exit $$status
