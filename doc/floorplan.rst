@@ -422,15 +422,17 @@ M5 (macro)  0.12      1.08      Unchanged
 =========== ========= ========= ==================================================================
 
 The flow's estimate at placement, with inputs toggling at 0.2 a cycle and each memory at 2.24 mW,
-fell from 1.19% on VDD and 1.71% on VSS (the grade's netlist on the 850 MHz grid) to 0.93% and
-0.72%. The denser M5 and M6 straps took routing resources: after global routing the M6 usage rose
-from 33.7% to 35.0% of what was left, with the same overflow-free result (``runs/15``).
+fell from 1.19% on VDD and 1.71% on VSS (the grade's netlist on the 850 MHz grid) to 0.67% and
+0.73% on the grade's layout, and the sign-off's drop on the workload is 1.72% (10.8 mV) against the
+850 MHz grade's 2.61% (``runs/15``, ``runs/16``). An M7 strap may be at most 0.64 um wide by rule
+M7.W.2, which the technology LEF does not state; a first try at 0.816 um failed the sign-off's DRC.
+The denser M5 and M6 straps took routing resources, with no overflow after global routing.
 
 **Memories' power.** Each memory is taken at 2.24 mW in the estimate, as in the grade's limits.
 
 **Utilization bars.** In the fixed outline the floorplan check holds the grade to at most 56%
 placed and at most 60% final (design review V4), in place of the 850 MHz target. The grade placed
-at 52.2% and ends at 55.1% with the tree, the hold buffers and the repairs.
+at 52.1% and ends at 54.8% with the tree, the hold buffers and the repairs.
 
 The grade runs the same stages with ``VLU_NETLIST``, ``VLU_SDC``, ``VLU_LAYOUT_DIR`` and
 ``VLU_GRADE_SETTINGS`` set by ``make grade-950``; its databases and reports are in

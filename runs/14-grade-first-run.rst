@@ -1,5 +1,5 @@
 Speed grade vlu_950: first run record
-====================================
+=====================================
 
 The first record of the 950 MHz grade (Specification, Faster speed grade) times the placed database
 of the 850 MHz grade under the grade's constraints, before anything is changed, so that it shows

@@ -27,9 +27,15 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``7fe7b2f`` 950 routed    64,833           +39.9    0        +7.9 0        0   n/a           15-grade-closure
 ``7fe7b2f`` 950 routed    64,833           +45.9    0        +8.9 0        0   n/a           15-grade-closure
 ``8470fa2`` 950 routed    64,833           +42.0    0        +8.4 0        0   n/a           15-grade-closure
+``32841cf`` 950 routed    64,833           +24.5    0        +8.7 0        0   n/a           15-grade-closure
+``32841cf`` 950 record    64,833           +42.1    0        +8.5 0        0   11,111+5,623  16-release-1.1
+``32841cf`` release 1.1   64,462           +63.9    0        +6.5 0        0   11,049+5,623  16-release-1.1
+``32841cf`` respin rel.   64,499           +63.9    0        +6.5 0        0   11,049+5,623  16-release-1.1
+``32841cf`` 950 release   64,833           +42.1    0        +8.5 0        0   11,111+5,623  16-release-1.1
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
-taps, ties and macros. The 950 MHz grade's rows give the flow's own figures; its first routed run
+taps, ties and macros. The 950 MHz grade's closure rows give the flow's own figures, its record and
+release rows the sign-off's; its first routed run
 was made with the grade's settings file holding the memories' power alone, before the grid went in
 with ``7fe7b2f``.
