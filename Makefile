@@ -720,6 +720,198 @@ grade-950-first-run: build/layout/3_place.odb
 	python3 scripts/path_classes.py $(G950)/first_run/setup_summary.rpt --title setup --limit 30
 	python3 scripts/path_classes.py $(G950)/first_run/hold_summary.rpt --title hold --limit 10
 
+# COMPACT DERIVATIVE VLU_COMPACT
+# Stepping B at 850 MHz in a slot a quarter smaller: the committed RTL with eco/respin.patch applied to
+# a copy, synthesized afresh with the 850 MHz constraints, laid out in its own outline by the same
+# stage scripts with its own settings file, and built in its own folder. Its west and east pins keep
+# the order of the 850 MHz floorplan.
+.PHONY: compact compact-place compact-synth compact-equiv compact-checks compact-gate views-compact \
+  signoff-early-compact pictures-compact
+GCMP := build/vlu_compact
+GCMP_SDC := constraints/vlu_func.sdc
+GCMP_SETTINGS := flow/vlu_compact/settings.tcl
+GCMP_RTL_FILES := $(RTL_FILES:rtl/%=$(GCMP)/rtl/%)
+GCMP_REFERENCE := $(GCMP)/equiv/reference/$(TOP).v
+GCMP_ENV := VLU_NETLIST=$(GCMP)/synth/$(TOP).v VLU_SDC=$(GCMP_SDC) VLU_LAYOUT_DIR=$(GCMP)/layout \
+  VLU_GRADE_SETTINGS=$(GCMP_SETTINGS)
+GCMP_LAYOUT_INPUTS = $(LAYOUT_INPUTS) $(GCMP_SETTINGS) build/layout/1_floorplan.def
+
+compact: $(GCMP)/layout/6_final.def $(GCMP)/layout/6_final.gds
+compact-place: $(GCMP)/layout/3_place.def $(GCMP)/layout/3_place.v
+compact-synth: $(GCMP)/synth/$(TOP).v
+
+$(GCMP)/rtl/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) eco/respin.patch,)
+
+$(GCMP)/rtl/patched: $(GCMP)/rtl/inputs.sha256
+	rm -f $(GCMP)/rtl/*.sv
+	cp $(RTL_FILES) $(GCMP)/rtl/
+	patch -p2 -d $(GCMP)/rtl --no-backup-if-mismatch --quiet < eco/respin.patch
+	touch $@
+
+$(GCMP)/synth/inputs.sha256: $(GCMP)/rtl/patched FORCE
+	$(call stamp,$(GCMP_RTL_FILES) $(GCMP_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(GCMP)/synth/$(TOP).v: $(GCMP)/synth/inputs.sha256
+	rm -rf $(GCMP)/synth/stages
+	$(call run_logged,VLU_SDC=$(GCMP_SDC) $(call SYNTH,$(TOP),$(GCMP)/synth,$(GCMP_RTL_FILES)),$(GCMP)/synth/synth.log)
+	cat $(GCMP)/synth/summary.txt
+
+$(eval $(call layout_stages,$(GCMP)/layout,$(GCMP)/synth/$(TOP).v,$$(GCMP_LAYOUT_INPUTS),$$(GCMP_ENV)))
+
+# The derivative's west and east pin order is read from the 850 MHz floorplan.
+$(GCMP)/layout/floorplan.sha256: build/layout/1_floorplan.def
+
+$(GCMP)/layout/3_place.def $(GCMP)/layout/3_place.v: $(GCMP)/layout/3_place.odb
+$(GCMP)/layout/6_final.def $(GCMP)/layout/6_final.gds $(GCMP)/layout/6_final.v: $(GCMP)/layout/6_final.odb
+
+# GATE RUN
+# The placed derivative routed globally with the routing stage's layers, adjustment and pin-edge
+# blockages, before the clock tree: per-layer usage, overflow and a congestion map, with the placed
+# timing and drop from the placement log (design review C2).
+compact-gate: $(GCMP)/gate/congestion.png
+
+$(GCMP)/gate/congestion.png: $(GCMP)/layout/3_place.odb scripts/gate_route.tcl scripts/congestion_map.py
+	mkdir -p $(GCMP)/gate
+	$(call run_logged,VLU_GATE_LAYOUT=$< VLU_GATE_DIR=$(GCMP)/gate $(GCMP_ENV) $(call PNR,scripts/gate_route.tcl),\
+	  $(GCMP)/gate/route.log)
+	python3 scripts/congestion_map.py $(GCMP)/gate/grid.txt $@ --summary $(GCMP)/gate/usage.txt
+	grep -A12 'Final congestion report' $(GCMP)/gate/route.log
+
+# The proofs hold the derivative's synthesized, placed and routed netlists to the patched RTL.
+$(GCMP)/equiv/reference/inputs.sha256: $(GCMP)/rtl/patched FORCE
+	$(call stamp,$(GCMP_RTL_FILES) $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(GCMP_REFERENCE): $(GCMP)/equiv/reference/inputs.sha256
+	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(GCMP_RTL_FILES)),$(@D)/reference.log)
+
+# $(call compact_proof,NAME,NETLIST)
+define compact_proof
+$(GCMP)/equiv/$(1)/inputs.sha256: $(2) $(GCMP_REFERENCE) FORCE
+	$$(call stamp,$(2) $(GCMP_REFERENCE) tools/equiv_job.tcl,$$(EQUIV_VERSION))
+
+$(GCMP)/equiv/$(1)/passed: $(GCMP)/equiv/$(1)/inputs.sha256
+	$$(call EQUIV,$$(@D),$(GCMP_REFERENCE),$(2),$(GCMP)/synth/stages) || \
+	  { tail -n 5 $$(@D)/equiv.out; exit 1; }
+	tail -n 1 $$(@D)/equiv.out
+	touch $$@
+endef
+
+$(eval $(call compact_proof,synth,$(GCMP)/synth/$(TOP).v))
+$(eval $(call compact_proof,place,$(GCMP)/layout/3_place.v))
+$(eval $(call compact_proof,final,$(GCMP)/layout/6_final.v))
+
+compact-equiv: $(GCMP)/equiv/synth/passed $(GCMP)/equiv/place/passed $(GCMP)/equiv/final/passed
+
+# The derivative's hand-off set goes to build/views/vlu_compact, timed with the 850 MHz constraints.
+views-compact: $(VIEWS_FILES:%=build/views/vlu_compact/%)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+
+$(eval $(call handoff_views,vlu_compact,$(GCMP)/layout,$(GCMP_ENV),$(GCMP_SETTINGS)))
+
+# DERIVATIVE CHECKS
+# The project's own checks run on the derivative's placed and final databases as on the 850 MHz
+# block's, with its settings, and each fails on its bad input. The floorplan check holds the
+# derivative's slot, its aspect and its utilization bars, placed at most 72% and final at most 76%.
+.PHONY: check-floorplan-compact check-floorplan-compact-final check-floorplan-compact-bad check-clock-compact \
+  check-clock-compact-bad check-cells-compact check-scan-compact check-scan-compact-final check-scan-compact-bad \
+  check-known-compact check-known-compact-bad equiv-compact-final-bad
+GCMP_PNR = $(GCMP_ENV) $(call PNR,$(1))
+GCMP_FIGURES := $(GCMP)/layout/reports/floorplan_placed.txt
+GCMP_SCAN_REPORT := $(GCMP)/layout/reports/scan_chains.rpt
+
+check-floorplan-compact: $(GCMP)/layout/3_place.odb
+	$(call run_logged,VLU_CHECK_WRITE=$(GCMP_FIGURES) $(call GCMP_PNR,scripts/check_floorplan.tcl),\
+	  $(GCMP)/layout/check_floorplan.log)
+	grep -v '^\[' $(GCMP)/layout/check_floorplan.log | tail -n 11
+
+check-floorplan-compact-final: $(GCMP)/layout/6_final.odb check-floorplan-compact
+	$(call run_logged,VLU_CHECK_LAYOUT=$< VLU_CHECK_STAGE=final VLU_CHECK_FIGURES=$(GCMP_FIGURES) \
+	  VLU_CHECK_WRITE=$(GCMP)/layout/reports/floorplan_final.txt $(call GCMP_PNR,scripts/check_floorplan.tcl),\
+	  $(GCMP)/layout/check_floorplan_final.log)
+	grep -v '^\[' $(GCMP)/layout/check_floorplan_final.log | tail -n 11
+
+# The 850 MHz block's six damages, a placed database over its bar, a die one site wider than the slot,
+# and two west pins that trade places.
+check-floorplan-compact-bad: $(GCMP)/layout/3_place.odb
+	mkdir -p $(GCMP)/layout/bad
+	$(call run_logged,$(call GCMP_PNR,tests/cases/floorplan_bad/damage.tcl),$(GCMP)/layout/bad/damage.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(GCMP)/layout/bad/3_place.odb $(call GCMP_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/floorplan_bad,$(GCMP)/layout/bad/check.log)
+	$(call run_logged,$(call GCMP_PNR,tests/cases/utilization_bad/damage.tcl),$(GCMP)/layout/bad/damage_area.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(GCMP)/layout/bad/3_place_area.odb $(call GCMP_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/utilization_bad,$(GCMP)/layout/bad/check_area.log)
+	$(call run_logged,$(call GCMP_PNR,tests/cases/slot_bad/damage.tcl),$(GCMP)/layout/bad/damage_slot.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(GCMP)/layout/bad/3_place_slot.odb $(call GCMP_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/slot_bad,$(GCMP)/layout/bad/check_slot.log)
+	$(call run_logged,$(call GCMP_PNR,tests/cases/pin_order_bad/damage.tcl),$(GCMP)/layout/bad/damage_order.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(GCMP)/layout/bad/3_place_order.odb $(call GCMP_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/pin_order_bad,$(GCMP)/layout/bad/check_order.log)
+
+check-clock-compact: $(GCMP)/layout/6_final.odb
+	$(call run_logged,VLU_CLOCK_LAYOUT=$< $(call GCMP_PNR,scripts/clock_tree.tcl),$(GCMP)/layout/clock_tree.log)
+	tail -n 1 $(GCMP)/layout/clock_tree.log
+
+check-clock-compact-bad: $(GCMP)/layout/4_cts.odb
+	mkdir -p $(GCMP)/layout/bad
+	$(call run_logged,$(call GCMP_PNR,tests/cases/clock_tree_bad/damage.tcl),$(GCMP)/layout/bad/clock_damage.log)
+	@$(call expect_failure,VLU_CLOCK_LAYOUT=$(GCMP)/layout/bad/4_cts.odb $(call GCMP_PNR,scripts/clock_tree.tcl),\
+	  tests/cases/clock_tree_bad,$(GCMP)/layout/bad/clock_tree.log)
+
+check-cells-compact: $(GCMP)/layout/6_final.v
+	@python3 scripts/cell_mix.py $< --lib $(SLOW_LIBS) --lef $(KIT_LEFS)
+
+check-scan-compact: $(GCMP)/layout/3_place.v
+	@$(call scan_shift,$<,$(GCMP)/checks/scan,$(GCMP_SCAN_REPORT))
+
+check-scan-compact-final: $(GCMP)/layout/6_final.v
+	@$(call scan_shift,$<,$(GCMP)/checks/scan_final,$(GCMP_SCAN_REPORT))
+
+check-scan-compact-bad: $(GCMP)/layout/3_place.v
+	mkdir -p $(GCMP)/checks/scan_bad
+	python3 tests/cases/scan_chain_bad/damage.py $< $(GCMP)/checks/scan_bad/vlu.v
+	@$(call expect_failure,$(call scan_shift,$(GCMP)/checks/scan_bad/vlu.v,$(GCMP)/checks/scan_bad,$(GCMP_SCAN_REPORT)),\
+	  tests/cases/scan_chain_bad,$(GCMP)/checks/scan_bad/check.log)
+
+check-known-compact: $(GCMP)/rtl/patched
+	@$(call known_outputs,$(GCMP)/checks/known,$(GCMP_RTL_FILES))
+
+GCMP_KNOWN_BAD_FILES = $(foreach file,$(GCMP_RTL_FILES),\
+  $(firstword $(wildcard tests/cases/known_outputs_bad/$(notdir $(file))) $(file)))
+
+check-known-compact-bad: $(GCMP)/rtl/patched
+	mkdir -p $(GCMP)/checks/known_bad
+	@$(call expect_failure,$(call known_outputs,$(GCMP)/checks/known_bad,$(GCMP_KNOWN_BAD_FILES)),\
+	  tests/cases/known_outputs_bad,$(GCMP)/checks/known_bad/check.log)
+
+# The proof must fail on the derivative's routed netlist with one AND turned into a NAND.
+equiv-compact-final-bad: $(GCMP)/layout/6_final.v $(GCMP_REFERENCE)
+	mkdir -p $(GCMP)/equiv/final_bad
+	rm -f $(GCMP)/equiv/final_bad/equiv.out
+	python3 tests/cases/equiv_final_bad/damage.py $< $(GCMP)/equiv/final_bad/$(TOP).v
+	status=0; $(call EQUIV,$(GCMP)/equiv/final_bad,$(GCMP_REFERENCE),$(GCMP)/equiv/final_bad/$(TOP).v,\
+	  $(GCMP)/synth/stages) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q -F "$(EQUIV_REFUTED)" $(GCMP)/equiv/final_bad/equiv.out; \
+	then tail -n 5 $(GCMP)/equiv/final_bad/equiv.out; echo "the proof did not fail the damaged routed netlist"; exit 1; fi
+	grep -F "$(EQUIV_REFUTED)" $(GCMP)/equiv/final_bad/equiv.out | tail -n 1
+	echo "the proof fails the derivative's damaged routed netlist as expected"
+
+GCMP_CHECKS := check-floorplan-compact check-floorplan-compact-final check-floorplan-compact-bad check-clock-compact \
+  check-clock-compact-bad check-cells-compact check-cells-bad check-scan-compact check-scan-compact-final \
+  check-scan-compact-bad check-known-compact check-known-compact-bad compact-equiv equiv-compact-final-bad
+
+compact-checks: $(GCMP_CHECKS)
+
+signoff-early-compact: $(GCMP)/layout/3_place.def
+	signoff run signoff/vlu_compact.toml --early $< -j $(THREADS) --out build/signoff/early_compact
+
+# The routed derivative, drawn as the base is.
+pictures-compact: $(GCMP)/layout/6_final.def
+	mkdir -p build/pictures
+	VLU_PICTURE_DEF=$< VLU_PICTURE=build/pictures/vlu_compact_routed.png $(PICTURE) \
+	  > build/pictures/vlu_compact_routed.log 2>&1 || { tail -n 5 build/pictures/vlu_compact_routed.log; exit 1; }
+	ls build/pictures/vlu_compact_routed.png
+
 # SIGN-OFF OF ALL CONFIGURATIONS
 # The base, the respin and the 950 MHz grade run side by side, SIGNOFF_PARALLEL at a time and each on
 # SIGNOFF_JOBS cores, and any failure fails the target. Three at a time took more than the 48 GB of
@@ -753,6 +945,7 @@ signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS)
 	exit $$status
 
 clean:
-	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin build/views build/vlu_950
+	rm -rf build/synth build/equiv build/layout build/bench build/signoff build/checks build/respin build/views build/vlu_950 \
+	  build/vlu_compact
 
 FORCE:

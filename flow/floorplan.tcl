@@ -84,10 +84,10 @@ set centre_y [expr {$core_bottom + $core_height / 2}]
 set index_buffers [macros_of *u_index_buffer*]
 lassign [macro_size [lindex $index_buffers 0]] width height
 set x [snap [expr {$core_left + $west_channel}] $macro_x_grid]
-set y [snap [expr {$centre_y - $height - $west_channel / 2}] $macro_y_grid]
+set y [snap [expr {$centre_y - $height - $index_gap / 2}] $macro_y_grid]
 foreach name $index_buffers {
   dict set macro_place $name [list $x $y]
-  set y [snap [expr {$y + $height + $west_channel}] $macro_y_grid]
+  set y [snap [expr {$y + $height + $index_gap}] $macro_y_grid]
 }
 
 # Line banks to the east, two columns of four facing west
@@ -211,25 +211,137 @@ proc copy_pins_from_def {path} {
   puts "[dict size $copied] pins copied from $path"
 }
 
+# A derivative in another outline keeps the order of the pins along its west and east edges: each pin
+# of the reference layout's DEF on those edges keeps its layer and shape, and its place along the edge
+# is scaled from the reference core to this one and moved up to the next free track, so that no pin
+# passes another and pins on one layer keep the reference's least spacing on that edge.
+proc scale_pins_from_def {path edges} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set source [open $path]
+  set text [read $source]
+  close $source
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "$path: no DEF units, or units other than the database's"
+  }
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_w old_h]} {
+    error "$path: no die area from the origin"
+  }
+  set margin [ord::microns_to_dbu $::core_margin]
+  set die [$block getDieArea]
+  set new_w [$die xMax]
+  set new_h [$die yMax]
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < $start} {
+    error "$path: no PINS section"
+  }
+  set on_edge {}
+  foreach entry [lrange [split [string range $text $start $end] ";"] 1 end-1] {
+    if {![regexp {^\s*-\s+(\S+)\s.*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> name layer x0 y0 x1 y1 status x y]} {
+      error "$path: unread pin entry: [string trim $entry]"
+    }
+    set edge [expr {$x <= $x1 ? "left" : ($x >= $old_w - $x1 ? "right" : "other")}]
+    if {$edge in $edges} {
+      dict lappend on_edge $edge [list $y $name $layer $x0 $y0 $x1 $y1 $x]
+    }
+  }
+  set placed 0
+  foreach edge $edges {
+    if {![dict exists $on_edge $edge]} {
+      error "$path: no pins on the $edge edge"
+    }
+    set pins [lsort -integer -index 0 [dict get $on_edge $edge]]
+    # The reference's least distance between two pins of one layer on this edge
+    set least {}
+    set last {}
+    foreach pin $pins {
+      lassign $pin y name layer
+      if {[dict exists $last $layer]} {
+        set gap [expr {$y - [dict get $last $layer]}]
+        if {![dict exists $least $layer] || $gap < [dict get $least $layer]} {
+          dict set least $layer $gap
+        }
+      }
+      dict set last $layer $y
+    }
+    set last {}
+    set previous -1
+    set top [expr {$new_h - $margin}]
+    foreach pin $pins {
+      lassign $pin y name layer x0 y0 x1 y1 x
+      set grid [[$block findTrackGrid [$tech findLayer $layer]] getGridY]
+      set target [expr {$margin + double($y - $margin) * ($new_h - 2 * $margin) / ($old_h - 2 * $margin)}]
+      set floor [expr {max($target, $previous + 1)}]
+      if {[dict exists $last $layer]} {
+        set floor [expr {max($floor, [dict get $last $layer] + [dict get $least $layer])}]
+      }
+      set new_y ""
+      foreach track $grid {
+        if {$track >= $floor} {
+          set new_y $track
+          break
+        }
+      }
+      if {$new_y eq "" || $new_y + $y1 > $top} {
+        error "pin $name does not fit on the $edge edge in the reference's order"
+      }
+      set new_x [expr {$edge eq "left" ? $x : $x - $old_w + $new_w}]
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "$path: pin $name is no port of this design"
+      }
+      foreach old [$port getBPins] {
+        odb::dbBPin_destroy $old
+      }
+      set bpin [odb::dbBPin_create $port]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$new_x + $x0}] [expr {$new_y + $y0}] \
+        [expr {$new_x + $x1}] [expr {$new_y + $y1}]
+      $bpin setPlacementStatus FIRM
+      dict set last $layer $new_y
+      set previous $new_y
+      incr placed
+    }
+  }
+  puts "$placed pins placed in the order of $path on the edges: $edges"
+}
+
 if {$pins_from_def ne ""} {
   copy_pins_from_def $pins_from_def
 } else {
-  foreach {pattern region} $pin_regions {
-    set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
+  if {$pin_order_from_def ne ""} {
+    # West and east pins in the reference's order; the other edges' pins by their regions
+    scale_pins_from_def $pin_order_from_def {left right}
+    foreach {pattern region} $pin_regions {
+      if {[lindex [split $region :] 0] ni {left right}} {
+        set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
+      }
+    }
+  } else {
+    foreach {pattern region} $pin_regions {
+      set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
+    }
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:0-$corner_reach
   }
-  set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:0-$corner_reach
   set_io_pin_constraint -pin_names [get_ports {hclk hresetn}] -region bottom:0-$corner_reach
 
   # Scan pins go in pairs along the south edge, the fabric chain westmost, so that each chain can
-  # start and end in its own stretch of the core.
+  # start and end in its own stretch of the core. Unless a pitch is set, the pairs share the edge
+  # east of the corner pins' reach; with a pitch set, they stand centred on the edge.
   set pair_order [list $scan_fabric_chain]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$chain != $scan_fabric_chain} {
       lappend pair_order $chain
     }
   }
-  set pairs_left [expr {$core_left + 2 * $corner_reach}]
-  set pair_pitch [expr {($core_right - $pairs_left) / $scan_chains}]
+  if {$scan_pair_pitch eq ""} {
+    set pairs_left [expr {$core_left + 2 * $corner_reach}]
+    set pair_pitch [expr {($core_right - $pairs_left) / $scan_chains}]
+  } else {
+    set pair_pitch $scan_pair_pitch
+    set pairs_left [expr {($die_right - $scan_chains * $pair_pitch) / 2}]
+  }
   set x [expr {$pairs_left + $pair_pitch / 4}]
   foreach chain $pair_order {
     place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary

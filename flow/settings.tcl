@@ -119,6 +119,7 @@ set macro_halo 1.08           ;# rows cut around every macro
 set macro_x_grid 0.432        ;# sites and M5 tracks
 set macro_y_grid 2.16         ;# rows and M4 tracks
 set west_channel 10.0         ;# pin edge to index buffers
+set index_gap $west_channel   ;# between the index buffers, for the address generators' wires
 set east_channel 10.0         ;# pin edge to line banks
 set south_channel 12.0        ;# pin edge to fault queues
 set bank_gap 7.0              ;# between the bank columns, the east one's hold strip
@@ -159,6 +160,8 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 set pins_from_def {}          ;# a DEF whose pins a grade takes as they are
+set pin_order_from_def {}     ;# a DEF whose west and east pin order a derivative keeps
+set scan_pair_pitch {}        ;# um between scan pairs; empty shares the edge east of the corner pins
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25           ;# the kit allows 30 um along a well

@@ -73,6 +73,18 @@ verdict outline [expr {abs($core_w - $core_width) < 0.01 && abs($core_h - $core_
   [format "core %.3f x %.3f um, aspect %.3f (frozen %.3f x %.3f um, aspect 1.5 within 0.01)" \
     $core_w $core_h $aspect $core_width $core_height]
 
+# SLOT
+# A derivative that takes a slot in the chip floorplan must fit it in width, in height and in area.
+if {[info exists slot]} {
+  set die_w [microns [$die dx]]
+  set die_h [microns [$die dy]]
+  set die_area [expr {$die_w * $die_h}]
+  verdict slot [expr {$die_w <= [dict get $slot width] + 1e-6 && $die_h <= [dict get $slot height] + 1e-6
+                      && $die_area <= [dict get $slot area] + 1e-6}] \
+    [format "die %.3f x %.3f um, %.1f um2 (slot %.3f x %.3f um, at most %.1f um2)" $die_w $die_h $die_area \
+      [dict get $slot width] [dict get $slot height] [dict get $slot area]]
+}
+
 # UTILIZATION
 set area 0.0
 foreach inst [concat $cells $macros] {
@@ -275,8 +287,86 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name on $edge, not [expr {$want eq "" ? "any" : $want}]"
   }
 }
-verdict pins [expr {$misplaced eq ""}] \
-  "$checked signal pins, [llength $misplaced] on the wrong edge[examples $misplaced]"
+# A region with a range along its edge holds its pins within that range.
+proc along_edge {bterm edge} {
+  lassign [box_of $bterm] x0 y0 x1 y1
+  set along [expr {$edge in {left right} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+  microns $along
+}
+set outside_range {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $corner_pins} {
+    continue
+  }
+  foreach {pattern region} $pin_regions {
+    if {[string match $pattern $name] && [regexp {^(\w+):([0-9.]+)-([0-9.*]+)$} $region -> side low high]} {
+      set along [along_edge $bterm $side]
+      if {$along < $low || ($high ne "*" && $along > $high)} {
+        lappend outside_range "$name at [format %.2f $along] um, not in $region"
+      }
+    }
+  }
+}
+verdict pins [expr {$misplaced eq "" && $outside_range eq ""}] \
+  "$checked signal pins, [llength $misplaced] on the wrong edge[examples $misplaced],\
+   [llength $outside_range] outside their edge's range[examples $outside_range]"
+
+# PIN ORDER
+# A derivative keeps the reference floorplan's order of pins along its west and east edges.
+if {$pin_order_from_def ne ""} {
+  set source [open $pin_order_from_def]
+  set text [read $source]
+  close $source
+  set reference {}
+  set order_faults {}
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_w old_h]} {
+    lappend order_faults "no die area in $pin_order_from_def"
+    set old_w 0
+  }
+  foreach entry [lrange [split [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]] ";"] 1 end-1] {
+    if {![regexp {^\s*-\s+(\S+)\s.*\+ LAYER \S+ \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> name x0 x1 x y]} {
+      lappend order_faults "unread pin entry in $pin_order_from_def"
+      break
+    }
+    # A pin on the west edge touches the die's west side, one on the east edge its east side.
+    if {$x + $x0 <= 0} {
+      dict lappend reference left [list $y $name]
+    } elseif {$x + $x1 >= $old_w} {
+      dict lappend reference right [list $y $name]
+    }
+  }
+  set current {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set edge [edge_of $bterm]
+    if {$edge in {left right}} {
+      lassign [box_of $bterm] x0 y0 x1 y1
+      dict lappend current $edge [list [expr {($y0 + $y1) / 2}] [string map {\\ ""} [$bterm getName]]]
+    }
+  }
+  set compared 0
+  foreach edge {left right} {
+    set want [expr {[dict exists $reference $edge] ? [lmap pin [lsort -integer -index 0 [dict get $reference $edge]] {lindex $pin 1}] : {}}]
+    set have [expr {[dict exists $current $edge] ? [lmap pin [lsort -integer -index 0 [dict get $current $edge]] {lindex $pin 1}] : {}}]
+    if {$want eq ""} {
+      lappend order_faults "no $edge pins in $pin_order_from_def"
+    }
+    if {$want ne $have} {
+      set k 0
+      while {$k < [llength $want] && [lindex $want $k] eq [lindex $have $k]} {
+        incr k
+      }
+      lappend order_faults "$edge edge differs from place $k ([lindex $have $k], not [lindex $want $k])"
+    }
+    incr compared [llength $want]
+  }
+  verdict pin_order [expr {$order_faults eq ""}] \
+    "$compared west and east pins against the order of $pin_order_from_def, [llength $order_faults] faults[examples $order_faults]"
+}
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
