@@ -766,17 +766,26 @@ $(GCMP)/layout/3_place.def $(GCMP)/layout/3_place.v: $(GCMP)/layout/3_place.odb
 $(GCMP)/layout/6_final.def $(GCMP)/layout/6_final.gds $(GCMP)/layout/6_final.v: $(GCMP)/layout/6_final.odb
 
 # GATE RUN
-# The placed derivative routed globally with the routing stage's layers, adjustment and pin-edge
-# blockages, before the clock tree: per-layer usage, overflow and a congestion map, with the placed
-# timing and drop from the placement log (design review C2).
-compact-gate: $(GCMP)/gate/congestion.png
+# A placed database routed globally with the routing stage's layers, adjustment and pin-edge
+# blockages, before the clock tree: per-layer usage, overflow and a congestion map, with setup at SS
+# and hold at FF on the global routes (design review C2). The 850 MHz block's placed database is
+# routed the same way, for its per-layer usage beside the derivative's.
+.PHONY: gate-base
+# $(call gate_run,DIR,LAYOUT,ENVIRONMENT)
+define gate_run
+$(1)/congestion.png: $(2) scripts/gate_route.tcl scripts/congestion_map.py
+	mkdir -p $(1)
+	$$(call run_logged,VLU_GATE_LAYOUT=$(2) VLU_GATE_DIR=$(1) $(3) $$(call PNR,scripts/gate_route.tcl),$(1)/route.log)
+	python3 scripts/congestion_map.py $(1)/grid.txt $$@ --summary $(1)/usage.txt
+	grep -A12 'Final congestion report' $(1)/route.log
+	grep -A2 'gate setup\|gate hold' $(1)/route.log
+endef
 
-$(GCMP)/gate/congestion.png: $(GCMP)/layout/3_place.odb scripts/gate_route.tcl scripts/congestion_map.py
-	mkdir -p $(GCMP)/gate
-	$(call run_logged,VLU_GATE_LAYOUT=$< VLU_GATE_DIR=$(GCMP)/gate $(GCMP_ENV) $(call PNR,scripts/gate_route.tcl),\
-	  $(GCMP)/gate/route.log)
-	python3 scripts/congestion_map.py $(GCMP)/gate/grid.txt $@ --summary $(GCMP)/gate/usage.txt
-	grep -A12 'Final congestion report' $(GCMP)/gate/route.log
+compact-gate: $(GCMP)/gate/congestion.png
+gate-base: build/layout/gate/congestion.png
+
+$(eval $(call gate_run,$(GCMP)/gate,$(GCMP)/layout/3_place.odb,$(GCMP_ENV)))
+$(eval $(call gate_run,build/layout/gate,build/layout/3_place.odb,))
 
 # The proofs hold the derivative's synthesized, placed and routed netlists to the patched RTL.
 $(GCMP)/equiv/reference/inputs.sha256: $(GCMP)/rtl/patched FORCE

@@ -36,13 +36,24 @@ set pin_regions {
 
 # POWER GRID
 # The cells' current a square micron of rows rises by half (design review C1), and the worst drop of
-# the 850 MHz block sits at the small memories at the centre, under one M6 strap a net. The grid is
-# that of the 950 MHz grade, sized for both: M5 and M6 straps at half the pitch, M7 at 0.64 um and the
-# M8 and M9 mesh at 2.0 um, each the widest that the kit's rules allow on that layer.
+# the 850 MHz block sits at the small memories at the centre, whose current reaches M7 along the M6
+# straps over them. The M5 straps stand at half the 850 MHz pitch, the M6 straps at its pitch but
+# 0.544 um wide, which nearly doubles their conductance, and the M7 straps at half its pitch, so that
+# no memory is more than 2.7 um of M6 from an M7 strap; every other M7 strap stays under an M9 strap.
+# The M7 straps are 0.64 um and the M8 and M9 mesh 2.0 um, the widest that the kit's rules allow.
+# Dense M6 straps at 2.7 um, as in the 950 MHz grade, took 37% of the M6 tracks, and the east-west
+# wires over the line banks, which have only M6 there, overflowed 215 gcell edges (floorplan note,
+# Compact derivative).
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
-set m7_strap {width 0.64 pitch 10.8 offset 4.48}
+set m6_strap {width 0.544 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.64 pitch 5.4 offset 4.48}
 set mesh_strap {width 2.0 pitch 10.8 offset 4.0}
+
+# MACROS
+# The address generators' wires leave the index buffers through the channel between them, which is
+# 14 um here, against 10 um in the 850 MHz block: the 976 west pins stand on 186.3 um of edge instead
+# of 216.3 um, and the channel was the tightest place of the first gate run.
+set index_gap 14.0
 
 # CLOCK TREE
 # The trunk runs up the west channel to the channel between the index buffers, at mid-height.
