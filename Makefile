@@ -330,8 +330,13 @@ signoff-function:
 signoff-early: build/layout/3_place.def
 	signoff run signoff/vlu.toml --early $< -j $(THREADS)
 
-ci: signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks \
-  grade-950-place signoff-early-950 check-floorplan-950 check-floorplan-950-bad
+# CI runs these side by side (make -j CI_JOBS), each tool on THREADS threads.
+CI_JOBS ?= 3
+CI_TARGETS := signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks \
+  grade-950-place signoff-early-950 check-floorplan-950 check-floorplan-950-bad \
+  compact-place signoff-early-compact check-floorplan-compact check-floorplan-compact-bad
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
 
 # CLOCK TREE
 # Insertion delay and skew of clk over every sink, the memories' clock pins included, on the routed
@@ -832,13 +837,13 @@ GCMP_SCAN_REPORT := $(GCMP)/layout/reports/scan_chains.rpt
 check-floorplan-compact: $(GCMP)/layout/3_place.odb
 	$(call run_logged,VLU_CHECK_WRITE=$(GCMP_FIGURES) $(call GCMP_PNR,scripts/check_floorplan.tcl),\
 	  $(GCMP)/layout/check_floorplan.log)
-	grep -v '^\[' $(GCMP)/layout/check_floorplan.log | tail -n 11
+	grep -v '^\[' $(GCMP)/layout/check_floorplan.log | tail -n 12
 
 check-floorplan-compact-final: $(GCMP)/layout/6_final.odb check-floorplan-compact
 	$(call run_logged,VLU_CHECK_LAYOUT=$< VLU_CHECK_STAGE=final VLU_CHECK_FIGURES=$(GCMP_FIGURES) \
 	  VLU_CHECK_WRITE=$(GCMP)/layout/reports/floorplan_final.txt $(call GCMP_PNR,scripts/check_floorplan.tcl),\
 	  $(GCMP)/layout/check_floorplan_final.log)
-	grep -v '^\[' $(GCMP)/layout/check_floorplan_final.log | tail -n 11
+	grep -v '^\[' $(GCMP)/layout/check_floorplan_final.log | tail -n 12
 
 # The 850 MHz block's six damages, a placed database over its bar, a die one site wider than the slot,
 # and two west pins that trade places.
@@ -914,6 +919,24 @@ compact-checks: $(GCMP_CHECKS)
 signoff-early-compact: $(GCMP)/layout/3_place.def
 	signoff run signoff/vlu_compact.toml --early $< -j $(THREADS) --out build/signoff/early_compact
 
+# The derivative's routed slack in the flow on its own extraction and on the parasitics of its last
+# whole sign-off run, so that the gap between the flow's figures and sign-off's can be split. The
+# same for the 950 MHz grade.
+.PHONY: slack-gap-compact slack-gap-950
+slack-gap-compact: $(GCMP)/layout/6_final.odb
+	mkdir -p $(GCMP)/checks/slack_gap
+	$(call run_logged,VLU_GAP_SPEF_SS=build/signoff/vlu_compact/parasitics/SS.spef \
+	  VLU_GAP_SPEF_FF=build/signoff/vlu_compact/parasitics/FF.spef $(call GCMP_PNR,scripts/slack_gap.tcl),\
+	  $(GCMP)/checks/slack_gap/run.log)
+	grep -A1 'setup (SS):\|hold (FF):' $(GCMP)/checks/slack_gap/run.log | grep -v '^--'
+
+slack-gap-950: $(G950)/layout/6_final.odb
+	mkdir -p $(G950)/checks/slack_gap
+	$(call run_logged,VLU_GAP_SPEF_SS=build/signoff/vlu_950/parasitics/SS.spef \
+	  VLU_GAP_SPEF_FF=build/signoff/vlu_950/parasitics/FF.spef $(call G950_PNR,scripts/slack_gap.tcl),\
+	  $(G950)/checks/slack_gap/run.log)
+	grep -A1 'setup (SS):\|hold (FF):' $(G950)/checks/slack_gap/run.log | grep -v '^--'
+
 # The routed derivative, drawn as the base is.
 pictures-compact: $(GCMP)/layout/6_final.def
 	mkdir -p build/pictures
@@ -922,18 +945,18 @@ pictures-compact: $(GCMP)/layout/6_final.def
 	ls build/pictures/vlu_compact_routed.png
 
 # SIGN-OFF OF ALL CONFIGURATIONS
-# The base, the respin and the 950 MHz grade run side by side, SIGNOFF_PARALLEL at a time and each on
-# SIGNOFF_JOBS cores, and any failure fails the target. Three at a time took more than the 48 GB of
+# The base, the respin, the 950 MHz grade and the compact derivative run side by side,
+# SIGNOFF_PARALLEL at a time and each on SIGNOFF_JOBS cores, and any failure fails the target. Three at a time took more than the 48 GB of
 # the release machine, which killed one of them, so two run at a time by default. SIGNOFF_CONFIGS
 # names fewer of them, such as SIGNOFF_CONFIGS=vlu_950 for the grade alone. A recording run takes
 # them one after the other, because each writes runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950
+SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950 vlu_compact
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-final checks check-scan-final check-clock \
   check-clock-bad equiv-final-bad respin respin-bad respin-checks check-base-layers check-base-layers-bad
 
-signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS)
+signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS) compact views-compact $(GCMP_CHECKS)
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
 	mkdir -p build/signoff
 	status=0; \

@@ -370,3 +370,61 @@ the plan and the draft limits.
      - The first run record sorts the path classes by their slack at 1.052 ns with the grade's
        constraints.
      - ``runs/14`` (``make grade-950-first-run``)
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan of the compact derivative (Specification, Compact derivative) went through the same kind
+of review before the derivative was laid out: the outline, the macro and pin fit, the IR drop, the
+routing demand and the utilization were recomputed from the requirements, the plan and the draft
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The IR budget scaled the wrong power by the wrong area. The cells' own 75.2 mW sit in rows
+       of 0.666 of the 850 MHz block's, so current a square micron rises by half: 16.4 mV x 1.5 =
+       24.6 mV (3.9%) at the 850 MHz pitches, against 18.9 mV.
+     - serious
+     - The grid is sized by calculation before the first placement, to at least 1.5 times the
+       850 MHz strap conductance over the logic, within the kit's width rules, and its tracks are
+       charged to the routing budget (floorplan note, Compact derivative, Grid).
+     - the static drop at placement of the gate run and of each closure run (``runs/17``,
+       ``runs/18``), and sign-off ``ir`` in the derivative's whole run
+   * - C2
+     - The routing estimate ignored the memories and put the congestion on the wrong layers:
+       signals cannot use M1 to M4 over the memories, so the free area falls to 0.684 and M2 to M4
+       demand over capacity rises by 1.26, pin access by 1.5, and the centre narrows to about
+       55 um with the crossbar at about 1.6 times the density.
+     - serious
+     - Demand is budgeted by layer from the 850 MHz block's global route, and a gate run decides the
+       outline before it is kept: the derivative's netlist placed and routed globally in the
+       planned outline with the planned grid.
+     - ``make compact-gate`` and ``make gate-base``: the gate run's record with per-layer usage
+       beside the 850 MHz block's, overflow and the congestion map (``runs/17``), and the same for
+       the closing floorplan (``runs/18``)
+   * - C3
+     - The die was checked against the slot's area, not its width and height: 128.52 x 190.62 um
+       fits 24,550 um2 but not a slot of the 850 MHz die scaled (128.511 x 191.04 um) or of exactly
+       1.5:1 (127.93 x 191.90 um).
+     - serious
+     - The slot is given as 128.52 by 191.0 um with at most 24,550 um2, and the planned die fits it.
+     - ``make check-floorplan-compact`` and ``check-floorplan-compact-final`` (slot, and core
+       aspect 1.5:1), the case ``tests/cases/slot_bad``, a die one site wider than the slot, which
+       the check must fail; sign-off ``goals`` (die area 24,000 to 24,550 um2)
+   * - C4
+     - The fill figures were understated: with the hold strips left clear logic fills about 71% of
+       the free rows, and about 70% at the end; the scan pairs still fit at 7.5 um.
+     - minor
+     - Bars of 72% placed and 76% final; the south pin order derived anew, the scan pitch kept at
+       7.5 um.
+     - ``make check-floorplan-compact`` and ``check-floorplan-compact-final`` (utilization bars,
+       pin ranges and order), the cases ``tests/cases/utilization_bad`` and
+       ``tests/cases/pin_order_bad``, which the check must fail

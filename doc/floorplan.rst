@@ -437,3 +437,149 @@ at 52.1% and ends at 54.8% with the tree, the hold buffers and the repairs.
 The grade runs the same stages with ``VLU_NETLIST``, ``VLU_SDC``, ``VLU_LAYOUT_DIR`` and
 ``VLU_GRADE_SETTINGS`` set by ``make grade-950``; its databases and reports are in
 ``build/vlu_950/layout``.
+
+Compact derivative
+------------------
+
+The derivative ``vlu_compact`` (Specification, Compact derivative) is laid out again in a slot a
+quarter smaller, with the 850 MHz block's arrangement by edge. Its settings file,
+``flow/vlu_compact/settings.tcl``, holds every value that differs, and the stage scripts find the
+macros, pins and straps by query as for the 850 MHz block. The figures below name their runs in
+``runs/17`` and ``runs/18``.
+
+**Outline.** The slot is 128.52 by 191.0 um and at most 24,550 um2. A core of 2,300 sites by 690
+rows (124.2 x 186.3 um, aspect 1.500) with the 850 MHz margin of 2.16 um gives a die of
+128.52 x 190.62 um, 24,498.5 um2, inside the slot in width, height and area. The 850 MHz block's
+placed total of 16,210 um2 would fill 70.1% of that core; the derivative's netlist placed at 70.2%
+and ends at 73.7% with the tree, the hold buffers and the repairs, under the bars of 72% and 76%
+(design review C4). The floorplan check holds the die to the slot, the core to 1.5:1 and the
+utilization to the bars.
+
+**Gate run.** The derivative's netlist was placed and globally routed in this outline before the
+outline was kept (design review C2). The first grid, the 950 MHz grade's, overflowed 222 gcell
+edges against the router's reduced capacity, 215 of them on M6 over the line banks and at the
+index buffers' pin edges: over the banks M6 is the only horizontal layer, and the grade's M6 straps
+at 2.7 um took 37% of its tracks there. None of the overflow exceeded the real capacity. The
+outline stood; the grid's M6 straps went back to the 850 MHz pitch at almost twice the width, and
+the channel between the index buffers widened, which left 22 edges. Per-layer usage on the
+router's capacity, placed database routed globally before the clock tree:
+
+=========== ============= ================ ================== ===========================
+Layer       850 MHz block Gate run (first  Closing floorplan  Derivative over 850 MHz,
+                          grid)                               closing floorplan
+=========== ============= ================ ================== ===========================
+M2          15.3%         25.1%            24.8%              1.62
+M3          26.5%         40.8%            41.3%              1.56
+M4          29.9%         43.7%            42.9%              1.44
+M5          20.0%         29.2%            31.2%              1.56
+M6          30.1%         45.6%            45.9%              1.52
+M7          23.1%         35.3%            33.8%              1.46
+Overflow    9 edges       222 edges        22 edges
+=========== ============= ================ ================== ===========================
+
+Demand over capacity on M2 to M4 rose by 1.44 to 1.62, more than the plan's 1.26 from wire length
+and free area alone and close to its 1.5 for pin access, which follows the cells' density. The
+fullest places are the index buffers' pin edges and the channel between the buffers on M2 to M4, and
+a band just east of the index buffers on M5 to M7, where the address generators' wires turn north
+and south.
+
+.. image:: images/vlu_compact_gate_congestion.png
+   :alt: Congestion map of the gate run: M2 to M4 left, M5 to M7 right, index buffers west, line banks east
+   :width: 45%
+
+.. image:: images/vlu_compact_closing_congestion.png
+   :alt: Congestion map of the closing floorplan: the M6 overflow over the line banks is gone
+   :width: 45%
+
+Each map colours a gcell by the guides that cross its edges over the layers' tracks less the
+routing adjustment and the supply straps: blue below half, green, yellow, red at 100%; grey where
+memories take M1 to M4. ``make compact-gate`` draws it (``scripts/congestion_map.py``).
+
+**Macros.** The same arrangement by edge, with places derived for 186.3 um edges. Positions are
+lower-left corners in die coordinates, on the 0.432 um by 2.16 um grid, from the closing floorplan.
+
+============================ ============== =========== ======================================
+Instances                    Orientation    Position    Placement
+============================ ============== =========== ======================================
+``u_index_buffer[0:1]``      MY             12.096,     West, one above the other about
+                                            41.040 and  mid-height, pins facing east
+                                            101.520
+``u_split_list[0:1]``        R0             64.368,     Centre, one stack with the element
+                                            73.440 and  maps, pins facing west to the splitter
+                                            88.560
+``u_element_map[0:1]``       R0             64.368,     Centre, above the split lists
+                                            103.680 and
+                                            112.320
+``u_line_bank[0:3]``         R0             92.448,     East, west column, 34.56 um apart
+                                            28.080 up
+``u_line_bank[4:7]``         R0             108.000,    East, east column
+                                            28.080 up
+``u_fault_queue[0:1]``       R0             55.296 and  South, side by side
+                                            66.960,
+                                            15.120
+============================ ============== =========== ======================================
+
+**Channels and strips.** The west channel (9.9 um), the east channel (10.0 um), the south channel
+(13.0 um), the bank columns' spacing (7.2 um) and the row cuts (1.08 um) keep the 850 MHz widths:
+each is set by the pins or wires per micron of the edge it serves, which the shorter edges do not
+lower. The channel between the index buffers is 13.7 um (9.4 um at 850 MHz): the 976 west pins
+stand on 186.3 um of edge instead of 216.3 um, and the first gate run's tightest place was at its
+mouth. The hold strips keep the 850 MHz depths (4.11, 3.12, 4.38, 3.45 and 1.89 um by memory),
+since they follow each memory's input pins and edge alone. The centre, between the index buffers'
+pin edge and the west bank column, is 47.1 um (67.0 um at 850 MHz), of which 37.7 um are rows
+outside the strips.
+
+**Pins.** The west and east pins keep the 850 MHz order along each edge: each pin keeps its layer
+and shape, its place along the edge is scaled from the 850 MHz core to this one and moved up to the
+next free track, so that no pin passes another and pins on one layer keep the 850 MHz floorplan's
+least spacing on that edge. The south edge is ordered anew, west to east: ``hclk`` and ``hresetn``
+within 12 um of the corner, the AHB-Lite pins in the first 48 um, the commit pins from 48 to 86 um
+under the commit logic, and the fault pins from 86 um, by the fault queues. The 16 scan pairs keep
+the 7.5 um pitch (120 um, centred on the edge), among the other pins on their own tracks.
+
+============================ ======= ====== ============== =============================
+Ports                        Edge    Pins   Average pitch  Order
+============================ ======= ====== ============== =============================
+``dispatch_``, ``index_``,   west    976    0.18 um        the 850 MHz block's
+``rf_``, ``clk``, ``rst_n``
+``req_``, ``line_``,         east    633    0.25 um        the 850 MHz block's
+``xlat_``
+``commit_``, ``fault_``,     south   159    0.77 um        AHB-Lite, commit, fault; scan
+``ahb_``, ``scan_``,                                       pairs at 7.5 um
+``hclk``, ``hresetn``
+============================ ======= ====== ============== =============================
+
+The floorplan check compares the west and east order with the 850 MHz floorplan's DEF, holds each
+pin to its edge and to its range along the edge, and fails a case in which two west pins trade
+places (``tests/cases/pin_order_bad``).
+
+**Grid.** The cells' current a square micron of rows rises by half (design review C1). The
+850 MHz block's sign-off drop of 16.4 mV (2.61%) sits at the small memories at the centre, whose
+current reaches M7 along the M6 straps over them; scaled by half, it is 24.6 mV (3.9%) at the
+850 MHz pitches, over the 18.9 mV limit. The derivative's grid lowers the resistance of that path
+and of the rows' path to it:
+
+=========== ========= ========= ============== ===============================================
+Layer       Width um  Pitch um  Conductance    Change from 850 MHz
+                                over 850 MHz
+=========== ========= ========= ============== ===============================================
+M5          0.12      2.7       2.0            Half the pitch
+M6          0.544     5.4       1.89           Almost twice the width (0.64 um is the widest
+                                               that rule M6.W.2 allows)
+M7          0.64      5.4       2.35           The widest that rule M7.W.2 allows, at half
+                                               the pitch: every other strap under an M9 strap
+M8          2.0       10.8      1.25           The widest that the kit allows
+M9          2.0       10.8      1.25           The widest that the kit allows; pitch and offset
+                                               (4.0 um) kept
+M5 (macro)  0.12      1.08      1.0            Unchanged
+=========== ========= ========= ============== ===============================================
+
+Every layer below the mesh gains at least 1.89 times the 850 MHz conductance over the logic,
+against the 1.5 that C1 asks, and no memory lies more than 2.7 um of M6 from an M7 strap (5.4 um
+at 850 MHz). The prediction: if the drop follows the M6 straps' conductance alone,
+24.6 / 1.89 = 13.0 mV (2.07%); if it follows the M6 run to M7 as well, half that, 6.5 mV (1.03%).
+The straps take 8.9% of the M5 area over the rows, 20.1% of M6 and 23.7% of M7 (4.4%, 10.7% and
+10.1% at 850 MHz), which the usage table above includes. The flow's estimate at placement, with
+inputs toggling at 0.2 a cycle and each memory at 2 mW, reads 0.94% on VDD and 0.85% on VSS
+(1.04% and 1.50% for the 850 MHz block); the sign-off's drop on the workload is given in
+``runs/18`` and in the README.

@@ -183,6 +183,34 @@ in for dispatch, index, translation responses and ``req_credit``, and each way f
 fault; 421 ps out for the register-file write and in for line return; 528 ps out for requests.
 AHB-Lite keeps 1,250 ps each way on ``hclk``.
 
+Compact derivative vlu_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative is handed off as the same nine files under the same names, for the
+cost-reduced derivative's slot of 128.52 by 191.0 um. ``make views-compact`` writes them into
+``build/views/vlu_compact/`` from ``build/vlu_compact/layout/6_final.*``, with the timing models
+measured under ``constraints/vlu_views.sdc`` and the constraints written from
+``constraints/vlu_func.sdc``, as for the 850 MHz block.
+
+It is not a drop-in for the 850 MHz block. Against the 850 MHz abstract (``scripts/compare_abstracts.py``
+on the two LEFs, which fails them, as it must for a new outline):
+
+- ``vlu.lef``: SIZE 128.52 BY 190.62 (148.392 BY 220.59). The same 1,770 pin names and directions,
+  and every signal pin the same shape. The 1,609 west and east pins keep their layers and their
+  order along each edge, at places scaled to the 186.3 um edges; of the 159 south pins, 51 changed
+  between M5 and M7, and all stand in a new order (AHB-Lite, commit, fault, with the scan pairs at
+  7.5 um). The VDD and VSS pins are M9 straps at the same 10.8 um pitch and 4.0 um offset, 2.0 um
+  wide (1.6), with 11 and 12 M9 shapes (13 each) and 17 M8 shapes each (20).
+- ``vlu_ss.lib`` and ``vlu_ff.lib``: the same pins and the same number of timing groups; their
+  values are the derivative's.
+- ``vlu.sdc``: the 850 MHz constraints, unchanged.
+- ``vlu.v``, ``vlu.spef``, ``vlu.def``, ``vlu.odb`` and ``vlu.gds``: the derivative's own netlist and
+  layout, stepping B's function (the respin's), synthesized and laid out afresh.
+
+The chip's constraints owe the derivative the 850 MHz block's budgets, listed below. The tree of
+``clk`` starts at the southwest pin, as in the 850 MHz block; its insertion delay is 257.2 ps at SS,
+with 29.5 ps of skew, on the routed derivative (``make check-clock-compact``).
+
 Clocks and resets
 -----------------
 

@@ -567,3 +567,45 @@ The grade builds in ``build/vlu_950/`` (``make grade-950``), with its constraint
 ``constraints/vlu_950_*.sdc``, its settings in ``flow/vlu_950/settings.tcl`` and its sign-off
 configuration in ``signoff/vlu_950.toml``. ``make views-950`` writes its hand-off set into
 ``build/views/vlu_950/``.
+
+Compact derivative
+------------------
+
+The derivative ``vlu_compact`` is stepping B at 850 MHz for the SoC's cost-reduced derivative,
+whose floorplan gives the load unit a slot a quarter smaller than the 850 MHz block's. Its function
+is the respin's: the frozen RTL with the respin's patch applied, at ``LANES`` 8, synthesized afresh
+with the 850 MHz constraints, with no functional change. Its bench is the release 1.0 bench with
+the respin's cases. The block is laid out again in the new outline.
+
+=============================== ==================================================================
+Item                            Compact derivative
+=============================== ==================================================================
+Slot                            128.52 x 191.0 um, at most 24,550 um2 (three quarters of the
+                                850 MHz die's 32,734 um2)
+Outline                         core 124.2 x 186.3 um (2,300 sites by 690 rows, aspect 1.500),
+                                margin 2.16 um, die 128.52 x 190.62 um (24,498.5 um2)
+Clocks, modes, budgets          those of the 850 MHz block, and its constraints as they are
+Crossings and core reset        bounded to 1,176 ps in both directions, as at 850 MHz
+Pins                            the 850 MHz block's edges; its order along the west and east edges;
+                                the south edge's order derived anew
+Macros                          the 850 MHz arrangement by edge, with places derived anew
+Utilization                     placed at most 72%, final at most 76%
+IR drop                         at most 3% per rail, each SRAM taken at 2 mW
+Clock tree                      insertion at most 350 ps and skew at most 80 ps over every sink
+Other targets                   as at 850 MHz: M1 to M7, SLVT at most 32% of cells, spares at 2%
+                                of cell area within 25 um, the unit-stride throughput goal
+=============================== ==================================================================
+
+What stays and what changes:
+
+- The RTL, the constraints, the clock tree's plan, the scan chains, the spare groups and the flow's
+  stage scripts and repair margins stay those of the 850 MHz block.
+- The outline, the macros' places, the channel between the index buffers, the pins' places along
+  each edge and the power grid are the derivative's own. The floorplan note, Compact derivative,
+  derives each.
+- The abstract differs from the 850 MHz one in outline, pin places and supply straps; the
+  integration notes list the differences.
+
+The derivative builds in ``build/vlu_compact/`` (``make compact``), with its settings in
+``flow/vlu_compact/settings.tcl`` and its sign-off configuration in ``signoff/vlu_compact.toml``.
+``make views-compact`` writes its hand-off set into ``build/views/vlu_compact/``.
