@@ -32,10 +32,14 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``32841cf`` release 1.1   64,462           +63.9    0        +6.5 0        0   11,049+5,623  16-release-1.1
 ``32841cf`` respin rel.   64,499           +63.9    0        +6.5 0        0   11,049+5,623  16-release-1.1
 ``32841cf`` 950 release   64,833           +42.1    0        +8.5 0        0   11,111+5,623  16-release-1.1
+``9dd4e51`` compact gate  64,499           -72.8    -87.2    -10  222      n/a n/a           17-compact-gate-run
+``f3e5837`` compact rout. 64,499           +33.4    0        +8.5 0        0   n/a           18-compact-closure
+``f3e5837`` compact s/o   64,499           +41.8    0        +8.1 0        0   n/a           18-compact-closure
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
 taps, ties and macros. The 950 MHz grade's closure rows give the flow's own figures, its record and
 release rows the sign-off's; its first routed run
 was made with the grade's settings file holding the memories' power alone, before the grid went in
-with ``7fe7b2f``.
+with ``7fe7b2f``. The compact derivative's gate row is taken on the global routes before the clock
+tree, with ideal clocks and no repair, and its overflow counts edges over the adjusted capacity.
