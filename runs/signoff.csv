@@ -35,6 +35,24 @@ vlu_950,synth_cells,64833
 vlu_950,timed_endpoints,66026
 vlu_950,unit_stride_elements_per_lane_cycle,0.951538
 vlu_950,wire_length_um,600983
+vlu_compact,bench_lanes,8
+vlu_compact,bench_page_bursts_per_cycle,1
+vlu_compact,bench_unit_stride_elements_per_cycle,7.6123
+vlu_compact,cell_area_um2,11101.6
+vlu_compact,core_area_um2,23138.5
+vlu_compact,die_area_um2,24498.5
+vlu_compact,excepted_endpoints,50216
+vlu_compact,exceptions,21
+vlu_compact,hold_slack_ns,0.00811
+vlu_compact,max_delays_ns,13.676
+vlu_compact,page_bursts_per_cycle,1
+vlu_compact,period_ns,1.176
+vlu_compact,power_mw,107.139
+vlu_compact,setup_slack_ns,0.041808
+vlu_compact,synth_cells,64499
+vlu_compact,timed_endpoints,66026
+vlu_compact,unit_stride_elements_per_lane_cycle,0.951538
+vlu_compact,wire_length_um,592883
 vlu_respin,bench_lanes,8
 vlu_respin,bench_page_bursts_per_cycle,1
 vlu_respin,bench_unit_stride_elements_per_cycle,7.6123
