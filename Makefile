@@ -946,10 +946,12 @@ pictures-compact: $(GCMP)/layout/6_final.def
 
 # SIGN-OFF OF ALL CONFIGURATIONS
 # The base, the respin, the 950 MHz grade and the compact derivative run side by side,
-# SIGNOFF_PARALLEL at a time and each on SIGNOFF_JOBS cores, and any failure fails the target. Three at a time took more than the 48 GB of
-# the release machine, which killed one of them, so two run at a time by default. SIGNOFF_CONFIGS
-# names fewer of them, such as SIGNOFF_CONFIGS=vlu_950 for the grade alone. A recording run takes
-# them one after the other, because each writes runs/signoff.csv.
+# SIGNOFF_PARALLEL at a time and each on SIGNOFF_JOBS cores, and any failure fails the target. At 4
+# cores one sign-off peaked at 18.5 to 24.5 GB over its whole process tree, and two side by side at
+# 36.1 GB of the machine (release 1.2); three at a time took more than the 48 GB of the release
+# machine of 1.1, which killed one of them, so two run at a time by default. SIGNOFF_CONFIGS names
+# fewer of them, such as SIGNOFF_CONFIGS=vlu_950 for the grade alone. A recording run takes them one
+# after the other, because each writes runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950 vlu_compact

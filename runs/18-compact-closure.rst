@@ -102,10 +102,11 @@ Sign-off of the closing layout, and the flow's figures beside it
 ----------------------------------------------------------------
 
 The whole sign-off of run 4's layout (``signoff run signoff/vlu_compact.toml -j 6`` in the working
-tree of ``f3e5837``, before ``d7cc4ac`` added documents and make targets only) passed every check
-it had reached when this record was written: ``slack``, ``corners``, ``ir``, ``drc``, ``lvs``,
-``routing``, ``gatesim``, ``mutants``, ``equiv``, ``rtl``, ``crossings`` and the rest. The release
-run of 1.2 (``runs/19``) is the record of the whole verdict.
+tree of ``f3e5837``, before ``d7cc4ac`` added documents and make targets only, 3,366 s) passed 28
+checks and failed one, ``record``, because ``runs/signoff.csv`` had no row for the derivative yet;
+only a ``--record`` run on a clean checkout writes them (``runs/19``). Its figures: die 24,498 um2,
+cell area 11,102 um2, 107.14 mW, 90% of 30 mutants and 100% of 20 control mutants caught
+(survivors 12, 16 and 19, the respin's), 100% of lines and branches, port skew 14.8 ps on ``clk``.
 
 =============================== ============== ========================= ==============
 Figure                          Flow           Flow on sign-off's        Sign-off

@@ -35,6 +35,11 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``9dd4e51`` compact gate  64,499           -72.8    -87.2    -10  222      n/a n/a           17-compact-gate-run
 ``f3e5837`` compact rout. 64,499           +33.4    0        +8.5 0        0   n/a           18-compact-closure
 ``f3e5837`` compact s/o   64,499           +41.8    0        +8.1 0        0   n/a           18-compact-closure
+``1066586`` compact rec.  64,499           +41.8    0        +8.1 0        0   11,102+5,623  19-release-1.2
+``71c039f`` release 1.2   64,462           +63.9    0        +6.5 0        0   11,049+5,623  19-release-1.2
+``71c039f`` respin rel.   64,499           +63.9    0        +6.5 0        0   11,049+5,623  19-release-1.2
+``71c039f`` 950 release   64,833           +42.1    0        +8.5 0        0   11,111+5,623  19-release-1.2
+``71c039f`` compact rel.  64,499           +41.8    0        +8.1 0        0   11,102+5,623  19-release-1.2
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
