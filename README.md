@@ -46,7 +46,8 @@ the default 4 threads, in 150 minutes ([record](runs/19-release-1.2.rst)). Relea
   is proved equal to the patched RTL ([gate run](runs/17-compact-gate-run.rst),
   [closure](runs/18-compact-closure.rst)). Its open items are the surviving mutants listed below.
 
-`.ci/run` on a clean clone of `66e7055` with an empty HOME passed in 11.3 minutes.
+`.ci/run` on a clean clone of `78ce419` with an empty HOME passed in 10.4 minutes; the commit after it
+changes this line only.
 
 ## Targets and results
 
