@@ -1,7 +1,7 @@
 # Compact derivative: stepping B at 850 MHz in a slot a quarter smaller than the 850 MHz block's.
 # Clocks, modes, uncertainties, port budgets, IR drop, SRAM power, layers and the throughput goal are
-# those of the 850 MHz block. The die is at most 24,550 um2 (three quarters of 32,734 um2) at 1.5:1;
-# the goal below is narrowed to the exact area once the outline is fixed.
+# those of the 850 MHz block. The slot allows a die of at most 24,550 um2 (three quarters of
+# 32,734 um2) at 1.5:1; the goal below holds the outline fixed after the gate run.
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -80,8 +80,9 @@ figure = "unit_stride_elements_per_lane_cycle"
 value = "bench_unit_stride_elements_per_cycle / bench_lanes"
 min = 0.95
 
-# Slot of the compact derivative: at most three quarters of the 850 MHz die
+# Outline fixed after the gate run: die 128.52 x 190.62 um (24,498.48 um2) around a core of
+# 124.2 x 186.3 um, inside the slot of 128.52 x 191.0 um
 [[goal]]
 figure = "die_area_um2"
-min = 24000
-max = 24550
+min = 24497.5
+max = 24499.5
