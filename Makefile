@@ -944,6 +944,51 @@ pictures-compact: $(GCMP)/layout/6_final.def
 	  > build/pictures/vlu_compact_routed.log 2>&1 || { tail -n 5 build/pictures/vlu_compact_routed.log; exit 1; }
 	ls build/pictures/vlu_compact_routed.png
 
+# LOW-POWER STEPPING VLU_LP
+# Stepping C: stepping B's function at 850 MHz with its memory clocks gated. The committed RTL with
+# eco/respin.patch and then eco/lp.patch applied to a copy, synthesized afresh with the 850 MHz
+# constraints, laid out in the 850 MHz outline with the 850 MHz pins by the same stage scripts with
+# its own settings file, and built in its own folder.
+.PHONY: lp lp-place lp-synth lp-equiv lp-checks views-lp signoff-early-lp pictures-lp
+GLP := build/vlu_lp
+GLP_SDC := constraints/vlu_func.sdc
+GLP_SETTINGS := flow/vlu_lp/settings.tcl
+GLP_RTL_FILES := $(RTL_FILES:rtl/%=$(GLP)/rtl/%)
+GLP_REFERENCE := $(GLP)/equiv/reference/$(TOP).v
+GLP_ENV := VLU_NETLIST=$(GLP)/synth/$(TOP).v VLU_SDC=$(GLP_SDC) VLU_LAYOUT_DIR=$(GLP)/layout \
+  VLU_GRADE_SETTINGS=$(GLP_SETTINGS)
+GLP_LAYOUT_INPUTS = $(LAYOUT_INPUTS) $(GLP_SETTINGS) build/layout/1_floorplan.def
+
+lp: $(GLP)/layout/6_final.def $(GLP)/layout/6_final.gds
+lp-place: $(GLP)/layout/3_place.def $(GLP)/layout/3_place.v
+lp-synth: $(GLP)/synth/$(TOP).v
+
+$(GLP)/rtl/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) eco/respin.patch eco/lp.patch,)
+
+$(GLP)/rtl/patched: $(GLP)/rtl/inputs.sha256
+	rm -f $(GLP)/rtl/*.sv
+	cp $(RTL_FILES) $(GLP)/rtl/
+	patch -p2 -d $(GLP)/rtl --no-backup-if-mismatch --quiet < eco/respin.patch
+	patch -p2 -d $(GLP)/rtl --no-backup-if-mismatch --quiet < eco/lp.patch
+	touch $@
+
+$(GLP)/synth/inputs.sha256: $(GLP)/rtl/patched FORCE
+	$(call stamp,$(GLP_RTL_FILES) $(GLP_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(GLP)/synth/$(TOP).v: $(GLP)/synth/inputs.sha256
+	rm -rf $(GLP)/synth/stages
+	$(call run_logged,VLU_SDC=$(GLP_SDC) $(call SYNTH,$(TOP),$(GLP)/synth,$(GLP_RTL_FILES)),$(GLP)/synth/synth.log)
+	cat $(GLP)/synth/summary.txt
+
+$(eval $(call layout_stages,$(GLP)/layout,$(GLP)/synth/$(TOP).v,$$(GLP_LAYOUT_INPUTS),$$(GLP_ENV)))
+
+# The stepping's pins are copied from the 850 MHz floorplan.
+$(GLP)/layout/floorplan.sha256: build/layout/1_floorplan.def
+
+$(GLP)/layout/3_place.def $(GLP)/layout/3_place.v: $(GLP)/layout/3_place.odb
+$(GLP)/layout/6_final.def $(GLP)/layout/6_final.gds $(GLP)/layout/6_final.v: $(GLP)/layout/6_final.odb
+
 # SIGN-OFF OF ALL CONFIGURATIONS
 # The base, the respin, the 950 MHz grade and the compact derivative run side by side,
 # SIGNOFF_PARALLEL at a time and each on SIGNOFF_JOBS cores, and any failure fails the target. At 4
