@@ -989,6 +989,210 @@ $(GLP)/layout/floorplan.sha256: build/layout/1_floorplan.def
 $(GLP)/layout/3_place.def $(GLP)/layout/3_place.v: $(GLP)/layout/3_place.odb
 $(GLP)/layout/6_final.def $(GLP)/layout/6_final.gds $(GLP)/layout/6_final.v: $(GLP)/layout/6_final.odb
 
+# The proofs hold the stepping's synthesized, placed and routed netlists to its own RTL, because its
+# gated memory clocks and narrowed bank reads differ from stepping B's at the memory pins. That its
+# RTL does what stepping B's does rests on the bench and on the formal proofs below.
+$(GLP)/equiv/reference/inputs.sha256: $(GLP)/rtl/patched FORCE
+	$(call stamp,$(GLP_RTL_FILES) $(SLOW_LIBS),$(SYNTH_VERSION))
+
+$(GLP_REFERENCE): $(GLP)/equiv/reference/inputs.sha256
+	$(call run_logged,$(call SYNTH_REFERENCE,$(TOP),$@,$(GLP_RTL_FILES)),$(@D)/reference.log)
+
+# $(call lp_proof,NAME,NETLIST)
+define lp_proof
+$(GLP)/equiv/$(1)/inputs.sha256: $(2) $(GLP_REFERENCE) FORCE
+	$$(call stamp,$(2) $(GLP_REFERENCE) tools/equiv_job.tcl,$$(EQUIV_VERSION))
+
+$(GLP)/equiv/$(1)/passed: $(GLP)/equiv/$(1)/inputs.sha256
+	$$(call EQUIV,$$(@D),$(GLP_REFERENCE),$(2),$(GLP)/synth/stages) || \
+	  { tail -n 5 $$(@D)/equiv.out; exit 1; }
+	tail -n 1 $$(@D)/equiv.out
+	touch $$@
+endef
+
+$(eval $(call lp_proof,synth,$(GLP)/synth/$(TOP).v))
+$(eval $(call lp_proof,place,$(GLP)/layout/3_place.v))
+$(eval $(call lp_proof,final,$(GLP)/layout/6_final.v))
+
+lp-equiv: $(GLP)/equiv/synth/passed $(GLP)/equiv/place/passed $(GLP)/equiv/final/passed
+
+# The stepping's hand-off set goes to build/views/vlu_lp, timed with the 850 MHz constraints.
+views-lp: $(VIEWS_FILES:%=build/views/vlu_lp/%)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+
+$(eval $(call handoff_views,vlu_lp,$(GLP)/layout,$(GLP_ENV),$(GLP_SETTINGS)))
+
+# STEPPING C CHECKS
+# The project's own checks run on the stepping's placed and final databases as on the 850 MHz
+# block's, with its settings, and each fails on its bad input. The clock-tree check counts the memory
+# clock pins behind their gates among the sinks of clk.
+.PHONY: check-floorplan-lp check-floorplan-lp-final check-floorplan-lp-bad check-clock-lp check-clock-lp-bad \
+  check-cells-lp check-scan-lp check-scan-lp-final check-scan-lp-bad check-known-lp check-known-lp-bad \
+  equiv-lp-final-bad check-abstract-lp check-abstract-lp-bad
+GLP_PNR = $(GLP_ENV) $(call PNR,$(1))
+GLP_FIGURES := $(GLP)/layout/reports/floorplan_placed.txt
+GLP_SCAN_REPORT := $(GLP)/layout/reports/scan_chains.rpt
+
+check-floorplan-lp: $(GLP)/layout/3_place.odb
+	$(call run_logged,VLU_CHECK_WRITE=$(GLP_FIGURES) $(call GLP_PNR,scripts/check_floorplan.tcl),\
+	  $(GLP)/layout/check_floorplan.log)
+	grep -v '^\[' $(GLP)/layout/check_floorplan.log | tail -n 9
+
+check-floorplan-lp-final: $(GLP)/layout/6_final.odb check-floorplan-lp
+	$(call run_logged,VLU_CHECK_LAYOUT=$< VLU_CHECK_STAGE=final VLU_CHECK_FIGURES=$(GLP_FIGURES) \
+	  VLU_CHECK_WRITE=$(GLP)/layout/reports/floorplan_final.txt $(call GLP_PNR,scripts/check_floorplan.tcl),\
+	  $(GLP)/layout/check_floorplan_final.log)
+	grep -v '^\[' $(GLP)/layout/check_floorplan_final.log | tail -n 9
+
+# The 850 MHz block's damages, on the stepping's placed database.
+check-floorplan-lp-bad: $(GLP)/layout/3_place.odb
+	mkdir -p $(GLP)/layout/bad
+	$(call run_logged,$(call GLP_PNR,tests/cases/floorplan_bad/damage.tcl),$(GLP)/layout/bad/damage.log)
+	@$(call expect_failure,VLU_CHECK_LAYOUT=$(GLP)/layout/bad/3_place.odb $(call GLP_PNR,scripts/check_floorplan.tcl),\
+	  tests/cases/floorplan_bad,$(GLP)/layout/bad/check.log)
+
+check-clock-lp: $(GLP)/layout/6_final.odb
+	$(call run_logged,VLU_CLOCK_LAYOUT=$< $(call GLP_PNR,scripts/clock_tree.tcl),$(GLP)/layout/clock_tree.log)
+	grep -v '^\[' $(GLP)/layout/clock_tree.log | tail -n 5
+
+check-clock-lp-bad: $(GLP)/layout/4_cts.odb
+	mkdir -p $(GLP)/layout/bad
+	$(call run_logged,$(call GLP_PNR,tests/cases/clock_tree_bad/damage.tcl),$(GLP)/layout/bad/clock_damage.log)
+	@$(call expect_failure,VLU_CLOCK_LAYOUT=$(GLP)/layout/bad/4_cts.odb $(call GLP_PNR,scripts/clock_tree.tcl),\
+	  tests/cases/clock_tree_bad,$(GLP)/layout/bad/clock_tree.log)
+
+check-cells-lp: $(GLP)/layout/6_final.v
+	@python3 scripts/cell_mix.py $< --lib $(SLOW_LIBS) --lef $(KIT_LEFS)
+
+check-scan-lp: $(GLP)/layout/3_place.v
+	@$(call scan_shift,$<,$(GLP)/checks/scan,$(GLP_SCAN_REPORT))
+
+check-scan-lp-final: $(GLP)/layout/6_final.v
+	@$(call scan_shift,$<,$(GLP)/checks/scan_final,$(GLP_SCAN_REPORT))
+
+check-scan-lp-bad: $(GLP)/layout/3_place.v
+	mkdir -p $(GLP)/checks/scan_bad
+	python3 tests/cases/scan_chain_bad/damage.py $< $(GLP)/checks/scan_bad/vlu.v
+	@$(call expect_failure,$(call scan_shift,$(GLP)/checks/scan_bad/vlu.v,$(GLP)/checks/scan_bad,$(GLP_SCAN_REPORT)),\
+	  tests/cases/scan_chain_bad,$(GLP)/checks/scan_bad/check.log)
+
+check-known-lp: $(GLP)/rtl/patched
+	@$(call known_outputs,$(GLP)/checks/known,$(GLP_RTL_FILES))
+
+GLP_KNOWN_BAD_FILES = $(foreach file,$(GLP_RTL_FILES),\
+  $(firstword $(wildcard tests/cases/known_outputs_bad/$(notdir $(file))) $(file)))
+
+check-known-lp-bad: $(GLP)/rtl/patched
+	mkdir -p $(GLP)/checks/known_bad
+	@$(call expect_failure,$(call known_outputs,$(GLP)/checks/known_bad,$(GLP_KNOWN_BAD_FILES)),\
+	  tests/cases/known_outputs_bad,$(GLP)/checks/known_bad/check.log)
+
+# The proof must fail on the stepping's routed netlist with one AND turned into a NAND.
+equiv-lp-final-bad: $(GLP)/layout/6_final.v $(GLP_REFERENCE)
+	mkdir -p $(GLP)/equiv/final_bad
+	rm -f $(GLP)/equiv/final_bad/equiv.out
+	python3 tests/cases/equiv_final_bad/damage.py $< $(GLP)/equiv/final_bad/$(TOP).v
+	status=0; $(call EQUIV,$(GLP)/equiv/final_bad,$(GLP_REFERENCE),$(GLP)/equiv/final_bad/$(TOP).v,\
+	  $(GLP)/synth/stages) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q -F "$(EQUIV_REFUTED)" $(GLP)/equiv/final_bad/equiv.out; \
+	then tail -n 5 $(GLP)/equiv/final_bad/equiv.out; echo "the proof did not fail the damaged routed netlist"; exit 1; fi
+	grep -F "$(EQUIV_REFUTED)" $(GLP)/equiv/final_bad/equiv.out | tail -n 1
+	echo "the proof fails the stepping's damaged routed netlist as expected"
+
+# The stepping replaces the 850 MHz block in its slot, so its LEF abstract must have the same outline
+# and the same signal pins, shape for shape, as the 950 MHz grade's must.
+check-abstract-lp: build/views/base/$(TOP).lef build/views/vlu_lp/$(TOP).lef
+	@python3 scripts/compare_abstracts.py $^
+
+check-abstract-lp-bad: build/views/base/$(TOP).lef build/views/vlu_lp/$(TOP).lef
+	mkdir -p $(GLP)/checks/abstract_bad
+	python3 tests/cases/abstract_bad/damage.py build/views/vlu_lp/$(TOP).lef $(GLP)/checks/abstract_bad/$(TOP).lef
+	@$(call expect_failure,python3 scripts/compare_abstracts.py build/views/base/$(TOP).lef \
+	  $(GLP)/checks/abstract_bad/$(TOP).lef,tests/cases/abstract_bad,$(GLP)/checks/abstract_bad/check.log)
+
+GLP_CHECKS := check-floorplan-lp check-floorplan-lp-final check-floorplan-lp-bad check-clock-lp \
+  check-clock-lp-bad check-cells-lp check-cells-bad check-scan-lp check-scan-lp-final check-scan-lp-bad \
+  check-known-lp check-known-lp-bad lp-equiv equiv-lp-final-bad check-abstract-lp check-abstract-lp-bad \
+  proofs-lp proofs-lp-bad memory-clocks-bad
+
+lp-checks: $(GLP_CHECKS)
+
+signoff-early-lp: $(GLP)/layout/3_place.def
+	signoff run signoff/vlu_lp.toml --early $< -j $(THREADS) --out build/signoff/early_lp
+
+# The routed stepping, drawn as the base is.
+pictures-lp: $(GLP)/layout/6_final.def
+	mkdir -p build/pictures
+	VLU_PICTURE_DEF=$< VLU_PICTURE=build/pictures/vlu_lp_routed.png $(PICTURE) \
+	  > build/pictures/vlu_lp_routed.log 2>&1 || { tail -n 5 build/pictures/vlu_lp_routed.log; exit 1; }
+	ls build/pictures/vlu_lp_routed.png
+
+# MEMORY CLOCK COUNTS
+# Open cycles of each memory clock pin on the workload, with stepping B's enables and stepping C's
+# gates, and the stepping's power predicted pin by pin from the 850 MHz block's power run
+# (build/signoff/vlu_power, made by signoff-power-base).
+.PHONY: memory-clocks memory-clocks-bad signoff-power-base
+MEMORY_CLOCKS := build/memory_clocks
+MEMORY_CLOCKS_RUN := +test=workload +seed=1 +period_ns=$(PERIOD_NS)
+MEMORY_CLOCKS_POWER := build/signoff/vlu_power
+MEMORY_CLOCKS_LIBS = $(MACROS:%=$(KIT_LIBS)/%.lib)
+MEMORY_CLOCKS_INPUTS := scripts/memory_clocks_tb.sv scripts/memory_clocks.py tb/vlu_tb.f $(wildcard tb/*.sv sim/*.sv)
+
+# $(call memory_clocks,DIR,RTL_DIR,DEFINES)
+# The bench's own file list is used with its RTL paths moved to the stepping's patched copy.
+memory_clocks = mkdir -p $(1) && status=0 && ( \
+  { printf '%s\n' +define+VLU_RESPIN $(3); sed 's|^rtl/|$(2)/|' tb/vlu_tb.f; \
+    echo scripts/memory_clocks_tb.sv; } > $(1)/files.f && \
+  timeout $(CHECK_TIMEOUT) $(call SIM,$(1)/files.f,memory_clocks_tb,$(MEMORY_CLOCKS_RUN)) ) \
+  > $(1)/run.log 2>&1 || status=$$?; \
+  python3 scripts/memory_clocks.py counts $(1)/run.log $$status --write $(1)/counts.txt
+
+$(MEMORY_CLOCKS)/respin/counts.txt: $(RESPIN_DIR)/rtl/patched $(MEMORY_CLOCKS_INPUTS)
+	@$(call memory_clocks,$(@D),$(RESPIN_DIR)/rtl,)
+
+$(MEMORY_CLOCKS)/lp/counts.txt: $(GLP)/rtl/patched $(MEMORY_CLOCKS_INPUTS)
+	@$(call memory_clocks,$(@D),$(GLP)/rtl,+define+MEMORY_CLOCKS_GATED)
+
+$(MEMORY_CLOCKS)/prediction.txt: $(MEMORY_CLOCKS)/respin/counts.txt $(MEMORY_CLOCKS)/lp/counts.txt \
+  $(MEMORY_CLOCKS_POWER)/report.json
+	python3 scripts/memory_clocks.py predict --ungated $(MEMORY_CLOCKS)/respin/counts.txt \
+	  --gated $(MEMORY_CLOCKS)/lp/counts.txt --report $(MEMORY_CLOCKS_POWER)/report.json \
+	  --instances $(MEMORY_CLOCKS_POWER)/power/instances.tsv \
+	  --activity $(MEMORY_CLOCKS_POWER)/activity/activity.tcl --period-ns $(PERIOD_NS) \
+	  --lib $(MEMORY_CLOCKS_LIBS) > $@.new
+	mv $@.new $@
+	cat $@
+
+memory-clocks: $(MEMORY_CLOCKS)/prediction.txt
+
+# The counts must be refused twice: for the gated stepping's paths on stepping B, which has no gates,
+# and for the gated stepping with every line bank's write gate held shut, where the workload fails.
+MEMORY_CLOCKS_BAD := $(MEMORY_CLOCKS)/bad
+
+memory-clocks-bad: $(RESPIN_DIR)/rtl/patched $(GLP)/rtl/patched $(MEMORY_CLOCKS_INPUTS)
+	@mkdir -p $(MEMORY_CLOCKS_BAD)/shut/rtl
+	@if $(call memory_clocks,$(MEMORY_CLOCKS_BAD)/path,$(RESPIN_DIR)/rtl,+define+MEMORY_CLOCKS_GATED) \
+	  > $(MEMORY_CLOCKS_BAD)/path.log; then cat $(MEMORY_CLOCKS_BAD)/path.log; \
+	  echo "the counts passed gate paths that stepping B lacks"; exit 1; fi
+	@grep -q '^FAIL simulation' $(MEMORY_CLOCKS_BAD)/path.log || \
+	  { cat $(MEMORY_CLOCKS_BAD)/path.log; echo "missing: FAIL simulation"; exit 1; }
+	@head -n 3 $(MEMORY_CLOCKS_BAD)/path.log
+	@cp $(GLP_RTL_FILES) $(MEMORY_CLOCKS_BAD)/shut/rtl/
+	@sed -i "s/(write_clock_enable),/(1'b0),/" $(MEMORY_CLOCKS_BAD)/shut/rtl/vlu_sram_128x64.sv
+	@grep -q "(1'b0)," $(MEMORY_CLOCKS_BAD)/shut/rtl/vlu_sram_128x64.sv
+	@if $(call memory_clocks,$(MEMORY_CLOCKS_BAD)/shut,$(MEMORY_CLOCKS_BAD)/shut/rtl,+define+MEMORY_CLOCKS_GATED) \
+	  > $(MEMORY_CLOCKS_BAD)/shut.log; then cat $(MEMORY_CLOCKS_BAD)/shut.log; \
+	  echo "the counts passed a failing workload"; exit 1; fi
+	@grep -q '^FAIL workload' $(MEMORY_CLOCKS_BAD)/shut.log || \
+	  { cat $(MEMORY_CLOCKS_BAD)/shut.log; echo "missing: FAIL workload"; exit 1; }
+	@head -n 3 $(MEMORY_CLOCKS_BAD)/shut.log
+	@echo "the counts refuse both bad inputs as expected"
+
+signoff-power-base: build/layout/6_final.def
+	signoff run signoff/vlu.toml --only power,ir -j $(THREADS) --out build/signoff/vlu_power
+
+include formal/formal.mk
+
 # SIGN-OFF OF ALL CONFIGURATIONS
 # The base, the respin, the 950 MHz grade and the compact derivative run side by side,
 # SIGNOFF_PARALLEL at a time and each on SIGNOFF_JOBS cores, and any failure fails the target. At 4

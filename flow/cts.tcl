@@ -40,14 +40,28 @@ puts "clk: [llength $sinks] sinks centred at $centre"
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a tree of their own, clocked well before the flops.
 # Their clock pins come off the net now and get buffers on the register tree once it stands.
+# Where the memory clocks are gated, each gate comes off instead, with the memory pins behind it.
 set memory_clock_pins {}
+set memory_gates {}
 foreach pin [[$block findNet clk] getITerms] {
-  if {[[[$pin getInst] getMaster] isBlock]} {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] isBlock]} {
     lappend memory_clock_pins $pin
     $pin disconnect
+  } elseif {$memory_clock_gates && [string match ICG* [[$inst getMaster] getName]]} {
+    set gated_pins {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend gated_pins $load
+      }
+    }
+    if {$gated_pins ne ""} {
+      dict set memory_gates [$inst getName] $gated_pins
+      $pin disconnect
+    }
   }
 }
-puts "[llength $memory_clock_pins] memory clock pins taken off clk"
+puts "[llength $memory_clock_pins] memory clock pins and [dict size $memory_gates] memory clock gates taken off clk"
 
 # TRUNK
 set net clk
@@ -122,16 +136,10 @@ foreach entry [tree_nets_from [$block findNet clk]] {
   }
 }
 
-set memories {}
-foreach pin $memory_clock_pins {
-  dict lappend memories [[$pin getInst] getName] $pin
-}
-set count 0
-dict for {name pins} $memories {
-  lassign [centre_of [lindex $pins 0]] pin_x pin_y
+proc nearest_leaf {pin_x pin_y} {
   set nearest ""
   set distance Inf
-  foreach buffer $leaf_buffers {
+  foreach buffer $::leaf_buffers {
     lassign [centre_of $buffer] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$d < $distance} {
@@ -139,6 +147,17 @@ dict for {name pins} $memories {
       set nearest $buffer
     }
   }
+  return $nearest
+}
+
+set memories {}
+foreach pin $memory_clock_pins {
+  dict lappend memories [[$pin getInst] getName] $pin
+}
+set count 0
+dict for {name pins} $memories {
+  lassign [centre_of [lindex $pins 0]] pin_x pin_y
+  set nearest [nearest_leaf $pin_x $pin_y]
   set parent [[$nearest findITerm A] getNet]
   set loads {}
   foreach pin $pins {
@@ -153,6 +172,33 @@ dict for {name pins} $memories {
     -buffer_name clk_memory_$count -net_name clk_memory_$count
   puts [format "%s: %d clock pins under %s, beside %s" $name [llength $pins] [$parent getName] \
     [$nearest getName]]
+  incr count
+}
+
+# MEMORY CLOCK GATES ONTO THE TREE
+# A gate takes its clock where the memory's buffer would and drives that buffer, which drives the
+# memory pins. The gate then sees the buffer's input and a short wire, not the 25 fF pin.
+dict for {gate_name pins} $memory_gates {
+  lassign [centre_of [lindex $pins 0]] pin_x pin_y
+  set nearest [nearest_leaf $pin_x $pin_y]
+  set parent [[$nearest findITerm A] getNet]
+  set gate [$block findInst $gate_name]
+  [$gate findITerm CLK] connect $parent
+  set memory [[lindex $pins 0] getInst]
+  set macro [$memory getBBox]
+  set side [expr {$pin_x < ([$macro xMin] + [$macro xMax]) / 2 ? -1 : 1}]
+  set x [expr {[ord::dbu_to_microns $pin_x] + $side * ($macro_halo + $memory_buffer_gap)}]
+  set y [ord::dbu_to_microns $pin_y]
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + $memory_gate_offset}]]
+  $gate setPlacementStatus PLACED
+  set loads {}
+  foreach pin $pins {
+    lappend loads [get_pins "[string map {[ \\[ ] \\]} [$memory getName]]/[[$pin getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name clk_memory_$count -net_name clk_memory_$count
+  puts [format "%s: %d clock pins of %s behind it, under %s, beside %s" $gate_name [llength $pins] \
+    [$memory getName] [$parent getName] [$nearest getName]]
   incr count
 }
 detailed_placement

@@ -8,7 +8,7 @@ place_pin -pin_name index_valid -layer M4 -location [list $die_right 100] -force
 
 # an index buffer facing west
 foreach inst [$block getInsts] {
-  if {[string match *u_index_buffer* [$inst getName]]} {
+  if {[string match *u_index_buffer* [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setPlacementStatus FIRM
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 
 # a cell inside the halo of a line bank
 foreach inst [$block getInsts] {
-  if {[string match *u_line_bank* [$inst getName]]} {
+  if {[string match *u_line_bank* [$inst getName]] && [[$inst getMaster] isBlock]} {
     set bank [$inst getBBox]
     break
   }
