@@ -332,9 +332,11 @@ signoff-early: build/layout/3_place.def
 
 # CI runs these side by side (make -j CI_JOBS), each tool on THREADS threads.
 CI_JOBS ?= 3
-CI_TARGETS := signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks \
+CI_TARGETS = signoff-function place equiv-place signoff-early check-floorplan check-floorplan-bad checks \
   grade-950-place signoff-early-950 check-floorplan-950 check-floorplan-950-bad \
-  compact-place signoff-early-compact check-floorplan-compact check-floorplan-compact-bad
+  compact-place signoff-early-compact check-floorplan-compact check-floorplan-compact-bad \
+  lp-place $(GLP)/equiv/place/passed signoff-early-lp check-floorplan-lp check-floorplan-lp-bad \
+  proofs-lp proofs-lp-bad memory-clocks-bad
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
 
@@ -1194,7 +1196,7 @@ signoff-power-base: build/layout/6_final.def
 include formal/formal.mk
 
 # SIGN-OFF OF ALL CONFIGURATIONS
-# The base, the respin, the 950 MHz grade and the compact derivative run side by side,
+# The base, the respin, the 950 MHz grade, the compact derivative and the low-power stepping run side by side,
 # SIGNOFF_PARALLEL at a time and each on SIGNOFF_JOBS cores, and any failure fails the target. At 4
 # cores one sign-off peaked at 18.5 to 24.5 GB over its whole process tree, and two side by side at
 # 36.1 GB of the machine (release 1.2); three at a time took more than the 48 GB of the release
@@ -1203,11 +1205,12 @@ include formal/formal.mk
 # after the other, because each writes runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950 vlu_compact
+SIGNOFF_CONFIGS ?= vlu vlu_respin vlu_950 vlu_compact vlu_lp
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-final checks check-scan-final check-clock \
   check-clock-bad equiv-final-bad respin respin-bad respin-checks check-base-layers check-base-layers-bad
 
-signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS) compact views-compact $(GCMP_CHECKS)
+signoff: all views-respin $(OWN_CHECKS) grade-950 views-950 $(G950_CHECKS) compact views-compact $(GCMP_CHECKS) \
+  lp views-lp $(GLP_CHECKS)
 	$(MAKE) check-cells CELL_NETLIST=build/layout/6_final.v
 	mkdir -p build/signoff
 	status=0; \
