@@ -418,7 +418,7 @@ limits.
      - The slot is given as 128.52 by 191.0 um with at most 24,550 um2, and the planned die fits it.
      - ``make check-floorplan-compact`` and ``check-floorplan-compact-final`` (slot, and core
        aspect 1.5:1), the case ``tests/cases/slot_bad``, a die one site wider than the slot, which
-       the check must fail; sign-off ``goals`` (die area 24,000 to 24,550 um2)
+       the check must fail; sign-off ``goals`` (die area 24,497.5 to 24,499.5 um2, the fixed outline)
    * - C4
      - The fill figures were understated: with the hold strips left clear logic fills about 71% of
        the free rows, and about 70% at the end; the scan pairs still fit at 7.5 um.
@@ -428,3 +428,71 @@ limits.
      - ``make check-floorplan-compact`` and ``check-floorplan-compact-final`` (utilization bars,
        pin ranges and order), the cases ``tests/cases/utilization_bad`` and
        ``tests/cases/pin_order_bad``, which the check must fail
+
+Review of the low-power stepping plan
+-------------------------------------
+
+The plan of the low-power stepping (Specification, Low-power stepping) was read against the
+released RTL, flow scripts and memory views for faults in operation, at resets and mode changes,
+and against its budgets, before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The power estimate took the 20% of bank words that windows use, but the extract unit
+       enables all eight bank reads in every cycle that a burst has its line in, about 79% of the
+       workload's cycles. Gated by that enable the stepping comes to about 73 mW, 2 mW inside the
+       goal.
+     - serious
+     - Each bank's read is narrowed to the banks that a lane of the window can take data from,
+       from registered burst state, and the estimate is restated pin by pin.
+     - each memory clock pin's open cycles on the workload with stepping B's and stepping C's
+       enables, and the prediction (``make memory-clocks``, ``runs/20``); ``power_mw`` in the
+       stepping's whole sign-off run (``runs/21``)
+   * - P2
+     - A gate on a memory clock pin cannot drive its 25 fF, and the tree stage looks for memory
+       clock pins only on ``clk``: behind gates no memory buffer is inserted, and the memories
+       would trail the flops past the skew limit.
+     - serious
+     - The gate stands where the base's memory buffer takes its clock and drives that buffer; the
+       tree stage finds memory pins behind gates under ``memory_clock_gates``, which only the
+       stepping's settings set; ICGx1 is kept for its 2.4 to 3.4 fF load.
+     - ``make check-clock-lp`` (insertion and skew over every sink of ``clk`` with the 24 memory
+       pins, and its bad case), sign-off ``clocks`` and ``slack`` on the stepping; the released
+       builds compared byte for byte after the change
+   * - P3
+     - With a gate enable formed outside the wrapper, neither the wrapper's proof nor the netlist
+       proof against the stepping's own RTL can see a missing term. The gated macro holds its read
+       data where the ungated model drives all ones, so the wrappers do not compare register for
+       register.
+     - serious
+     - Each gate's enable is formed inside its wrapper from the macro's own access pin, but the
+       bank write gate's, which comes a cycle early from the registered line-return valid; the
+       line buffer carries the property that every write finds that enable set. The wrapper
+       comparison is a property proof by induction. Each proof has a bad case.
+     - ``make proofs-lp`` (five wrapper proofs, the line buffer's and the extract unit's) and
+       ``make proofs-lp-bad`` (ten bad cases, each refuted with a counterexample)
+   * - P4
+     - The register gates that the plan named as a fallback already exist in stepping B (line
+       return, write port, index beat, splitter staging), so that lever was nearly empty and its
+       saving already in the 107.2 mW.
+     - minor
+     - The plan names them as gated; further register gates only where the per-instance report
+       shows a gain.
+     - the stepping's per-instance power in ``runs/21``
+   * - P5
+     - The gated wrappers need ``scan_en`` and ``reset``, which the top does not connect, so the
+       stepping cannot live in wrapper files alone; the workload counts were also wrong (32
+       unit-stride loads; 416 lines and 163 bursts include the strided load's 128 each).
+     - minor
+     - The stepping's changes are a second patch, ``eco/lp.patch``, applied after the respin's to a
+       copy, so that the released configurations build byte for byte; the counts are corrected.
+     - the released configurations' netlists, DEFs, views and GDS compared after every shared
+       change (``runs/21``); the workload's SUMMARY line in the counts of ``runs/20``

@@ -583,3 +583,38 @@ The straps take 8.9% of the M5 area over the rows, 20.1% of M6 and 23.7% of M7 (
 inputs toggling at 0.2 a cycle and each memory at 2 mW, reads 0.94% on VDD and 0.85% on VSS
 (1.04% and 1.50% for the 850 MHz block); the sign-off's drop on the workload is given in
 ``runs/18`` and in the README.
+
+Low-power stepping
+------------------
+
+Stepping C ``vlu_lp`` (Specification, Low-power stepping) is laid out in the 850 MHz outline with
+the 850 MHz floorplan, macro places, grid and stage scripts. Its settings file,
+``flow/vlu_lp/settings.tcl``, copies the pins from the 850 MHz floorplan and sets
+``memory_clock_gates``, which only it sets, so that the released builds are unchanged.
+
+**Memory clock gates.** The stepping's 24 memory clock pins stand behind ICGx1 gates inside their
+wrappers, one a pin, and none of them is on ``clk`` at the clock-tree stage. A gate cannot drive its
+pin: the pin loads 25 fF, and the kit's smallest gate, which the wrapper instantiates and repair may
+not resize, gives several hundred picoseconds of transition into it at SS. The clock-tree stage
+therefore treats each gate as the base treats a memory:
+
+- Before the tree is built, every clock gate on ``clk`` whose output reaches a memory pin is taken
+  off ``clk``, with the memory pins behind it.
+- Once the tree stands, each gate takes its clock from the net above the leaf nearest to its pin,
+  where the base's memory buffer takes its clock, and is placed one row off that buffer's place in
+  the hold strip beside the pin. A BUFx12f between gate and pin drives the pin, so the gate sees the
+  buffer's input and a few microns of wire.
+
+On the routed stepping each gate loads 2.4 to 3.4 fF and drives it with 41 to 55 ps of transition
+at SS, and passes the clock in about 45 ps. ICGx1 therefore serves, and no stronger gate was
+needed. The memory pins arrive 279 to 296 ps after the ``clk`` pin, against 237 to 272 ps for the
+base's memories, and the project's clock check over all 12,345 sinks of ``clk`` gives 295.5 ps of
+insertion and 50.2 ps of skew, inside 350 and 80 ps (``runs/21``). The pins' later arrival is
+the gate's delay. It costs the paths out of the memories and helps those into them, and the flow's
+repair closes both.
+
+**Gate enables.** A gate's clock arrives at its enable's check ahead of the memory pin by the
+buffer, and the gate's setup is longer than the memory's. On the stepping's tree database every
+gate enable keeps at least 150 ps of setup slack at SS and 100 ps of hold slack at FF, the bank
+read gates and the single-port gates driven by their macros' own enables, and the bank write gates
+by the registered line-return valid.

@@ -211,6 +211,36 @@ The chip's constraints owe the derivative the 850 MHz block's budgets, listed be
 ``clk`` starts at the southwest pin, as in the 850 MHz block; its insertion delay is 257.2 ps at SS,
 with 29.5 ps of skew, on the routed derivative (``make check-clock-compact``).
 
+Low-power stepping vlu_lp
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping C is a drop-in for the 850 MHz block ``vlu``: the same slot, outline, pins and
+constraints, stepping B's function at every port and register, and the same nine files under the
+same names. ``make views-lp`` writes them into ``build/views/vlu_lp/`` from
+``build/vlu_lp/layout/6_final.*``, timed as the 850 MHz block's are. Against the 850 MHz abstract
+(``make check-abstract-lp``, which must pass, and its bad case, which must fail):
+
+- ``vlu.lef``: the same outline and the same signal pins, shape for shape, as the 850 MHz LEF; the
+  supply straps are the 850 MHz grid's.
+- ``vlu_ss.lib`` and ``vlu_ff.lib``: the same pins and timing groups; their values are the
+  stepping's.
+- ``vlu.sdc``: the 850 MHz constraints, unchanged.
+- ``vlu.v``, ``vlu.spef``, ``vlu.def``, ``vlu.odb`` and ``vlu.gds``: the stepping's own netlist and
+  layout, with a clock gate and a buffer in front of each of the 24 memory clock pins.
+
+What the chip sees differently:
+
+- Power on the workload falls below 75 mW at SS (the README gives the measured figure). Most of
+  the saving is the memory views' clock-pin energy, which the views charge on every edge, enabled
+  or not. A real memory's idle clock energy differs, so the chip's own memory models decide the
+  real saving.
+- ``rf_data`` bytes whose ``rf_be`` bit is clear may differ from the 850 MHz block's in the same
+  write. The interface gives them no value, but a chip test that compares ``rf_data`` against a
+  recording of ``vlu`` must mask it with ``rf_be``.
+- The tree of ``clk`` starts at the southwest pin, as in ``vlu``; its insertion delay at SS is
+  295.5 ps with 50.2 ps of skew on the routed stepping (``make check-clock-lp``), against 272.2 ps
+  and 35.6 ps for ``vlu``.
+
 Clocks and resets
 -----------------
 

@@ -609,3 +609,113 @@ What stays and what changes:
 The derivative builds in ``build/vlu_compact/`` (``make compact``), with its settings in
 ``flow/vlu_compact/settings.tcl`` and its sign-off configuration in ``signoff/vlu_compact.toml``.
 ``make views-compact`` writes its hand-off set into ``build/views/vlu_compact/``.
+
+Low-power stepping
+------------------
+
+Stepping C (``vlu_lp``) is stepping B's function at 850 MHz with its memory clocks gated, for an
+SoC whose power budget gives the load unit at most 75 mW on the workload at SS. It is a drop-in
+for ``vlu``: the 850 MHz outline, pins, macro places, grid, clocks, modes and constraints, with
+every other target of the 850 MHz block held. Its RTL is the frozen RTL with the respin's patch and
+then ``eco/lp.patch`` applied to a copy, at ``LANES`` 8, so that the four released configurations
+build byte for byte as released. Its bench is the release 1.0 bench with the respin's cases.
+
+=============================== ==================================================================
+Item                            Low-power stepping
+=============================== ==================================================================
+Power on the workload, SS       at most 75 mW, the memories' 2 mW each included
+Clocks, modes, budgets          those of the 850 MHz block, and its constraints as they are
+Outline, pins, macros, grid     those of the 850 MHz block; pins copied from its floorplan
+Utilization                     52% placed, as at 850 MHz
+Clock tree                      insertion at most 350 ps and skew at most 80 ps over every sink
+                                of ``clk``, the memory clock pins behind their gates included
+Other targets                   as at 850 MHz: IR drop at most 3% per rail, M1 to M7, SLVT at
+                                most 32% of cells, spares at 2% of cell area within 25 um, the
+                                unit-stride throughput goal
+=============================== ==================================================================
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Nearly all of the block's power was the memory views' clock-pin energy, charged on every edge
+whether the memory is enabled or not (``runs/20``). Each wrapper therefore
+gates each clock pin of its macro through ``vlu_clock_gate``, with test enable ``scan_en`` and the
+gate open during a core reset, as for the register gates.
+
+================== ========== ====================================================================
+Memory             Pin        Gate enable
+================== ========== ====================================================================
+Single-port        ``clk``    the macro's ``enable``
+Line bank          ``rclk``   the bank's ``read``, narrowed as below
+Line bank          ``wclk``   ``write_clock_enable``: the line buffer's registered line-return
+                              valid, set in every cycle that writes
+================== ========== ====================================================================
+
+The bank write's own enable (the entry state looked up by the returned tag) comes too late for the
+gate, whose clock arrives ahead of the macro's pin by the memory buffer. The write clock therefore
+opens on every returned line, a cycle earlier than the accept is known, and a line that is
+discarded or in error opens it without a write. The property that every write finds its gate open
+is proved on the line buffer.
+
+Between reads a gated macro holds its last read data, where the behavioural models of stepping B
+return all ones. Every consumer uses read data only in the cycle after a read of that memory:
+
+================== ==================================== ========================================
+Memory             Register that takes the read data    Loaded only when
+================== ==================================== ========================================
+Index buffer       ``mask_bits`` (write port);          the cycle after a granted v0 or
+                   ``index_staging``, ``v0_staging``    generator read, by ``v0_arriving``,
+                   (splitter, and its generators)       ``index_inflight`` and ``v0_inflight``
+Split list         ``count_device`` (splitter)          ``walker_pending``, the cycle after a
+                                                        walker read of ``walker_bank``
+Element map        ``queue`` (extract)                  ``read_pending``, the cycle after a read
+                                                        of ``read_bank``
+Line banks         ``select_lanes`` (extract)           ``read_valid``, the cycle after issue
+Fault queue        ``fault_head_*`` (fault queue)       ``read_pending``, the cycle after a read
+================== ==================================== ========================================
+
+Narrowed bank reads
+~~~~~~~~~~~~~~~~~~~
+
+Stepping B reads all eight banks in every cycle that a burst has its line in. Stepping C reads a
+bank only if a lane of the window can take its element from it: lane ``i`` may be chosen where the
+wider of the two window choices allows it (``allow[1]``), and it reads bank
+``position[i][5:3]``. Every input of that set is registered with the burst. A marker reads no bank.
+
+No lane below the window's count takes data from a bank that was not read in the cycle before.
+Lanes at or above the count still select a bank, and in stepping C that bank may not have been
+read, so their bytes carry its last read data. They reach ``rf_data`` only in bytes whose ``rf_be``
+bit is clear, which the interface gives no value. These bytes are the only port bits in which
+stepping C can differ from stepping B, so any comparison of the two at the port masks ``rf_data``
+with ``rf_be``.
+
+Proofs
+~~~~~~
+
+The stepping's synthesized, placed and routed netlists are proved equal to its own RTL, because a
+gated clock pin and a narrowed read enable differ from stepping B's at the memory pins. That its RTL
+does what stepping B's does rests on the bench, the gate-level runs and the mutants of sign-off,
+and on property proofs by k-induction (``make proofs-lp``, each with a bad case that must be
+refuted by ``make proofs-lp-bad``):
+
+- each gated wrapper against stepping B's ungated one, each with its own macro model: the contents
+  stay equal, and read data are equal in the cycle after every read;
+- on the line buffer, every bank write finds ``write_clock_enable`` set;
+- on the extract unit, whenever a window with data leaves the read stage, every lane below its
+  count reads a bank that was read in the cycle before. The proof assumes what the page splitter
+  guarantees: a burst's first offset, and its step when it has more than one element, are
+  multiples of the element width.
+
+What stayed
+~~~~~~~~~~~
+
+The register gates of stepping B (the line-return input register, the write-port output register,
+the index beat register and the splitter's staging registers) stay as they are. No register gate
+was added: the per-instance power of the stepping's run shows where the rest of the power goes. The
+constraints, floorplan, grid, scan chains, spare groups and stage scripts are the 850 MHz block's.
+The clock-tree stage takes each memory gate off ``clk`` before the tree is built and hangs it where
+the memory's buffer takes its clock, as the floorplan note describes.
+
+The stepping builds in ``build/vlu_lp/`` (``make lp``), with its settings in
+``flow/vlu_lp/settings.tcl`` and its sign-off configuration in ``signoff/vlu_lp.toml``.
+``make views-lp`` writes its hand-off set into ``build/views/vlu_lp/``.
