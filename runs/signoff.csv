@@ -53,6 +53,24 @@ vlu_compact,synth_cells,64499
 vlu_compact,timed_endpoints,66026
 vlu_compact,unit_stride_elements_per_lane_cycle,0.951538
 vlu_compact,wire_length_um,592883
+vlu_lp,bench_lanes,8
+vlu_lp,bench_page_bursts_per_cycle,1
+vlu_lp,bench_unit_stride_elements_per_cycle,7.6123
+vlu_lp,cell_area_um2,11264.9
+vlu_lp,core_area_um2,31158.5
+vlu_lp,die_area_um2,32733.8
+vlu_lp,excepted_endpoints,50312
+vlu_lp,exceptions,21
+vlu_lp,hold_slack_ns,0.005875
+vlu_lp,max_delays_ns,13.676
+vlu_lp,page_bursts_per_cycle,1
+vlu_lp,period_ns,1.176
+vlu_lp,power_mw,62.3629
+vlu_lp,setup_slack_ns,0.041482
+vlu_lp,synth_cells,65174
+vlu_lp,timed_endpoints,66098
+vlu_lp,unit_stride_elements_per_lane_cycle,0.951538
+vlu_lp,wire_length_um,598728
 vlu_respin,bench_lanes,8
 vlu_respin,bench_page_bursts_per_cycle,1
 vlu_respin,bench_unit_stride_elements_per_cycle,7.6123
