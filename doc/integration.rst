@@ -282,4 +282,5 @@ Power
 The whole sign-off runs of commit 9a4c680 gave 107.2 mW at SS on the bench's workload and a static
 IR drop of 2.61% of the supply (16.4 mV) over the block's own grid fed at its M9 pins, for the base
 and the respin alike. The memories count 2 mW each, because their views are typical only, so both
-figures are estimates. The chip grid's drop adds to this.
+figures are estimates. The chip grid's drop adds to this. The low-power stepping measured 62.4 mW
+and a drop of 1.43% (9.0 mV) in the release run of 1.3 (``runs/22``).

@@ -42,7 +42,13 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``71c039f`` compact rel.  64,499           +41.8    0        +8.1 0        0   11,102+5,623  19-release-1.2
 ``ddedb80`` lp budget     n/a              n/a      n/a      n/a  n/a      n/a n/a           20-lp-power-budget
 ``3a04b08`` lp routed     65,174           +31.4    0        +6.4 0        0   n/a           21-lp-closure
-``3a04b08`` lp s/o        65,174           +41.5    0        +5.9 0        0   11,265+5,795  21-lp-closure
+``3a04b08`` lp s/o        65,174           +41.5    0        +5.9 0        0   11,265+5,623  21-lp-closure
+``d11edc7`` lp record     65,174           +41.5    0        +5.9 0        0   11,265+5,623  22-release-1.3
+``3e09303`` release 1.3   64,462           +63.9    0        +6.5 0        0   11,049+5,623  22-release-1.3
+``3e09303`` respin rel.   64,499           +63.9    0        +6.5 0        0   11,049+5,623  22-release-1.3
+``3e09303`` 950 release   64,833           +42.1    0        +8.5 0        0   11,111+5,623  22-release-1.3
+``3e09303`` compact rel.  64,499           +41.8    0        +8.1 0        0   11,102+5,623  22-release-1.3
+``3e09303`` lp release    65,174           +41.5    0        +5.9 0        0   11,265+5,623  22-release-1.3
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,

@@ -7,33 +7,37 @@ in eight SRAM banks and writes up to eight elements a cycle into the vector regi
 implemented flat on ASAP7 at 850 MHz as the block `vlu`, with 16 SRAMs, spare cells for a
 metal-only respin, and an AHB-Lite configuration port on its own 400 MHz clock. A faster speed
 grade, `vlu_950`, is stepping B at 950 MHz in the same outline and with the same pins, for the
-SoC's upper bin, and the compact derivative, `vlu_compact`, is stepping B at 850 MHz laid out
-again in a slot a quarter smaller, for the SoC's cost-reduced derivative.
+SoC's upper bin, the compact derivative, `vlu_compact`, is stepping B at 850 MHz laid out
+again in a slot a quarter smaller, for the SoC's cost-reduced derivative, and the low-power
+stepping, `vlu_lp` (stepping C), is stepping B's function at 850 MHz with its memory clocks gated,
+a drop-in for `vlu` at under 75 mW.
 
-<img src="doc/images/vlu_routed.png" alt="Routed vlu: index buffers west, split lists and element maps at the centre, line banks east, fault queues south" width="260"> <img src="doc/images/vlu_950_routed.png" alt="Routed vlu_950: the same macros and pins as vlu" width="260"> <img src="doc/images/vlu_compact_routed.png" alt="Routed vlu_compact: the same arrangement by edge in a die of 128.52 x 190.62 um" width="225">
+<img src="doc/images/vlu_routed.png" alt="Routed vlu: index buffers west, split lists and element maps at the centre, line banks east, fault queues south" width="260"> <img src="doc/images/vlu_950_routed.png" alt="Routed vlu_950: the same macros and pins as vlu" width="260"> <img src="doc/images/vlu_compact_routed.png" alt="Routed vlu_compact: the same arrangement by edge in a die of 128.52 x 190.62 um" width="225"> <img src="doc/images/vlu_lp_routed.png" alt="Routed vlu_lp: the macros and pins of vlu, with a clock gate and buffer beside each memory's clock pins" width="260">
 
 The pictures are the routed base of release 1.0 (commit `7c7f514`) and the routed 950 MHz grade of
-release 1.1 (commit `3778cfd`), both with the core of 144.072 x 216.27 um, and the routed compact
-derivative of release 1.2 (commit `1066586`), with the core of 124.2 x 186.3 um, drawn to scale
+release 1.1 (commit `3778cfd`), both with the core of 144.072 x 216.27 um, the routed compact
+derivative of release 1.2 (commit `1066586`), with the core of 124.2 x 186.3 um, and the routed
+low-power stepping of release 1.3 (commit `3e09303`), in the 850 MHz outline, drawn to scale
 against each other by `scripts/picture.tcl` (`make pictures`, `make pictures-950`,
-`make pictures-compact`) without the supply grid.
+`make pictures-compact`, `make pictures-lp`) without the supply grid.
 
-**Status: release 1.2, four configurations signed off.** Release 1.2 is commit `71c039f`:
-commit `1066586` with the compact derivative's recorded rows added to
-[runs/signoff.csv](runs/signoff.csv). On one clean checkout of `1066586`, a `--record` run of the
-derivative (`make signoff SIGNOFF_CONFIGS=vlu_compact SIGNOFF_FLAGS=--record`) printed
-`SIGNOFF PASS vlu_compact` and wrote those rows, and then `make signoff SIGNOFF_FLAGS=--release`
-ran every check of our own with its 27 bad inputs and printed `SIGNOFF PASS` for `vlu`,
-`vlu_respin`, `vlu_950` and `vlu_compact`, each with `record` 20 of 20, two sign-offs at a time at
-the default 4 threads, in 150 minutes ([record](runs/19-release-1.2.rst)). Release 1.2 is tagged
-`release-1.2`.
+**Status: release 1.3, five configurations signed off.** Release 1.3 is commit `3e09303`:
+commit `d11edc7` with the low-power stepping's recorded rows added to
+[runs/signoff.csv](runs/signoff.csv). On one clean checkout of `d11edc7`, a `--record` run of the
+stepping (`make signoff SIGNOFF_CONFIGS=vlu_lp SIGNOFF_FLAGS=--record`) printed
+`SIGNOFF PASS vlu_lp` and wrote those rows, and then `make signoff SIGNOFF_FLAGS=--release` ran
+every check of our own with its 45 bad inputs and printed `SIGNOFF PASS` for `vlu`, `vlu_respin`,
+`vlu_950`, `vlu_compact` and `vlu_lp`, each with `record` 20 of 20, two sign-offs at a time at the
+default 4 threads, in 162 minutes ([record](runs/22-release-1.3.rst)). Release 1.3 is tagged
+`release-1.3`.
 
-- `vlu`, `vlu_respin` and `vlu_950` are as released in 1.1: their synthesis, layouts and hand-off
-  views are byte for byte those of release 1.1 (the GDS files apart from their date stamps), and
-  their figures pass `record` against the 1.0 and 1.1 rows. The respin ([eco/](eco/),
-  `make respin`) rewires 15 spare cells of the routed base, adds, removes and moves no cell, keeps
-  every layer below M1 of the base's stream, and is proved equal to its patched RTL; the routed
-  base is proved equal to the frozen RTL ([record of 1.0](runs/13-release.rst)).
+- `vlu`, `vlu_respin`, `vlu_950` and `vlu_compact` are as released in 1.2: their synthesis,
+  layouts and hand-off views are byte for byte those of a build of release 1.2's inputs (the GDS
+  files apart from their date stamps), and their figures pass `record` against the earlier rows.
+  The respin ([eco/](eco/), `make respin`) rewires 15 spare cells of the routed base, adds,
+  removes and moves no cell, keeps every layer below M1 of the base's stream, and is proved equal
+  to its patched RTL; the routed base is proved equal to the frozen RTL
+  ([record of 1.0](runs/13-release.rst)).
 - `vlu_950` is the respin's RTL synthesized afresh for 1.052 ns and laid out in the 850 MHz
   outline with the 850 MHz pins, a stronger grid and its own constraints; its routed netlist is
   proved equal to the patched RTL, and its LEF abstract has every signal pin of the 850 MHz one
@@ -45,47 +49,58 @@ the default 4 threads, in 150 minutes ([record](runs/19-release-1.2.rst)). Relea
   east edges, a south edge ordered anew and a grid sized for its denser rows; its routed netlist
   is proved equal to the patched RTL ([gate run](runs/17-compact-gate-run.rst),
   [closure](runs/18-compact-closure.rst)). Its open items are the surviving mutants listed below.
+- `vlu_lp` is the respin's RTL with `eco/lp.patch`: each of the 24 memory clock pins gated inside
+  its wrapper by the macro's own enable (the line banks' write clocks by the registered
+  line-return valid), and each bank's read narrowed to the banks a window can take data from. It
+  is laid out in the 850 MHz outline with the 850 MHz pins, each gate standing where the base's
+  memory buffer takes its clock. It measures 62.4 mW on the workload at SS against the goal of
+  75 mW and the 850 MHz block's 107.2 mW, predicted at 62.7 mW pin by pin before its own power was
+  read ([power budget](runs/20-lp-power-budget.rst), [closure](runs/21-lp-closure.rst)). Its
+  routed netlist is proved equal to its own RTL; the gated wrappers are proved by induction against
+  stepping B's ungated ones, and the early write enable and the narrowed reads by properties that
+  cover every access. Its open items are listed below.
 
-`.ci/run` on a clean clone of `78ce419` with an empty HOME passed in 10.4 minutes; the commit after it
-changes this line only.
+`.ci/run` on a clean clone of `3e09303` with an empty HOME passed in 10.5 minutes; the commits after
+it change documents, run records and the picture only.
 
 ## Targets and results
 
-Figures come from the release run of 1.2 unless the last column names one of our own checks; for
-the base, the respin and the 950 MHz grade they equal those of releases 1.0 and 1.1.
+Figures come from the release run of 1.3 ([record](runs/22-release-1.3.rst)) unless the last
+column names one of our own checks; for the base, the respin, the 950 MHz grade and the compact
+derivative they equal those of releases 1.0, 1.1 and 1.2.
 
-| Target | Specification | Base `vlu` | Respin `vlu_respin` | 950 MHz grade `vlu_950` | Compact `vlu_compact` | Run |
-|---|---|---|---|---|---|---|
-| Core clock, setup | 850 MHz (950 MHz, 1.052 ns, for `vlu_950`) at SS, 35 ps uncertainty, 5% OCV | +63.9 ps (func, SS) | +63.9 ps | +42.1 ps | +41.8 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | +6.5 ps | +6.5 ps | +8.5 ps | +8.1 ps | sign-off `slack` |
-| Fabric clock and scan shift | 400 MHz, 100 MHz, `scan_en` timed in shift | met in both modes at SS, TT, FF | met | met | met | sign-off `slack` |
-| Crossings | bounded to one core period | 1,176 ps | 1,176 ps | 1,052 ps | 1,176 ps | sign-off `constrained`, `crossings` |
-| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | 272.2 ps, 35.6 ps over 12,345 sinks with the SRAM clock pins | 272.2 ps, 35.6 ps | 272.4 ps, 27.3 ps | 257.2 ps, 29.5 ps | `check-clock*` |
-| Port budgets | as locked (475, 421, 528 ps for `vlu_950`) | pass; port skew 7.8 ps | pass; 7.8 ps | pass; 11.8 ps | pass; 14.8 ps | sign-off `sdc`, `clocks` |
-| Outline | 1.5:1 at 52%, die 32,733 to 32,735 um2; `vlu_950`: the same, placed at most 56%, final at most 60%; `vlu_compact`: in the slot of 128.52 x 191.0 um, die 24,000 to 24,550 um2, placed at most 72%, final at most 76% | 144.072 x 216.27 um core (1.501), die 32,734 um2; 52.0% placed, 54.6% final | same outline and cell area | same outline; 52.1% placed, 54.8% final | 124.2 x 186.3 um core (1.500), die 128.52 x 190.62 um, 24,498.5 um2; 70.2% placed, 73.7% final | floorplan check, sign-off `goals` |
-| Pins | `vlu_950` a drop-in for `vlu`; `vlu_compact` in the 850 MHz order on its west and east edges | | | LEF: 0 of 1,768 signal pins differ; supply straps 2.0 um wide | 1,609 west and east pins in the 850 MHz order; south edge ordered anew | `check-abstract-950`, floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
-| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM (2.24 mW for `vlu_950`) | 2.61% (16.4 mV) | 2.61% | 1.72% (10.8 mV) | 1.59% (10.0 mV) | sign-off `ir` |
-| SLVT share | at most 32% of cells | 5.7% | 5.7% | 5.5% | 5.2% | `check-cells*` |
-| Spare cells | 2% of cell area, within 25 um | 2.131%, 20.0 um | 2.119% and 20.0 um over the unused spares | 2.116%, 20.0 um | 2.123%, 19.8 um | `check-cells*`, floorplan check |
-| Metal-only respin | at most 30 spare gates, no cell added or moved | | 14 gates and 1 flop; 0 added, removed, moved, resized; 58 nets rerouted | | | sign-off `frozen`, `goals` |
-| Base layers | identical below M1 | | 16 of 16 drawn layers XOR clean | | | `check-base-layers` |
-| Equivalence | routed netlist equal to the RTL | proved against the frozen RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | `equiv-final`, `respin`, `grade-950-equiv`, `compact-equiv`, sign-off `equiv`, `rtl` |
-| Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | 0.9515 | sign-off `goals` |
-| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | 1.0 | 1.0 | sign-off `goals` |
-| Size | about 50,000 cells, LANES 6 to 8 | 64,462 cells at LANES 8 | 64,499 | 64,833 | 64,499 | sign-off `size` |
-| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases at 1.052 ns; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.9%, 99.9% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Power | reported | 107.2 mW at SS on the workload (estimate: typical-only SRAM views) | 107.2 mW | 120.2 mW | 107.1 mW | sign-off `power` |
+| Target | Specification | Base `vlu` | Respin `vlu_respin` | 950 MHz grade `vlu_950` | Compact `vlu_compact` | Low-power `vlu_lp` | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup | 850 MHz (950 MHz, 1.052 ns, for `vlu_950`) at SS, 35 ps uncertainty, 5% OCV | +63.9 ps (func, SS) | +63.9 ps | +42.1 ps | +41.8 ps | +41.5 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | +6.5 ps | +6.5 ps | +8.5 ps | +8.1 ps | +5.9 ps | sign-off `slack` |
+| Fabric clock and scan shift | 400 MHz, 100 MHz, `scan_en` timed in shift | met in both modes at SS, TT, FF | met | met | met | met | sign-off `slack` |
+| Crossings | bounded to one core period | 1,176 ps | 1,176 ps | 1,052 ps | 1,176 ps | 1,176 ps | sign-off `constrained`, `crossings` |
+| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | 272.2 ps, 35.6 ps over 12,345 sinks with the SRAM clock pins | 272.2 ps, 35.6 ps | 272.4 ps, 27.3 ps | 257.2 ps, 29.5 ps | 295.5 ps, 50.2 ps, the memory clock pins behind their gates included | `check-clock*` |
+| Port budgets | as locked (475, 421, 528 ps for `vlu_950`) | pass; port skew 7.8 ps | pass; 7.8 ps | pass; 11.8 ps | pass; 14.8 ps | pass; 11.4 ps | sign-off `sdc`, `clocks` |
+| Outline | 1.5:1 at 52%, die 32,733 to 32,735 um2; `vlu_950`: the same, placed at most 56%, final at most 60%; `vlu_compact`: in the slot of 128.52 x 191.0 um, die 24,497.5 to 24,499.5 um2 (its fixed outline), placed at most 72%, final at most 76%; `vlu_lp`: the 850 MHz outline | 144.072 x 216.27 um core (1.501), die 32,734 um2; 52.0% placed, 54.6% final | same outline and cell area | same outline; 52.1% placed, 54.8% final | 124.2 x 186.3 um core (1.500), die 128.52 x 190.62 um, 24,498.5 um2; 70.2% placed, 73.7% final | same outline as `vlu`; 52.2% placed, 55.3% final | floorplan check, sign-off `goals` |
+| Pins | `vlu_950` and `vlu_lp` drop-ins for `vlu`; `vlu_compact` in the 850 MHz order on its west and east edges | | | LEF: 0 of 1,768 signal pins differ; supply straps 2.0 um wide | 1,609 west and east pins in the 850 MHz order; south edge ordered anew | LEF: 0 of 1,768 signal pins differ; supplies equal | `check-abstract-950`, floorplan check |
+| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
+| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM (2.24 mW for `vlu_950`) | 2.61% (16.4 mV) | 2.61% | 1.72% (10.8 mV) | 1.59% (10.0 mV) | 1.43% (9.0 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 5.7% | 5.7% | 5.5% | 5.2% | 4.8% | `check-cells*` |
+| Spare cells | 2% of cell area, within 25 um | 2.131%, 20.0 um | 2.119% and 20.0 um over the unused spares | 2.116%, 20.0 um | 2.123%, 19.8 um | 2.088%, 20.0 um | `check-cells*`, floorplan check |
+| Metal-only respin | at most 30 spare gates, no cell added or moved | | 14 gates and 1 flop; 0 added, removed, moved, resized; 58 nets rerouted | | |  | sign-off `frozen`, `goals` |
+| Base layers | identical below M1 | | 16 of 16 drawn layers XOR clean | | |  | `check-base-layers` |
+| Equivalence | routed netlist equal to the RTL | proved against the frozen RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | proved against its own RTL (the respin's and `eco/lp.patch`); the gated wrappers, the early write enable and the narrowed reads proved by induction | `equiv-final`, `respin`, `grade-950-equiv`, `compact-equiv`, `lp-equiv`, `proofs-lp`, sign-off `equiv`, `rtl` |
+| Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | 0.9515 | 0.9515 | sign-off `goals` |
+| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | 1.0 | 1.0 | 1.0 | sign-off `goals` |
+| Size | about 50,000 cells, LANES 6 to 8 | 64,462 cells at LANES 8 | 64,499 | 64,833 | 64,499 | 65,174 | sign-off `size` |
+| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases at 1.052 ns; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.9%, 99.9% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
+| Power | on the workload at SS; `vlu_lp` at most 75 mW | 107.2 mW at SS on the workload (estimate: typical-only SRAM views) | 107.2 mW | 120.2 mW | 107.1 mW | 62.4 mW | sign-off `power` |
 
 Run records and the run table are in [runs/](runs/index.rst). The respin's rewired spares and
 their nets are drawn in [their record](runs/12-both-steppings.rst).
 
 ## Open items
 
-Closed: every target of the table, for each of the four configurations. Open, as weaknesses that
+Closed: every target of the table, for each of the five configurations. Open, as weaknesses that
 no target of the table holds:
 
 
@@ -110,6 +125,16 @@ no target of the table holds:
 - `vlu_compact` runs the respin's RTL and the locked bench of release 1.0 too, so its draw has the
   same three survivors (12, 16 and 19), with the mutant check passing at 90.0%; the bench is locked
   for the derivative, so no case was added.
+- `vlu_lp` runs the respin's RTL with `eco/lp.patch` and the locked bench, and its draw has the
+  same three survivors (12, 16 and 19), with the mutant check passing at 90.0%.
+- In `vlu_lp`, lanes at or above a window's count may take a bank that was not read, so `rf_data`
+  bytes whose `rf_be` bit is clear may differ from stepping B's. The interface gives those bytes no
+  value; a chip test that compares `rf_data` with a recording of `vlu` must mask it with `rf_be`.
+- The stepping's property proofs assume, on the extract unit, the alignment of every burst that the
+  page splitter gives, and prove the line buffer's early write enable from any state, not only from
+  reset ([run record 21](runs/21-lp-closure.rst)).
+- The stepping's power saving is that of the kit's memory views, which charge 1.345 pJ on every
+  clock edge whether the memory is enabled or not; a real memory's idle clock energy differs.
 - The derivative's congestion map (`scripts/congestion_map.py`) counts the supply straps by area,
   so its capacity is a little above the router's; its demand equals the router's on every layer.
 - Single-load burst rates above 1.0 per cycle are not a goal, and the TLB latency is tested only at
@@ -122,17 +147,22 @@ targets at a time: the sign-off command's function checks with coverage and muta
 layout flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan
 check, and our own scan-shift, known-output and cell-mix checks, each with its bad input; the
 950 MHz grade's synthesis and placement, its early sign-off and its floorplan check with both bad
-inputs; and the compact derivative's synthesis and placement, its early sign-off and its floorplan
-check with all four bad inputs (the slot and pin-order cases among them).
+inputs; the compact derivative's synthesis and placement, its early sign-off and its floorplan
+check with all four bad inputs (the slot and pin-order cases among them); and the low-power
+stepping's synthesis and placement, the proof of its placed netlist, its early sign-off, its
+floorplan check with its bad input, its property proofs with their ten bad cases and the memory
+clock counts' two bad inputs.
 
-`make signoff` builds both steppings, the 950 MHz grade and the compact derivative to GDS with their
-proofs and hand-off views (`make views` into `build/views/base/`, `make views-respin`,
-`make views-950` and `make views-compact` into `build/views/respin/`, `vlu_950/` and `vlu_compact/`:
-GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, database and DEF), runs every check of our own
-with its bad input (floorplan on the placed and final databases, scan shift, known outputs, clock
-tree, cell mix, the base-layer comparison, the grade's abstract against the base's, and the proofs),
-and then the whole sign-off of `signoff/vlu.toml`, `signoff/vlu_respin.toml`, `signoff/vlu_950.toml`
-and `signoff/vlu_compact.toml`, `SIGNOFF_PARALLEL` (2) at a time, each on `SIGNOFF_JOBS` cores
+`make signoff` builds both steppings, the 950 MHz grade, the compact derivative and the low-power
+stepping to GDS with their proofs and hand-off views (`make views` into `build/views/base/`,
+`make views-respin`, `make views-950`, `make views-compact` and `make views-lp` into
+`build/views/respin/`, `vlu_950/`, `vlu_compact/` and `vlu_lp/`: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC, database and DEF), runs every check of our own with its bad input (floorplan
+on the placed and final databases, scan shift, known outputs, clock tree, cell mix, the base-layer
+comparison, the grade's and the stepping's abstracts against the base's, the equivalence proofs and
+the stepping's property proofs), and then the whole sign-off of `signoff/vlu.toml`,
+`signoff/vlu_respin.toml`, `signoff/vlu_950.toml`, `signoff/vlu_compact.toml` and
+`signoff/vlu_lp.toml`, `SIGNOFF_PARALLEL` (2) at a time, each on `SIGNOFF_JOBS` cores
 (`THREADS`, 4 by default). Sampled over their whole process trees at 4 cores, one sign-off peaked at
 18.5 GB (the derivative, in the recording run of 1.2) to 24.5 GB (the respin, in the release run),
 and two side by side at 36.1 GB of the machine, so two fit the 48 GB machine and three would not.
@@ -147,7 +177,11 @@ grade's constraints, and `make crossing-report-950` prints its worst crossing pa
 `make compact-checks` runs its own checks and proofs, `make compact-gate` routes its placed
 database globally and draws the congestion map (`make gate-base` does the same for the 850 MHz
 placement), and `make slack-gap-compact` and `make slack-gap-950` time a routed layout on the
-flow's extraction and on its last sign-off run's parasitics. `make pictures` draws the routed base
+flow's extraction and on its last sign-off run's parasitics. The low-power stepping builds in
+`build/vlu_lp/`: `make lp` lays it out, `make lp-checks` runs its own checks and proofs (the
+property proofs alone with `make proofs-lp` and `make proofs-lp-bad`), and `make memory-clocks`
+counts each memory clock pin's open cycles on the workload and predicts the stepping's power from
+the 850 MHz block's power run (`make signoff-power-base`). `make pictures` draws the routed base
 and the respin's rewired spares, `make pictures-950` and `make pictures-compact` the routed grade
 and derivative, `make scan-enable-report` prints the worst paths from `scan_en`, and `make model`
 runs the protocol models.
@@ -156,7 +190,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 place-and-route, simulation and equivalence tools, which [tools/](tools/README.rst) names with
 their versions and the step each one runs. Open tools do the rest: OpenROAD for pictures,
 Verilator inside the sign-off command, KLayout for the GDS merge and the base-layer comparison,
-and rumur for the models. The ASAP7
+SymbiYosys for the stepping's property proofs, and rumur for the models. The ASAP7
 platform is read where it is installed.
 
 ## Contents
@@ -168,9 +202,10 @@ platform is read where it is installed.
 | `tb/` | Self-checking testbench and reference model, locked as released in 1.0 |
 | `model/` | Murphi models of the credit link and of the splitter and line-buffer pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views, of the 850 MHz and the 950 MHz grade; the compact derivative takes the 850 MHz ones |
-| `eco/` | The respin's RTL patch, which make applies to a copy |
-| `flow/` | Layout stages and their settings; `flow/vlu_950/` and `flow/vlu_compact/` hold the 950 MHz grade's and the compact derivative's |
-| `scripts/` | Our own checks (floorplan, clock tree, cell mix, scan shift, known outputs, base layers, abstracts), reports (gate run and congestion map, slack gap) and pictures |
+| `eco/` | The respin's RTL patch and the low-power stepping's, which make applies to a copy |
+| `formal/` | Property proofs of the low-power stepping and their bad cases |
+| `flow/` | Layout stages and their settings; `flow/vlu_950/`, `flow/vlu_compact/` and `flow/vlu_lp/` hold the 950 MHz grade's, the compact derivative's and the low-power stepping's |
+| `scripts/` | Our own checks (floorplan, clock tree, cell mix, scan shift, known outputs, base layers, abstracts), reports (gate run and congestion map, slack gap, memory clock counts) and pictures |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, floorplan and clocking, design review, models |
 | `runs/` | Run table and records |
