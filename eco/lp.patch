@@ -9,7 +9,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
    logic [7:0][6:0]       line_bank_write_address;
    logic [7:0][63:0]      line_bank_write_data;
    logic [7:0]            line_bank_read;
-@@ -518,27 +519,28 @@
+@@ -521,27 +522,28 @@
    // ======================================================================
  
    vlu_line_buffer u_line_buffer (
@@ -59,7 +59,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
    );
  
    vlu_extract u_extract (
-@@ -750,6 +752,8 @@
+@@ -753,6 +755,8 @@
  
    vlu_sram_64x256 u_index_buffer [1:0] (
      .clk        (clk),
@@ -68,7 +68,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
      .enable     (index_buffer_enable),
      .write      (index_buffer_write),
      .address    (index_buffer_address),
-@@ -759,6 +763,8 @@
+@@ -762,6 +766,8 @@
  
    vlu_sram_64x21 u_split_list [1:0] (
      .clk        (clk),
@@ -77,7 +77,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
      .enable     (split_list_enable),
      .write      (split_list_write),
      .address    (split_list_address),
-@@ -768,6 +774,8 @@
+@@ -771,6 +777,8 @@
  
    vlu_sram_64x28 u_element_map [1:0] (
      .clk        (clk),
@@ -86,7 +86,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
      .enable     (element_map_enable),
      .write      (element_map_write),
      .address    (element_map_address),
-@@ -776,17 +784,22 @@
+@@ -779,17 +787,22 @@
    );
  
    vlu_sram_128x64 u_line_bank [7:0] (

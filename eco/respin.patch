@@ -16,7 +16,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
  
    // Memory ports
    logic [1:0]            index_buffer_enable;
-@@ -702,6 +701,9 @@
+@@ -705,6 +704,9 @@
      .status_busy   (status_busy),
      .error_line    (error_line),
      .error_xlat    (error_xlat),
@@ -26,7 +26,7 @@ diff -ru a/rtl/vlu.sv b/rtl/vlu.sv
      .count_load    (count_load),
      .count_burst   (count_burst),
      .count_device  (count_device),
-@@ -719,17 +721,28 @@
+@@ -722,17 +724,28 @@
      .ahb_hresp     (ahb_hresp)
    );
  
@@ -152,7 +152,7 @@ diff -ru a/rtl/vlu_spare.sv b/rtl/vlu_spare.sv
 diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
 --- a/rtl/vlu_splitter.sv
 +++ b/rtl/vlu_splitter.sv
-@@ -1000,6 +1000,9 @@
+@@ -1003,6 +1003,9 @@
    logic [1:0]      head_cause;
    (* keep *) logic [1:0] head_device;
    (* keep *) logic [1:0] burst_base;      // a burst but for its credit
@@ -162,7 +162,7 @@ diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
    logic [1:0]      burst_ready;
    logic [1:0]      marker_ready;
    logic [1:0]      ready;
-@@ -1045,7 +1048,9 @@
+@@ -1048,7 +1051,9 @@
        misaligned = queue_head[slot].misaligned;
        burst_base[slot] = waiting && burst_room && head_translated[slot] && !head_fault[slot] && !misaligned
                        && lines_fit[slot];
@@ -173,7 +173,7 @@ diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
        marker_ready[slot] = waiting && !after_issue && emap_free[slot] && fault_free[slot]
                          && (misaligned || (head_translated[slot] && head_fault[slot]));
        ready[slot] = burst_ready[slot] || marker_ready[slot];
-@@ -1111,7 +1116,7 @@
+@@ -1114,7 +1119,7 @@
    assign issue_sends = issue_valid && !issue_marker;
    assign queue_slot = queue_want[older] ? older : !older;
    assign formed_slot = formed_want[older] ? older : !older;
@@ -182,7 +182,7 @@ diff -ru a/rtl/vlu_splitter.sv b/rtl/vlu_splitter.sv
    assign formed_go = !(|queue_want) && |formed_want && (issue_sends || credits > 4'd1) && !flush;
    assign xlat_go = queue_go || formed_go;
    assign xlat_slot = queue_go ? queue_slot : formed_slot;
-@@ -1483,13 +1488,8 @@
+@@ -1500,13 +1505,8 @@
    // RESPIN PROVISIONS
    // ======================================================================
  

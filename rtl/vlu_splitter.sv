@@ -28,6 +28,9 @@ module vlu_splitter
   input  logic [1:0][7:0]       load_fof,
   output logic [1:0][7:0]       load_front_done,
   output logic [1:0][7:0][10:0] load_entries,
+  input  logic                  load_free,           // a load retires on this edge
+  input  logic                  load_free_slot,
+  input  logic [2:0]            load_free_seq,
 
   // Index buffer reads
   output logic                  generator_read,
@@ -1460,6 +1463,19 @@ module vlu_splitter
   end
 
   // Front-end done and entry counts
+  // A load that retires on an edge reads as not done, with no entries, from that edge on, so
+  // that no reader takes its number for a done load without entries before it is dispatched anew.
+  logic [1:0][7:0] load_freeing;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int number = 0; number < 8; number++) begin
+        load_freeing[slot][number] = load_free && load_free_slot == 1'(slot)
+                                     && load_free_seq == 3'(number);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       load_front_done <= '0;
@@ -1467,9 +1483,10 @@ module vlu_splitter
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int number = 0; number < 8; number++) begin
-          load_front_done[slot][number] <= load_valid[slot][number] && !flush
-                                           && walk_ended[slot][number] && !runs_left[slot][number];
-          if (!load_valid[slot][number]) begin
+          load_front_done[slot][number] <= load_valid[slot][number] && !load_freeing[slot][number]
+                                           && !flush && walk_ended[slot][number]
+                                           && !runs_left[slot][number];
+          if (!load_valid[slot][number] || load_freeing[slot][number]) begin
             load_entries[slot][number] <= '0;
           end else if (emap_write && emap_write_slot == 1'(slot) && issue_load == 3'(number)) begin
             load_entries[slot][number] <= load_entries[slot][number] + 11'd1;

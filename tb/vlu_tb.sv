@@ -2517,6 +2517,8 @@ module vlu_tb;
       queue_load(maker.random_load(1'b1));
     end
     wait_quiet();
+
+    empty_entry_reuse();
   endtask
 
   task automatic request_flush();
@@ -4184,6 +4186,144 @@ module vlu_tb;
     $display("CASE faults in one slot: A, C and E in slot 0, %0d of 4 DONE during the stall, FAULT of E at element %0d",
              done_in_stall, loads[4].fault_element);
     replay_dropped = 1'b1;
+  endtask
+
+  // Reuse of an empty load's table entry. Load A writes no element-map entry (vl 0 in the first
+  // round, masked with every v0 bit clear in the second) and leads fifteen loads of one page each,
+  // so that the sixteen hold every load number of both slots. An older instruction holds the ROB
+  // head until all sixteen have given DONE, then they retire in order, and B, waiting at dispatch,
+  // takes the slot and load number that A frees. B's DONE must follow its last element's write.
+  task automatic empty_entry_reuse();
+    vlu_load loads[16];
+    vlu_load load_b;
+    longint unsigned base;
+    int start;
+    int stall_tag;
+    int waited;
+    int done_count;
+    int index;
+    int retire_cycle;
+    int dispatch_cycle;
+    int last_active;
+    string variant;
+
+    dispatch_gap_max = 0;
+    stream_gap_percent = 0;
+    ready_low_percent = 0;
+    retire_delay_max = 0;
+    oldest_delay_max = 0;
+    line_shuffle = 1'b0;
+    xlat_shuffle = 1'b0;
+    line_extra_max = 0;
+    xlat_extra_max = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      base = CASE_REGION + 64'hF0_0000 + longint'(round) * 64'h4_0000;
+      wait_quiet();
+      wait_returns();
+      lead_into_slot(0, base + 64'h2_0000);
+      maker.vd_cursor = 0;
+
+      // Sixteen loads behind a stalled instruction, B waiting at dispatch
+      stall_tag = take_tag();
+      oldest_stall_tag = stall_tag;
+      retire_held = 1'b1;
+      start = beat_log.size();
+      if (round == 0) begin
+        variant = "vl 0";
+        loads[0] = maker.unit_load(3, base, 0, "A, vl 0 ahead of fifteen loads");
+      end else begin
+        variant = "no v0 bit set";
+        loads[0] = maker.unit_load(2, base, 8, "A, every element masked off, ahead of fifteen loads");
+        maker.set_mask(loads[0], MASK_NONE);
+        loads[0].v0 = '0;
+      end
+      queue_load(loads[0]);
+      for (int i = 1; i < 16; i++) begin
+        loads[i] = maker.unit_load(3, base + longint'(i) * 64'h1000, 16, "one page behind A");
+        queue_load(loads[i]);
+      end
+      load_b = maker.unit_load(3, base + 64'h1_0000, 16, "B, in the entry that A frees");
+      queue_load(load_b);
+
+      done_count = 0;
+      waited = 0;
+      while (done_count < 16 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+        done_count = 0;
+        foreach (loads[i]) begin
+          if (loads[i].state == LOAD_DONE) begin
+            done_count++;
+          end
+        end
+      end
+      wait_cycles(20);
+      if (done_count < 16) begin
+        test_fail($sformatf("empty entry reuse, round %0d: %0d of 16 loads gave DONE behind the stalled instruction",
+                            round, done_count));
+      end
+      if (load_b.state != LOAD_WAITING) begin
+        model_fail($sformatf("%s: taken while sixteen unretired loads held every load number", load_b.describe()));
+      end
+      for (int i = 1; i < 16; i++) begin
+        index = search.find_burst(loads[i].base >> 6, start);
+        if (index < 0 || beat_log[index].slot != i % 2) begin
+          test_fail($sformatf("empty entry reuse, round %0d: %s not on slot %0d, so the slots did not alternate",
+                              round, loads[i].describe(), i % 2));
+          break;
+        end
+      end
+
+      // Retire in order, B dispatched into A's entry
+      oldest_stall_tag = -1;
+      retire_held = 1'b0;
+      give_tag(stall_tag);
+      retire_cycle = -1;
+      dispatch_cycle = -1;
+      waited = 0;
+      while ((load_b.state == LOAD_WAITING || load_b.state == LOAD_LIVE) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+        if (retire_cycle < 0 && loads[0].state == LOAD_RETIRED) begin
+          retire_cycle = cycle;
+        end
+        if (dispatch_cycle < 0 && load_b.state != LOAD_WAITING) begin
+          dispatch_cycle = cycle;
+        end
+      end
+
+      // Read as: by the edge that takes B's DONE, its last active element has been written.
+      last_active = -1;
+      for (int k = 0; k < load_b.written_limit(); k++) begin
+        if (load_b.active[k]) begin
+          last_active = k;
+        end
+      end
+      if (load_b.state != LOAD_DONE && load_b.state != LOAD_RETIRED) begin
+        model_fail($sformatf("%s: no DONE within 1000 cycles of the retires", load_b.describe()));
+      end else if (load_b.last_element < last_active) begin
+        model_fail($sformatf("%s: DONE at cycle %0d, %0d cycle(s) after its dispatch, with element %0d of %0d written last",
+                             load_b.describe(), load_b.done_cycle, load_b.done_cycle - dispatch_cycle,
+                             load_b.last_element, last_active));
+      end
+
+      wait_quiet();
+      index = search.find_burst(load_b.base >> 6, start);
+      if (index < 0) begin
+        model_fail($sformatf("%s: no burst sent", load_b.describe()));
+      end else if (beat_log[index].slot != 0) begin
+        test_fail($sformatf("empty entry reuse, round %0d: B took slot %0d, not slot 0 that A left", round,
+                            beat_log[index].slot));
+      end
+      foreach (loads[i]) begin
+        if (loads[i].state != LOAD_RETIRED) begin
+          model_fail($sformatf("empty entry reuse: %s did not retire", loads[i].describe()));
+        end
+      end
+      $display("CASE empty entry reuse, round %0d (%s): 16 loads DONE in the stall, A retired at cycle %0d, B dispatched at cycle %0d, B's DONE at cycle %0d",
+               round, variant, retire_cycle, dispatch_cycle, load_b.done_cycle);
+    end
   endtask
 
   // Translation response of a flushed load. Load A asks for page P and is flushed in the next
