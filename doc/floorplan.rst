@@ -300,9 +300,9 @@ Clock tree
   routes. ``scan_en`` stays free during repair, so that the shift paths get their hold buffers too.
 
 The check measures every register clock pin of ``clk`` and every memory clock pin at SS, on the
-placement estimate before routing and on extracted wires after it. Each sink counts with its
-arrival midway between early and late, so that the derates of the constraints do not count as
-skew. A sink without a clock fails the check. The case ``tests/cases/clock_tree_bad`` cuts a fault
+placement estimate before routing and on extracted wires after it, with the constraints' OCV
+derates. Insertion is the latest late arrival at any sink, and skew is that arrival less the
+earliest early arrival, with no credit for a common path. A sink without a clock fails the check. The case ``tests/cases/clock_tree_bad`` cuts a fault
 queue off the clock and puts eight small buffers ahead of one leaf, and the check must fail on
 sinks, insertion and skew.
 

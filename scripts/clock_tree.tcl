@@ -61,22 +61,26 @@ foreach inst [$block getInsts] {
 }
 
 # ARRIVALS
-# The rising edge of clk at each sink, midway between its early and late arrival, so that the
-# constraints' derates do not count as skew.
+# The rising edge of clk at each sink, early and late, with the constraints' derates. Insertion is
+# the latest late arrival, and skew is that less the earliest early arrival, with no credit for a
+# common path.
 set late {}
+set early {}
 set unclocked {}
 dict for {name pin} $sinks {
-  set early [get_property $pin arrival_min_rise]
+  set earliest [get_property $pin arrival_min_rise]
   set latest [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $latest]
-      || abs($latest) > 1e6} {
+  if {![string is double -strict $earliest] || ![string is double -strict $latest]
+      || abs($latest) > 1e6 || abs($earliest) > 1e6} {
     lappend unclocked $name
     continue
   }
-  lappend late [list [expr {($early + $latest) / 2.0}] $name]
+  lappend late [list $latest $name]
+  lappend early [list $earliest $name]
 }
 set late [lsort -real -index 0 $late]
-lassign [lindex $late 0] first first_name
+set early [lsort -real -index 0 $early]
+lassign [lindex $early 0] first first_name
 lassign [lindex $late end] last last_name
 set skew [expr {$last - $first}]
 
@@ -104,15 +108,16 @@ verdict sinks [expr {$unclocked eq "" && $memory_pins ne ""}] \
   "[dict size $sinks] sinks of clk, [llength $memory_pins] of them memory clock pins,\
    [llength $unclocked] without a clock$examples"
 verdict insertion [expr {$last <= $insertion_limit}] \
-  [format "latest arrival %.1f ps at %s (at most %d)" $last $last_name $insertion_limit]
+  [format "latest late arrival %.1f ps at %s (at most %d)" $last $last_name $insertion_limit]
 verdict skew [expr {$skew <= $skew_limit}] \
-  [format "%.1f ps from %s to %s (at most %d)" $skew $first_name $last_name $skew_limit]
+  [format "%.1f ps from the earliest early arrival at %s to %s (at most %d)" $skew $first_name \
+   $last_name $skew_limit]
 if {$memory_arrivals ne ""} {
   set memory_arrivals [lsort -real $memory_arrivals]
-  puts [format "memories: %.1f to %.1f ps" [lindex $memory_arrivals 0] \
+  puts [format "memories, late: %.1f to %.1f ps" [lindex $memory_arrivals 0] \
     [lindex $memory_arrivals end]]
 }
-puts [format "clock tree: insertion %.1f ps, skew %.1f ps, %d sinks, SS, %s of %s" \
+puts [format "clock tree: insertion %.1f ps, skew %.1f ps, %d sinks, SS with OCV derates, %s of %s" \
   $last $skew [llength $late] $source [file tail $layout]]
 if {$failed} {
   exit 1
