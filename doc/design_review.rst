@@ -461,9 +461,10 @@ and against its budgets, before the RTL was changed.
        clock pins only on ``clk``: behind gates no memory buffer is inserted, and the memories
        would trail the flops past the skew limit.
      - serious
-     - The gate stands where the base's memory buffer takes its clock and drives that buffer; the
-       tree stage finds memory pins behind gates under ``memory_clock_gates``, which only the
-       stepping's settings set; ICGx1 is kept for its 2.4 to 3.4 fF load.
+     - The gate becomes ICGx5 in SLVT, stands where the base's memory buffer takes its clock and
+       drives the pin, a gate whose tap lies a level deeper than most moves up one level, and
+       the tree stage finds memory pins behind gates under ``memory_clock_gates``, which only the
+       stepping's settings set.
      - ``make check-clock-lp`` (insertion and skew over every sink of ``clk`` with the 24 memory
        pins, and its bad case), sign-off ``clocks`` and ``slack`` on the stepping; the released
        builds compared byte for byte after the change

@@ -592,29 +592,36 @@ the 850 MHz floorplan, macro places, grid and stage scripts. Its settings file,
 ``flow/vlu_lp/settings.tcl``, copies the pins from the 850 MHz floorplan and sets
 ``memory_clock_gates``, which only it sets, so that the released builds are unchanged.
 
-**Memory clock gates.** The stepping's 24 memory clock pins stand behind ICGx1 gates inside their
-wrappers, one a pin, and none of them is on ``clk`` at the clock-tree stage. A gate cannot drive its
-pin: the pin loads 25 fF, and the kit's smallest gate, which the wrapper instantiates and repair may
-not resize, gives several hundred picoseconds of transition into it at SS. The clock-tree stage
-therefore treats each gate as the base treats a memory:
+**Memory clock gates.** The stepping's 24 memory clock pins stand behind gates inside their
+wrappers, one a pin, and none of them is on ``clk`` at the clock-tree stage. The wrapper
+instantiates the kit's smallest gate, which cannot drive a 25 fF pin (several hundred picoseconds
+of transition at SS) and which repair may not resize. The clock-tree stage therefore treats each
+gate as the base treats a memory:
 
 - Before the tree is built, every clock gate on ``clk`` whose output reaches a memory pin is taken
   off ``clk``, with the memory pins behind it.
-- Once the tree stands, each gate takes its clock from the net above the leaf nearest to its pin,
-  where the base's memory buffer takes its clock, and is placed one row off that buffer's place in
-  the hold strip beside the pin. A BUFx12f between gate and pin drives the pin, so the gate sees the
-  buffer's input and a few microns of wire.
+- Once the tree stands, each gate becomes ICGx5 in SLVT (``memory_gate_cell``), which has the
+  input load of the base's BUFx12f memory buffer, and stands in that buffer's place in the hold
+  strip beside the pin. It takes its clock from the net above the leaf nearest to its pin, where
+  the base's memory buffer takes its clock, and drives the pin itself.
+- A gate whose tap lies a level deeper in the tree than most gates' taps moves up one level, to the
+  depth that most gates have. On the current layout that moves the gates of line banks 5 and 6 and
+  of index buffer 0, whose nearest leaves hang under the builder's sixth level.
 
-On the routed stepping each gate loads 2.4 to 3.4 fF and drives it with 41 to 55 ps of transition
-at SS, and passes the clock in about 45 ps. ICGx1 therefore serves, and no stronger gate was
-needed. The memory pins arrive 279 to 296 ps after the ``clk`` pin, against 237 to 272 ps for the
-base's memories, and the project's clock check over all 12,345 sinks of ``clk`` gives 295.5 ps of
-insertion and 50.2 ps of skew, inside 350 and 80 ps (``runs/21``). The pins' later arrival is
-the gate's delay. It costs the paths out of the memories and helps those into them, and the flow's
+The gate passes the clock in 45 to 51 ps and drives its pin with 60 to 65 ps of transition at SS
+on the routed stepping. A gate of ICGx1 driving a BUFx12f took 65 to 75 ps, and the memories
+then trailed every flop: with the constraints' OCV derates the project's clock check read
+318.1 ps of insertion and 99.5 ps of skew. With the stronger gate alone the three deep memories
+still read 297 to 307 ps, and gates of 5.9 fF input (the kit's ICGx8DC) slowed the upper tree
+nets that they hung on. The memory pins now arrive 265.8 to 290.0 ps after the ``clk`` pin
+(late, at SS), against 260.9 to 285.0 ps for the base's memories, and the check over all 12,345
+sinks gives 290.0 ps of insertion and 71.0 ps of skew, inside 350 and 80 ps (``runs/23``). The
+pins' later arrival costs the paths out of the memories and helps those into them, and the flow's
 repair closes both.
 
 **Gate enables.** A gate's clock arrives at its enable's check ahead of the memory pin by the
-buffer, and the gate's setup is longer than the memory's. On the stepping's tree database every
-gate enable keeps at least 150 ps of setup slack at SS and 100 ps of hold slack at FF, the bank
-read gates and the single-port gates driven by their macros' own enables, and the bank write gates
-by the registered line-return valid.
+gate's delay, and the gate's setup is longer than the memory's. Every memory gate enable keeps at
+least 54 ps of setup slack at SS on the stepping's tree database, before repair, and 93 ps on the
+routed one, with at least 85 ps of hold slack at FF. The bank read gates and the single-port gates
+are driven by their macros' own enables, and the bank write gates by the registered line-return
+valid.

@@ -176,30 +176,75 @@ dict for {name pins} $memories {
 }
 
 # MEMORY CLOCK GATES ONTO THE TREE
-# A gate takes its clock where the memory's buffer would and drives that buffer, which drives the
-# memory pins. The gate then sees the buffer's input and a short wire, not the 25 fF pin.
+# A gate takes its clock where the memory's buffer would, stands in that buffer's place and drives
+# the memory pin itself. The wrapper's gate is the kit's smallest, so it becomes the stronger SLVT
+# gate of the settings, which passes the clock nearly as fast as a buffer.
+proc tree_depth {net} {
+  set depth 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set gate_master [[ord::get_db] findMaster $memory_gate_cell]
+set gate_depths {}
 dict for {gate_name pins} $memory_gates {
   lassign [centre_of [lindex $pins 0]] pin_x pin_y
   set nearest [nearest_leaf $pin_x $pin_y]
   set parent [[$nearest findITerm A] getNet]
   set gate [$block findInst $gate_name]
+  $gate swapMaster $gate_master
   [$gate findITerm CLK] connect $parent
+  dict set gate_depths $gate_name [tree_depth $parent]
   set memory [[lindex $pins 0] getInst]
   set macro [$memory getBBox]
   set side [expr {$pin_x < ([$macro xMin] + [$macro xMax]) / 2 ? -1 : 1}]
   set x [expr {[ord::dbu_to_microns $pin_x] + $side * ($macro_halo + $memory_buffer_gap)}]
   set y [ord::dbu_to_microns $pin_y]
-  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + $memory_gate_offset}]]
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $gate setPlacementStatus PLACED
-  set loads {}
-  foreach pin $pins {
-    lappend loads [get_pins "[string map {[ \\[ ] \\]} [$memory getName]]/[[$pin getMTerm] getName]"]
+  puts [format "%s: %d clock pins of %s behind it, under %s at depth %d, beside %s" $gate_name \
+    [llength $pins] [$memory getName] [$parent getName] [dict get $gate_depths $gate_name] \
+    [$nearest getName]]
+}
+
+# A memory whose nearest leaf hangs a level deeper than most arrives a level late, after every flop.
+# Its gate moves up to the depth that most gates have.
+set depths [dict values $gate_depths]
+set usual_depth ""
+set most 0
+foreach depth [lsort -unique -integer $depths] {
+  set times [llength [lsearch -all $depths $depth]]
+  if {$times > $most} {
+    set most $times
+    set usual_depth $depth
   }
-  insert_buffer -buffer_cell $memory_clock_buffer -load_pins $loads -location [list $x $y] \
-    -buffer_name clk_memory_$count -net_name clk_memory_$count
-  puts [format "%s: %d clock pins of %s behind it, under %s, beside %s" $gate_name [llength $pins] \
-    [$memory getName] [$parent getName] [$nearest getName]]
-  incr count
+}
+dict for {gate_name depth} $gate_depths {
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  set tap [$clock_pin getNet]
+  for {} {$depth > $usual_depth} {incr depth -1} {
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  if {$tap ne [$clock_pin getNet]} {
+    puts "$gate_name: up from [[$clock_pin getNet] getName] to [$tap getName]"
+    $clock_pin disconnect
+    $clock_pin connect $tap
+  }
 }
 detailed_placement
 

@@ -205,7 +205,7 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_buffer_gap 1.0     ;# um beyond the halo, in the hold strip
 set memory_clock_gates 0      ;# 1: memory clock pins stand behind gates of their own
-set memory_gate_offset 0.27   ;# um, a gate one row off its memory buffer
+set memory_gate_cell ICGx5_ASAP7_75t_SL
 set tree_max_skew 40          ;# ps, half the budget, the rest kept for routing
 set clock_estimate_layer M5   ;# the platform's clock wire value is 2.7 times that of M5
 set clock_rule vlu_clock
