@@ -79,7 +79,7 @@ reason = "CONTROL and ERROR clear words, held while their request is up and take
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.snapshot_status", "u_config.snapshot_error"]
-reason = "STATUS and ERROR snapshot, held while its request is up and taken in the fabric only under the synchronized acknowledge"
+reason = "STATUS and ERROR snapshot, held while its request is up and taken in the fabric only under the synchronized request"
 
 [[allow]]
 what = "constant_output"
@@ -96,4 +96,4 @@ reason = "only word accesses are decoded, NONSEQ and SEQ start alike, and only t
 [[goal]]
 figure = "page_bursts_per_cycle"
 value = "bench_page_bursts_per_cycle"
-min = 0.95
+min = 1.0

@@ -79,7 +79,7 @@ reason = "CONTROL and ERROR clear words, held while their request is up and take
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.snapshot_status", "u_config.snapshot_error"]
-reason = "STATUS and ERROR snapshot, held while its request is up and taken in the fabric only under the synchronized acknowledge"
+reason = "STATUS and ERROR snapshot, held while its request is up and taken in the fabric only under the synchronized request"
 
 [[allow]]
 what = "constant_output"
@@ -121,4 +121,4 @@ figure = "nets_rerouted"
 [[goal]]
 figure = "page_bursts_per_cycle"
 value = "bench_page_bursts_per_cycle"
-min = 0.95
+min = 1.0
