@@ -22,11 +22,16 @@ Port            Dir   Width  Meaning
 =============== ===== ====== =======================================================================
 
 Each reset is synchronized in its own domain and released on the second rising edge of its clock
-after the port rises: logic clocked by that edge is still in reset, so a transfer sampled on it is
-ignored, and one sampled on the next edge is taken. The core reset's assertion is the one path from an input port to output
-ports: it forces ``dispatch_ready`` and ``req_valid`` low through the reset synchronizer. While the core reset is asserted, ``dispatch_ready``, ``req_valid``,
-``rf_valid`` and ``fault_valid`` are low (the first two fall with the asynchronous assertion), and
-every line return and translation response is dropped.
+after the port rises. Logic clocked by that edge is still in reset, so a transfer sampled on it is
+ignored, and one sampled on the next edge is taken.
+
+The core reset's assertion is the one path from an input port to output ports. ``dispatch_ready``
+and ``req_valid`` fall with the asynchronous assertion, through the reset synchronizer, and
+``rf_valid`` and ``fault_valid`` fall at the first ``clk`` edge after it, so a write or a report
+can still be seen on that edge. All four stay low while the core reset is asserted, and every line
+return and translation response is dropped. ``dispatch_ready`` is registered, so after ``rst_n``
+rises it is first high on the fourth edge, although lines, responses and credits are taken from
+the third.
 
 Dispatch
 --------
@@ -77,7 +82,8 @@ A stream holds, in order:
 - for a masked load, four beats of v0, beat ``m`` holding mask bits ``256m`` to ``256m + 255``.
 
 The register file sends no further beat of a load after a flush that drops it, or after a core
-reset. A core reset ends every load in the unit without a report.
+reset. A beat on the edge that samples that flush is ignored. A core reset ends every load in the
+unit without a report.
 
 Register-file write port
 ------------------------
@@ -135,6 +141,10 @@ credits that it granted before the reset as returned, so that none of them arriv
 never holds more than 15 credits out. A burst never crosses a page, and its page's translation response has
 always come back without a fault before the burst is sent.
 
+A beat (a burst or a translation request) of a load that a flush drops can still be sent in the
+cycle after the edge that samples ``commit_flush``, and none later. Its lines and its response are
+taken and discarded without setting an ERROR bit.
+
 Line ``j`` of a burst (``j`` from 0) is returned with tag ``{slot, (first + j) mod 64}``.
 
 Line return
@@ -148,9 +158,9 @@ Port                Dir   Width Meaning
 ``line_data``       in    512   The line, byte ``j`` in bits ``8j+7:8j``
 =================== ===== ===== ======================================================================
 
-Lines return in any order, one a cycle at most, with no back-pressure. A line whose ring entry is
-not reserved and waiting (after a core reset, or a second return for one entry) is dropped and sets
-``ERROR.LINE``.
+Lines return in any order, one a cycle at most, with no back-pressure, from the cycle after their
+beat on. A line whose ring entry is not reserved and waiting (after a core reset, or a second
+return for one entry) is dropped and sets ``ERROR.LINE``.
 
 Translation response
 --------------------
@@ -165,8 +175,8 @@ Port                    Dir   Width Meaning
 ``xlat_device``         in    1     The page is device memory
 ======================= ===== ===== =================================================================
 
-Responses return in any order, one a cycle at most. A response that matches no waiting request is
-dropped and sets ``ERROR.XLAT``.
+Responses return in any order, one a cycle at most, from the cycle after their beat on. A response
+that matches no waiting request is dropped and sets ``ERROR.XLAT``.
 
 Commit
 ------
@@ -182,13 +192,18 @@ Port                     Dir   Width Meaning
 ``commit_busy``          out   1     A load is in the unit and not retired
 ======================== ===== ===== ===================================================================
 
-A load is retired only after its DONE report. A retire and a flush in one cycle retire the load
-and then drop the rest.
+A load is retired only on an edge after the one on which its DONE transfers. A retire and a flush
+in one cycle retire the load and then drop the rest.
+
+``commit_busy`` is registered. It reads high from the edge after one on which a micro-op transfers,
+also a micro-op that a flush on that edge drops. It reads low from the second edge after the edge
+that samples the retire or flush that leaves no load in the unit.
 
 Fault and completion report
 ---------------------------
 
-One report transfers on a rising edge where ``fault_valid`` and ``fault_ready`` are both high.
+One report transfers on a rising edge where ``fault_valid`` and ``fault_ready`` are both high. An
+offered report stays unchanged until it transfers or a flush withdraws it.
 
 ======================= ===== ===== ===================================================================
 Port                    Dir   Width Meaning
@@ -218,8 +233,8 @@ AHB-Lite configuration and status
 
 A subordinate on ``hclk``, with 32-bit data. Only word accesses are decoded; other sizes act on
 the whole word. An access to an unmapped address reads zero and is ignored. ``hresp`` is always
-OKAY. A write to CONTROL or ERROR holds ``hreadyout`` low until the core has taken it, which is
-never while the core is in reset.
+OKAY. A write to CONTROL or ERROR holds ``hreadyout`` low until the core has taken it, for at most
+12 ``hclk`` cycles while the core is out of reset. The core takes none while it is in reset.
 
 =================== ===== ===== ==========================================================
 Port                Dir   Width Meaning
@@ -240,16 +255,24 @@ Port                Dir   Width Meaning
 Address  Register       Access Fields
 ======== ============== ====== =============================================================================
 0x000    CONTROL        RW     bit 0 ENABLE (reset 1): the unit takes micro-ops
-0x004    STATUS         RO     bit 0 IDLE, bit 1 SLOT0_BUSY, bit 2 SLOT1_BUSY
+0x004    STATUS         RO     bit 0 IDLE: no load is in the unit, that is, taken and neither retired nor
+                               dropped. Lines and responses still due for dropped loads do not count.
+                               Bit 1 SLOT0_BUSY, bit 2 SLOT1_BUSY: a load of slot 0 or 1 is in the unit
 0x008    ERROR          W1C    bit 0 LINE, bit 1 XLAT, bit 2 reserved (reads 0)
-0x00C    LOADS          RO     bits 15:0 loads that gave DONE, modulo 2^16
+0x00C    LOADS          RO     bits 15:0 DONE reports that transferred, also on a flush edge, modulo 2^16
 0x010    BURSTS         RO     bits 15:0 bursts sent, modulo 2^16
-0x014    DEVICE_PAGES   RO     bits 15:0 device pages translated without a fault whose records have retired, mod 2^16
+0x014    DEVICE_PAGES   RO     bits 15:0 device pages translated without a fault, modulo 2^16. A page is
+                               counted once for each page entry of a load (one translation request) from
+                               which a burst was sent, when its slot issues a run of another page or once
+                               its load has no run left to issue. A page still open at a flush is not
+                               counted.
 0x018    ID             RO     0x564C_0000 plus LANES
 ======== ============== ====== =============================================================================
 
-CONTROL is held on both sides. A write updates the fabric copy at once and reaches the core
-within 12 ``hclk`` cycles; a read returns the fabric copy. After a core reset alone, the core's
+Bits that the table does not name read 0, and writes to them are ignored.
+
+CONTROL is held on both sides. A write updates the fabric copy at once and the core's copy
+before the write ends, and a read returns the fabric copy. After a core reset alone, the core's
 copy is back at its reset value and the fabric copy is unchanged, so software writes CONTROL
 again. After a fabric reset alone, the fabric copy reads as its reset value while the core keeps
 its last value, until software writes CONTROL again.
@@ -260,12 +283,14 @@ read that overlaps a core reset may return any value, and a write to CONTROL tha
 overlaps a reset of either side may reach the core or not. ERROR bits are set in the core and stay set until a write of 1 to the bit clears them; a
 set event in the same core cycle as the clear wins. The counters reset with the core.
 
-In the respin, ERROR bit 2 is FQ_FULL: it is set when a fault ring of either slot reaches its 32
-entries, and it follows the same rules as the other two bits. Also in the respin, a burst of a page
-whose translation response has ``xlat_device`` set is sent only once its load is the oldest
-(``commit_oldest_valid`` with its tag) and none of its elements below the burst's faults, so a
-device line is read only for a load that will complete or trim after it, once for each run that
-holds it.
+In the respin, ERROR bit 2 is FQ_FULL, which follows the same rules as the other two bits. It is
+set when a fault write fills the last of a slot's 32 fault-ring rows. The ring's oldest fault waits
+in a register beside the rows, so while commit takes none that is the slot's 33rd fault.
+
+Also in the respin, a burst of a page whose translation response has ``xlat_device`` set is sent
+only once its load is the oldest (``commit_oldest_valid`` with its tag) and none of its elements
+below the burst's faults, so a device line is read only for a load that will complete or trim
+after it, once for each run that holds it.
 
 Where requests meet
 -------------------

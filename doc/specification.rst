@@ -26,9 +26,14 @@ TLB latency        6 cycles                       Request beat to response, no c
 ================== ============================== ===============================================
 
 The design is sized for the two latencies above, and the bench's L2 and TLB model uses them. The
-throughput target (one element per lane per cycle) is measured on a sustained stream of
-unit-stride loads with line-aligned bases, from the first to the last register-file write. An
-unaligned 1 KiB load of 8-byte elements spans 17 lines for 16 rows, so it is bound at 16/17.
+throughput target is one element per lane per cycle on a sustained stream of unit-stride loads
+with line-aligned bases. It is met when the L2 returns each burst's lines together, in the order of
+the beats, and the rate then stays at the target after the stream's first load. Where the L2
+interleaves the lines of the two slots' bursts, the rate can fall to about 0.97, because the
+extract takes one burst at a time. The bench measures the rate over the whole workload, from the
+first to the last register-file write, so its start and end are included, and requires at least
+0.95 of that measure. An unaligned 1 KiB load of 8-byte elements spans 17 lines for 16 rows, so it
+is bound at 16/17.
 
 RTL freeze
 ----------
@@ -164,13 +169,13 @@ Run rules, in element order:
 - A run of a strided load with any other stride holds one element.
 - A misaligned element, active or not, ends the run before it, so that no run reaches past its
   last line or page.
-- An active misaligned element is a fault run of its own, with cause 2 and no translation. An
-  unmasked unit-stride load with a misaligned base and vl above 0 gives one such run at element 0
-  and no other.
+- An active misaligned element is a fault run of its own, with cause 2, no page and no
+  translation. An unmasked unit-stride load with a misaligned base and vl above 0 gives one such
+  run at element 0 and no other.
 
-A run whose page differs from the previous run's page of the same load allocates the next entry of
-the slot's split list and queues a translation request for it. Pages with no active element get
-no run, so they are never translated or read. Per slot, up to ten formed runs wait for issue,
+A run whose page differs from that of the load's last run that is not misaligned allocates the next
+entry of the slot's split list and queues a translation request for it. Pages with no active
+element get no run, so they are never translated or read. Per slot, up to ten formed runs wait for issue,
 each holding its page's attributes, which a translation response updates when it comes back. Ten
 covers the eight cycles that a run of a new page waits for its translation (request register,
 TLB latency and response register) with two to spare, so that runs that each open a page issue
@@ -218,15 +223,17 @@ has no fault to DEVICE_PAGES, and frees the entry, so that the ring turns over w
 still issuing.
 
 A single load whose runs each open a page (a stride of 4 KiB, for example) issues one burst a
-cycle. The bench measures it in the workload run (``page_bursts_per_cycle``) and requires at least
-0.95, the same allowance as the throughput goal. A translation response for the head run is used in
+cycle. The bench measures it in the workload run (``page_bursts_per_cycle``) and requires one burst
+a cycle. A translation response for the head run is used in
 the cycle in which it is registered, so with a credit held and room in the rings the run's burst is
 on the port three cycles after ``xlat_valid`` (edge to edge, as the TLB latency is counted): the
 response register, the issue register and the request register.
 
 A burst whose line-ring entries are reserved is always sent, also when a flush follows, because
-its entries are freed only when its lines return. Such a beat is on the port in the flush cycle at
-the latest, because no beat enters the request register in a flush cycle. The credit is taken when a beat enters the
+its entries are freed only when its lines return. Such a beat, or a translation request already in
+the request register, can still be on the port in the cycle after the edge that samples
+``commit_flush``, and none later, because no beat enters the request register while the
+registered flush is high. The credit is taken when a beat enters the
 request register, so a beat is on the port for exactly one cycle; a translation request that has
 not yet entered the register is dropped by the flush. A split-list entry takes a translation response only once its own request
 has been sent, so a late response to a request from before a core reset or a flush is dropped. A
@@ -298,6 +305,10 @@ marker leaves the write port, commit takes the head entry of that slot's ring. T
 load sets the load's fault state; later ones of the same load are dropped. Reports then follow the
 rules of the interface note. The load's DONE is due when its front end has finished, every
 element-map entry that it wrote has been consumed, and the last of them has left the write port.
+The extract, the write port and commit each follow a slot's loads in load-number order and step
+over done loads that wrote no entry (``dispatch_vl`` 0, or a masked load with every v0 bit clear).
+A load's ``load_front_done`` and ``load_entries`` read 0 from the edge on which it retires, so its
+number is never taken for such a load again before it is dispatched anew.
 A FAULT waits for ``commit_oldest_valid`` with the load's tag, which commit registers every cycle.
 
 Signals between units
@@ -306,39 +317,39 @@ Signals between units
 Every unit runs on ``clk`` with the synchronized core reset ``core_reset`` (active high,
 synchronous) and the registered flush ``flush``. Arrays are packed, ``[slot][load number]``.
 
-==================================== ================================ ==========================================================
-Signal                               From, to                         Meaning
-==================================== ================================ ==========================================================
-``load_valid[1:0][1:0]``             dispatch, all                    Load table entry in use
-``load_tag``, ``load_vd``            dispatch, all                    ROB tag (6), destination register (5)
-``load_width``, ``load_vl``          dispatch, all                    Element width code (2), vl (11)
-``load_masked``, ``load_fof``        dispatch, all                    Masked, fault-only-first
-``load_step_mode``                   dispatch, extract                0 step ``w``, 1 step from 0 to 64, 2 one element a run
-``load_step``                        dispatch, extract                Step ``s`` in bytes (7), with mode 1
-``load_front_done``                  splitter, commit                 No further element-map entry of the load will be written
-``load_entries``                     splitter, commit                 Element-map entries written for the load (11)
-``load_free``, ``_slot``, ``_seq``   commit, dispatch                 The load (slot, load number) retired; free its entry
-``emap_write``, ``_slot``,           splitter, extract                Write one element-map entry at the slot's tail
+==================================== ====================================== ==========================================================
+Signal                               From, to                               Meaning
+==================================== ====================================== ==========================================================
+``load_valid[1:0][7:0]``             dispatch, all                          Load table entry in use
+``load_tag``, ``load_vd``            dispatch, all                          ROB tag (6), destination register (5)
+``load_width``, ``load_vl``          dispatch, all                          Element width code (2), vl (11)
+``load_masked``, ``load_fof``        dispatch, all                          Masked, fault-only-first
+``load_step_mode``                   dispatch, extract                      0 step ``w``, 1 step from 0 to 64, 2 one element a run
+``load_step``                        dispatch, extract                      Step ``s`` in bytes (7), with mode 1
+``load_front_done``                  splitter, extract, write port, commit  No further element-map entry of the load will be written
+``load_entries``                     splitter, extract, write port, commit  Element-map entries written for the load (11)
+``load_free``, ``_slot``, ``_seq``   commit, all                            The load (slot, load number) retired; free its entry
+``emap_write``, ``_slot``,           splitter, extract                      Write one element-map entry at the slot's tail
 ``emap_write_entry``
-``emap_free[1:0]``                   extract, splitter                The slot's element map has a free entry
-``emap_two_free[1:0]``               extract, splitter                At most 61 entries of the slot's element map were in use in the previous cycle
-``fault_write``, ``_slot``,          splitter, fault queue            Write one fault entry at the slot's tail
+``emap_free[1:0]``                   extract, splitter                      The slot's element map has a free entry
+``emap_two_free[1:0]``               extract, splitter                      At most 61 entries of the slot's element map were in use in the previous cycle
+``fault_write``, ``_slot``,          splitter, fault queue                  Write one fault entry at the slot's tail
 ``fault_write_entry``
-``fault_free[1:0]``                  fault queue, splitter            The slot's fault ring has a free entry
-``line_reserve``, ``_slot``,         splitter, line buffer            Reserve ``count`` (1 to 64) line-ring entries at the tail
+``fault_free[1:0]``                  fault queue, splitter                  The slot's fault ring has a free entry
+``line_reserve``, ``_slot``,         splitter, line buffer                  Reserve ``count`` (1 to 64) line-ring entries at the tail
 ``line_reserve_count``
-``line_free_count[1:0]``             line buffer, splitter            Free line-ring entries of each slot (7)
-``line_tail[1:0]``                   line buffer, splitter            Next line-ring index to reserve, the burst's first line (6)
-``v0_read``, ``_slot``, ``_row``     write port, index fill           Read one index-buffer row
-``v0_grant``                         index fill, write port           The read is taken this cycle
-``v0_data``                          index fill, write port           The row, in the cycle after the grant (256)
-``oldest_valid``, ``oldest_tag``     commit, splitter                 Registered ``commit_oldest_valid`` and tag
-``enable``                           configuration, dispatch          CONTROL.ENABLE in the core
-``status_idle``, ``status_busy``     dispatch, configuration          No load in the unit; each slot busy
-``error_line``, ``error_xlat``       line buffer, splitter, config    One-cycle events that set ERROR bits
-``count_load``, ``count_burst``,     commit, request, splitter,       One-cycle events that count LOADS, BURSTS, DEVICE_PAGES
+``line_free_count[1:0]``             line buffer, splitter                  Free line-ring entries of each slot (7)
+``line_tail[1:0]``                   line buffer, splitter                  Next line-ring index to reserve, the burst's first line (6)
+``v0_read``, ``_slot``, ``_row``     write port, index fill                 Read one index-buffer row
+``v0_grant``                         index fill, write port                 The read is taken this cycle
+``v0_data``                          index fill, write port                 The row, in the cycle after the grant (256)
+``oldest_valid``, ``oldest_tag``     commit, splitter                       Registered ``commit_oldest_valid`` and tag
+``enable``                           configuration, dispatch                CONTROL.ENABLE in the core
+``status_idle``, ``status_busy``     dispatch, configuration                No load in the unit; each slot busy
+``error_line``, ``error_xlat``       line buffer, splitter, config          One-cycle events that set ERROR bits
+``count_load``, ``count_burst``,     commit, request, splitter,             One-cycle events that count LOADS, BURSTS, DEVICE_PAGES
 ``count_device``                     configuration
-==================================== ================================ ==========================================================
+==================================== ====================================== ==========================================================
 
 Memories
 --------
@@ -371,9 +382,9 @@ Fault queue    46     sequence bit (1), element (10), cause (2); bits 32:0 are w
 ============== ====== ==========================================================================================
 
 Every ring has a head and a tail pointer per slot. A full ring holds issue, or for the split list
-holds run forming, and no live entry is ever overwritten. The split list holds at most 63 entries
-of a slot at once, because its room is judged a cycle late and one entry is kept back for the
-allocation in flight.
+holds run forming, and no live entry is ever overwritten. A slot's split list can hold all 64
+entries, because its room is judged a cycle late against 63 in use, so that the allocation in
+flight takes the last.
 
 The element map and the split list are each written and read once for every burst or page, which
 one single-port memory a slot could not serve at one a cycle. Entry ``i`` of slot ``p``'s ring

@@ -86,7 +86,7 @@ derivative they equal those of releases 1.0, 1.1 and 1.2.
 | Metal-only respin | at most 30 spare gates, no cell added or moved | | 14 gates and 1 flop; 0 added, removed, moved, resized; 58 nets rerouted | | |  | sign-off `frozen`, `goals` |
 | Base layers | identical below M1 | | 16 of 16 drawn layers XOR clean | | |  | `check-base-layers` |
 | Equivalence | routed netlist equal to the RTL | proved against the frozen RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | proved against its own RTL (the respin's and `eco/lp.patch`); the gated wrappers, the early write enable and the narrowed reads proved by induction | `equiv-final`, `respin`, `grade-950-equiv`, `compact-equiv`, `lp-equiv`, `proofs-lp`, sign-off `equiv`, `rtl` |
-| Unit-stride throughput | 0.95 elements per lane per cycle | 0.9515 (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | 0.9515 | 0.9515 | sign-off `goals` |
+| Unit-stride throughput | 1 element per lane per cycle after a stream's first load; over the whole workload, its start and end included, at least 0.95 | 0.9515 over the whole workload (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | 0.9515 | 0.9515 | sign-off `goals` |
 | One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | 1.0 | 1.0 | 1.0 | sign-off `goals` |
 | Size | about 50,000 cells, LANES 6 to 8 | 64,462 cells at LANES 8 | 64,499 | 64,833 | 64,499 | 65,174 | sign-off `size` |
 | Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases at 1.052 ns; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | sign-off `bench`, `gatesim` |
