@@ -113,8 +113,9 @@ Review of the plan
      - not adopted in the limits
      - Our own clock-tree script measures insertion (at most 350 ps) and skew (at most 80 ps) over
        every sink, SRAM clock pins included.
-     - ``scripts/clock_tree.tcl`` in ``make signoff``: 272.2 ps and 35.6 ps over 12,345 sinks on
-       both final databases of commit 9a4c680, and its bad case fails
+     - ``scripts/clock_tree.tcl`` in ``make signoff``, at SS with the constraints' OCV derates:
+       289.3 ps and 62.5 ps over 12,345 sinks on both final databases of release 1.4, and its bad
+       case fails
    * - B4
      - ``cells = 100000`` is twice the planned size.
      - not adopted

@@ -328,37 +328,37 @@ Routing
 
 The figures below come from the clock-tree, routing and finish runs of the current layout, and
 from the clock check on its ``4_cts``, ``5_route`` and ``6_final`` databases. Run times are the
-spans between the ends of the stage logs.
+spans between the ends of the stage logs, with three layouts running side by side on four threads
+each.
 
 =================================== ============ ============ ============ ============
 Figure                              Clock tree   Global route Routed       Final
 =================================== ============ ============ ============ ============
-Worst setup slack at SS             +41.8 ps     +36.9 ps     +55.3 ps     +55.3 ps
-Worst hold slack at FF              +10.0 ps     +10.0 ps     +6.8 ps      +6.8 ps
-Insertion delay (clock check)       284.0 ps                  272.2 ps     272.2 ps
-Skew over all sinks (clock check)   33.7 ps                   35.6 ps      35.6 ps
-Hold buffers added                  5,397        1,030
+Worst setup slack at SS             +36.5 ps     +43.2 ps     +52.1 ps     +52.1 ps
+Worst hold slack at FF              +10.0 ps     +10.0 ps     +8.5 ps      +8.5 ps
+Insertion delay (clock check)       302.6 ps                  289.3 ps     289.3 ps
+Skew over all sinks (clock check)   64.3 ps                   62.5 ps      62.5 ps
+Hold buffers added                  5,690        1,184
 Utilization                         54.4%        54.8%        54.8%        54.8%
 Gcell edges over real capacity                   0
 Router violations                                             0
-Run time on four threads            78 s         108 s in all              42 s
+Run time                            145 s        191 s in all              58 s
 =================================== ============ ============ ============ ============
 
-Every total negative slack is zero after repair. Before it, the tree left setup at +3.3 ps with no
-failing endpoint and hold at -45.4 ps, worst on the path from a scan input into a spare flop and
-next at the line banks' write inputs from the line input register. Global routing ends with 12 gcell
-edges over their reduced capacity and none over the real one.
+Every total negative slack is zero after repair. Before it, the tree left setup at +5.9 ps with no
+failing endpoint and hold at -50.3 ps, worst on the paths from the translation response inputs
+into the splitter's response register. Global routing ends with 33 gcell edges over their reduced
+capacity and none over the real one.
 
-Detailed routing is down to 511 violations after its first five passes and reaches zero in the
-eighth, about 23 s in. With its last checks it takes 61 s, and it leaves 583.0 mm of signal wire
-and 824,503 vias. Extraction finds no net that touches metal of another net. The finish stage
-adds fillers only, so the router's count was not taken again on the final layout.
+Detailed routing is down to 528 violations after its first five passes, about 84 s in, and its
+last passes clear them. It leaves 578.4 mm of signal wire and 815,864 vias. The finish stage adds
+fillers only, so the router's count was not taken again on the final layout.
 
-The clock check reads the placement estimate at the clock tree and extraction after routing. On
-the routed layout the latest sink is the read clock of line bank 5 and the earliest the clock of
-the first fault queue, so memory clock pins now set both ends of the skew.
+The clock check reads the placement estimate at the clock tree and extraction after routing, with
+the constraints' OCV derates. On the routed layout the latest sink is a spare flop and the
+earliest the clock of the second element map, so a memory clock pin sets one end of the skew.
 
-Sign-off was not run on this layout, so its figures are not given here.
+The sign-off figures of this layout are in the README and the release record (``runs/24``).
 
 Running the flow
 ----------------
@@ -609,14 +609,12 @@ gate as the base treats a memory:
   of index buffer 0, whose nearest leaves hang under the builder's sixth level.
 
 The gate passes the clock in 45 to 51 ps and drives its pin with 60 to 65 ps of transition at SS
-on the routed stepping. A gate of ICGx1 driving a BUFx12f took 65 to 75 ps, and the memories
-then trailed every flop: with the constraints' OCV derates the project's clock check read
-318.1 ps of insertion and 99.5 ps of skew. With the stronger gate alone the three deep memories
-still read 297 to 307 ps, and gates of 5.9 fF input (the kit's ICGx8DC) slowed the upper tree
-nets that they hung on. The memory pins now arrive 265.8 to 290.0 ps after the ``clk`` pin
-(late, at SS), against 260.9 to 285.0 ps for the base's memories, and the check over all 12,345
-sinks gives 290.0 ps of insertion and 71.0 ps of skew, inside 350 and 80 ps (``runs/23``). The
-pins' later arrival costs the paths out of the memories and helps those into them, and the flow's
+on the routed stepping. An ICGx1 driving a BUFx12f takes 65 to 75 ps, a level of the tree more
+than a leaf buffer, and a gate of 5.9 fF input (the kit's ICGx8DC) slows the tree net that it
+hangs on, so neither serves (``runs/23``). The memory pins arrive 265.8 to 290.0 ps after the
+``clk`` pin (late, at SS), against 260.9 to 285.0 ps for the base's memories, and the check over
+all 12,345 sinks gives 290.0 ps of insertion and 71.0 ps of skew, inside 350 and 80 ps. The pins'
+later arrival costs the paths out of the memories and helps those into them, and the flow's
 repair closes both.
 
 **Gate enables.** A gate's clock arrives at its enable's check ahead of the memory pin by the

@@ -208,8 +208,8 @@ on the two LEFs, which fails them, as it must for a new outline):
   layout, stepping B's function (the respin's), synthesized and laid out afresh.
 
 The chip's constraints owe the derivative the 850 MHz block's budgets, listed below. The tree of
-``clk`` starts at the southwest pin, as in the 850 MHz block; its insertion delay is 257.2 ps at SS,
-with 29.5 ps of skew, on the routed derivative (``make check-clock-compact``).
+``clk`` starts at the southwest pin, as in the 850 MHz block; its insertion delay is 279.7 ps at SS
+with OCV derates, with 59.9 ps of skew, on the routed derivative (``make check-clock-compact``).
 
 Low-power stepping vlu_lp
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +226,7 @@ same names. ``make views-lp`` writes them into ``build/views/vlu_lp/`` from
   stepping's.
 - ``vlu.sdc``: the 850 MHz constraints, unchanged.
 - ``vlu.v``, ``vlu.spef``, ``vlu.def``, ``vlu.odb`` and ``vlu.gds``: the stepping's own netlist and
-  layout, with a clock gate and a buffer in front of each of the 24 memory clock pins.
+  layout, with a clock gate in front of each of the 24 memory clock pins.
 
 What the chip sees differently:
 
@@ -237,9 +237,9 @@ What the chip sees differently:
 - ``rf_data`` bytes whose ``rf_be`` bit is clear may differ from the 850 MHz block's in the same
   write. The interface gives them no value, but a chip test that compares ``rf_data`` against a
   recording of ``vlu`` must mask it with ``rf_be``.
-- The tree of ``clk`` starts at the southwest pin, as in ``vlu``; its insertion delay at SS is
-  295.5 ps with 50.2 ps of skew on the routed stepping (``make check-clock-lp``), against 272.2 ps
-  and 35.6 ps for ``vlu``.
+- The tree of ``clk`` starts at the southwest pin, as in ``vlu``; its insertion delay at SS with
+  OCV derates is 290.0 ps with 71.0 ps of skew on the routed stepping (``make check-clock-lp``),
+  against 289.3 ps and 62.5 ps for ``vlu``.
 
 Clocks and resets
 -----------------
@@ -247,9 +247,9 @@ Clocks and resets
 - ``clk`` (1.176 ns) and ``hclk`` (2.5 ns) are asynchronous. Every path between them ends in a
   synchronizer or in a word held by a handshake, and is bounded in the constraints to one core
   period.
-- The tree of ``clk`` starts at the southwest pin; its insertion delay is 272.2 ps at SS on the
-  routed block (clock check on the extracted final layout), which the chip's tree must balance
-  against the neighbours of the block's ports.
+- The tree of ``clk`` starts at the southwest pin; its insertion delay is 289.3 ps at SS with OCV
+  derates on the routed block (clock check on the extracted final layout), which the chip's tree
+  must balance against the neighbours of the block's ports.
 - ``rst_n`` and ``hresetn`` are asserted asynchronously and released through two-flop
   synchronizers inside the block. The core reset's assertion reaches ``dispatch_ready`` and
   ``req_valid`` without a clock, so the chip must not time that path as a clocked one.

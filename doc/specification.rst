@@ -663,7 +663,7 @@ Line bank          ``wclk``   ``write_clock_enable``: the line buffer's register
 ================== ========== ====================================================================
 
 The bank write's own enable (the entry state looked up by the returned tag) comes too late for the
-gate, whose clock arrives ahead of the macro's pin by the memory buffer. The write clock therefore
+gate, whose clock arrives ahead of the macro's pin by the gate's own delay. The write clock therefore
 opens on every returned line, a cycle earlier than the accept is known, and a line that is
 discarded or in error opens it without a write. The property that every write finds its gate open
 is proved on the line buffer.
