@@ -49,6 +49,14 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``3e09303`` 950 release   64,833           +42.1    0        +8.5 0        0   11,111+5,623  22-release-1.3
 ``3e09303`` compact rel.  64,499           +41.8    0        +8.1 0        0   11,102+5,623  22-release-1.3
 ``3e09303`` lp release    65,174           +41.5    0        +5.9 0        0   11,265+5,623  22-release-1.3
+``1db1e9b`` routed        64,131           +52.1    0        +8.5 0        0   n/a           23-freed-load-and-clock-ocv
+``1db1e9b`` 950 routed    64,849           +35.1    0        +7.2 0        0   n/a           23-freed-load-and-clock-ocv
+``1db1e9b`` compact rtd.  65,025           +40.7    0        +9.0 0        0   n/a           23-freed-load-and-clock-ocv
+``8b3d87e`` lp routed     65,015           +45.8    0        +7.0 0        0   n/a           23-freed-load-and-clock-ocv
+``1c4b113`` 950 record    64,849           +48.5    0        +7.0 n/a      n/a 11,081+5,623  24-release-1.4
+``1c4b113`` lp record     65,015           +54.8    0        +6.9 n/a      n/a 11,272+5,623  24-release-1.4
+``1c4b113`` release 1.4   64,131           +64.4    0        +8.7 0        0   11,075+5,623  24-release-1.4
+``1c4b113`` respin rel.   65,025           +61.3    0        +8.7 0        0   11,075+5,623  24-release-1.4
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,

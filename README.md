@@ -14,98 +14,102 @@ a drop-in for `vlu` at under 75 mW.
 
 <img src="doc/images/vlu_routed.png" alt="Routed vlu: index buffers west, split lists and element maps at the centre, line banks east, fault queues south" width="260"> <img src="doc/images/vlu_950_routed.png" alt="Routed vlu_950: the same macros and pins as vlu" width="260"> <img src="doc/images/vlu_compact_routed.png" alt="Routed vlu_compact: the same arrangement by edge in a die of 128.52 x 190.62 um" width="225"> <img src="doc/images/vlu_lp_routed.png" alt="Routed vlu_lp: the macros and pins of vlu, with a clock gate and buffer beside each memory's clock pins" width="260">
 
-The pictures are the routed base of release 1.0 (commit `7c7f514`) and the routed 950 MHz grade of
-release 1.1 (commit `3778cfd`), both with the core of 144.072 x 216.27 um, the routed compact
-derivative of release 1.2 (commit `1066586`), with the core of 124.2 x 186.3 um, and the routed
-low-power stepping of release 1.3 (commit `3e09303`), in the 850 MHz outline, drawn to scale
-against each other by `scripts/picture.tcl` (`make pictures`, `make pictures-950`,
-`make pictures-compact`, `make pictures-lp`) without the supply grid.
+The pictures are the routed layouts of release 1.4 (commit `1c4b113`): the base and the 950 MHz
+grade with the core of 144.072 x 216.27 um, the compact derivative with the core of
+124.2 x 186.3 um, and the low-power stepping in the 850 MHz outline, drawn to scale against each
+other by `scripts/picture.tcl` (`make pictures`, `make pictures-950`, `make pictures-compact`,
+`make pictures-lp`) without the supply grid.
 
-**Status: release 1.3, five configurations signed off.** Release 1.3 is commit `3e09303`:
-commit `d11edc7` with the low-power stepping's recorded rows added to
-[runs/signoff.csv](runs/signoff.csv). On one clean checkout of `d11edc7`, a `--record` run of the
-stepping (`make signoff SIGNOFF_CONFIGS=vlu_lp SIGNOFF_FLAGS=--record`) printed
-`SIGNOFF PASS vlu_lp` and wrote those rows, and then `make signoff SIGNOFF_FLAGS=--release` ran
-every check of our own with its 45 bad inputs and printed `SIGNOFF PASS` for `vlu`, `vlu_respin`,
-`vlu_950`, `vlu_compact` and `vlu_lp`, each with `record` 20 of 20, two sign-offs at a time at the
-default 4 threads, in 162 minutes ([record](runs/22-release-1.3.rst)). Release 1.3 is tagged
-`release-1.3`.
+**Status: release 1.4 candidate, two of five configurations signed off at the release bars, three
+sign-offs running.** Release 1.4 mends a fault by which a load that writes no element-map entry let
+the next load of its number report DONE before its data ([run record 23](runs/23-freed-load-and-clock-ocv.rst)).
+The mend changes the RTL of every configuration, so all five were laid out again from synthesis, and
+the clock check now measures insertion and skew at SS with the constraints' OCV derates. The
+release candidate is commit `1c4b113`: on one clean checkout of `1db1e9b` built from an empty
+folder, `make signoff SIGNOFF_CONFIGS=""` built every configuration and passed every check of our
+own with its bad inputs, `--record` runs renewed the figures of `vlu`, `vlu_respin`, `vlu_950` and
+`vlu_lp`, and commit `1c4b113` adds those rows (and the documents of `30548c3`) to it. On that tree
+the release sign-off (`signoff run ... --release`, two at a time) printed `SIGNOFF PASS vlu` (29
+passed) and `SIGNOFF PASS vlu_respin` (30 passed), each with `record` 20 of 20. The release
+sign-offs of `vlu_950`, `vlu_lp` and then `vlu_compact` are running on the same checkout; until
+their verdicts are recorded here, those three configurations are laid out and pass our own checks
+and the record runs' checks but are not signed off at the release bars. Release 1.3
+(`3e09303`, tag `release-1.3`) is the last release whose five configurations are all signed off.
 
-- `vlu`, `vlu_respin`, `vlu_950` and `vlu_compact` are as released in 1.2: their synthesis,
-  layouts and hand-off views are byte for byte those of a build of release 1.2's inputs (the GDS
-  files apart from their date stamps), and their figures pass `record` against the earlier rows.
-  The respin ([eco/](eco/), `make respin`) rewires 15 spare cells of the routed base, adds,
-  removes and moves no cell, keeps every layer below M1 of the base's stream, and is proved equal
-  to its patched RTL; the routed base is proved equal to the frozen RTL
-  ([record of 1.0](runs/13-release.rst)).
+- `vlu` and `vlu_respin` carry the mend. The respin ([eco/](eco/), `make respin`) is the change
+  script run again on the new routed base: it rewires 15 spare cells, adds, removes and moves no
+  cell, keeps every layer below M1 of the base's stream, and is proved equal to its patched RTL;
+  the routed base is proved equal to the RTL.
 - `vlu_950` is the respin's RTL synthesized afresh for 1.052 ns and laid out in the 850 MHz
   outline with the 850 MHz pins, a stronger grid and its own constraints; its routed netlist is
   proved equal to the patched RTL, and its LEF abstract has every signal pin of the 850 MHz one
-  ([first run](runs/14-grade-first-run.rst), [closure](runs/15-grade-closure.rst)). Its open
-  items are the surviving mutants listed below.
-- `vlu_compact` is the respin's RTL synthesized afresh with the 850 MHz constraints (the same
-  netlist as the respin's synthesis) and laid out again in a die of 128.52 x 190.62 um
-  (24,498.5 um2) inside the slot of 128.52 x 191.0 um, with the 850 MHz pin order on the west and
-  east edges, a south edge ordered anew and a grid sized for its denser rows; its routed netlist
-  is proved equal to the patched RTL ([gate run](runs/17-compact-gate-run.rst),
-  [closure](runs/18-compact-closure.rst)). Its open items are the surviving mutants listed below.
+  ([first run](runs/14-grade-first-run.rst), [closure](runs/15-grade-closure.rst)).
+- `vlu_compact` is the respin's RTL synthesized afresh with the 850 MHz constraints and laid out
+  again in a die of 128.52 x 190.62 um (24,498.5 um2) inside the slot of 128.52 x 191.0 um, with
+  the 850 MHz pin order on the west and east edges, a south edge ordered anew and a grid sized for
+  its denser rows; its routed netlist is proved equal to the patched RTL
+  ([gate run](runs/17-compact-gate-run.rst), [closure](runs/18-compact-closure.rst)).
 - `vlu_lp` is the respin's RTL with `eco/lp.patch`: each of the 24 memory clock pins gated inside
   its wrapper by the macro's own enable (the line banks' write clocks by the registered
   line-return valid), and each bank's read narrowed to the banks a window can take data from. It
-  is laid out in the 850 MHz outline with the 850 MHz pins, each gate standing where the base's
-  memory buffer takes its clock. It measures 62.4 mW on the workload at SS against the goal of
-  75 mW and the 850 MHz block's 107.2 mW, predicted at 62.7 mW pin by pin before its own power was
-  read ([power budget](runs/20-lp-power-budget.rst), [closure](runs/21-lp-closure.rst)). Its
-  routed netlist is proved equal to its own RTL; the gated wrappers are proved by induction against
-  stepping B's ungated ones, and the early write enable and the narrowed reads by properties that
-  cover every access. Its open items are listed below.
+  is laid out in the 850 MHz outline with the 850 MHz pins; each gate becomes an ICGx5 in SLVT
+  that stands where the base's memory buffer takes its clock and drives its pin, and the gates
+  whose taps lie a level deeper than most move up one level. Its record run measured 62.4 mW on
+  the workload at SS against the goal of 75 mW ([power budget](runs/20-lp-power-budget.rst),
+  [first closure](runs/21-lp-closure.rst), [gates](runs/23-freed-load-and-clock-ocv.rst)). Its
+  routed netlist is proved equal to its own RTL; the gated wrappers are proved by induction
+  against stepping B's ungated ones, and the early write enable and the narrowed reads by
+  properties that cover every access.
 
-`.ci/run` on a clean clone of `3e09303` with an empty HOME passed in 10.5 minutes; the commits after
-it change documents, run records and the picture only.
+`.ci/run` on a clean clone of `30548c3` with an empty HOME passed in 21.4 minutes, beside the
+release's own checks; the commits after it change run records, recorded figures and the README
+only.
 
 ## Targets and results
 
-Figures come from the release run of 1.3 ([record](runs/22-release-1.3.rst)) unless the last
-column names one of our own checks; for the base, the respin, the 950 MHz grade and the compact
-derivative they equal those of releases 1.0, 1.1 and 1.2.
+Figures of `vlu` and `vlu_respin` come from their release sign-offs of 1.4 on commit `1c4b113`;
+those of `vlu_950` and `vlu_lp` come from their `--record` runs on the same build (size,
+placement, routing, power, slack) unless the last column names one of our own checks, which ran on
+that build too. Cells marked pending wait for the release sign-offs that are running.
 
 | Target | Specification | Base `vlu` | Respin `vlu_respin` | 950 MHz grade `vlu_950` | Compact `vlu_compact` | Low-power `vlu_lp` | Run |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup | 850 MHz (950 MHz, 1.052 ns, for `vlu_950`) at SS, 35 ps uncertainty, 5% OCV | +63.9 ps (func, SS) | +63.9 ps | +42.1 ps | +41.8 ps | +41.5 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | +6.5 ps | +6.5 ps | +8.5 ps | +8.1 ps | +5.9 ps | sign-off `slack` |
-| Fabric clock and scan shift | 400 MHz, 100 MHz, `scan_en` timed in shift | met in both modes at SS, TT, FF | met | met | met | met | sign-off `slack` |
+| Core clock, setup | 850 MHz (950 MHz, 1.052 ns, for `vlu_950`) at SS, 35 ps uncertainty, 5% OCV | +64.4 ps (func, SS) | +61.3 ps | +48.5 ps | pending (flow +40.7 ps) | +54.8 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | +8.7 ps | +8.7 ps | +7.0 ps | pending (flow +9.0 ps) | +6.9 ps | sign-off `slack` |
+| Fabric clock and scan shift | 400 MHz, 100 MHz, `scan_en` timed in shift | met in both modes at SS, TT, FF | met | met | pending | met | sign-off `slack` |
 | Crossings | bounded to one core period | 1,176 ps | 1,176 ps | 1,052 ps | 1,176 ps | 1,176 ps | sign-off `constrained`, `crossings` |
-| Insertion delay, skew of `clk` | at most 350 ps, 80 ps | 272.2 ps, 35.6 ps over 12,345 sinks with the SRAM clock pins | 272.2 ps, 35.6 ps | 272.4 ps, 27.3 ps | 257.2 ps, 29.5 ps | 295.5 ps, 50.2 ps, the memory clock pins behind their gates included | `check-clock*` |
-| Port budgets | as locked (475, 421, 528 ps for `vlu_950`) | pass; port skew 7.8 ps | pass; 7.8 ps | pass; 11.8 ps | pass; 14.8 ps | pass; 11.4 ps | sign-off `sdc`, `clocks` |
-| Outline | 1.5:1 at 52%, die 32,733 to 32,735 um2; `vlu_950`: the same, placed at most 56%, final at most 60%; `vlu_compact`: in the slot of 128.52 x 191.0 um, die 24,497.5 to 24,499.5 um2 (its fixed outline), placed at most 72%, final at most 76%; `vlu_lp`: the 850 MHz outline | 144.072 x 216.27 um core (1.501), die 32,734 um2; 52.0% placed, 54.6% final | same outline and cell area | same outline; 52.1% placed, 54.8% final | 124.2 x 186.3 um core (1.500), die 128.52 x 190.62 um, 24,498.5 um2; 70.2% placed, 73.7% final | same outline as `vlu`; 52.2% placed, 55.3% final | floorplan check, sign-off `goals` |
-| Pins | `vlu_950` and `vlu_lp` drop-ins for `vlu`; `vlu_compact` in the 850 MHz order on its west and east edges | | | LEF: 0 of 1,768 signal pins differ; supply straps 2.0 um wide | 1,609 west and east pins in the 850 MHz order; south edge ordered anew | LEF: 0 of 1,768 signal pins differ; supplies equal | `check-abstract-950`, floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
-| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM (2.24 mW for `vlu_950`) | 2.61% (16.4 mV) | 2.61% | 1.72% (10.8 mV) | 1.59% (10.0 mV) | 1.43% (9.0 mV) | sign-off `ir` |
-| SLVT share | at most 32% of cells | 5.7% | 5.7% | 5.5% | 5.2% | 4.8% | `check-cells*` |
-| Spare cells | 2% of cell area, within 25 um | 2.131%, 20.0 um | 2.119% and 20.0 um over the unused spares | 2.116%, 20.0 um | 2.123%, 19.8 um | 2.088%, 20.0 um | `check-cells*`, floorplan check |
-| Metal-only respin | at most 30 spare gates, no cell added or moved | | 14 gates and 1 flop; 0 added, removed, moved, resized; 58 nets rerouted | | |  | sign-off `frozen`, `goals` |
+| Insertion delay, skew of `clk` | at most 350 ps, 80 ps at SS with OCV | 289.3 ps, 62.5 ps over 12,345 sinks with the SRAM clock pins, latest late arrival less earliest early | 289.3 ps, 62.5 ps | 297.4 ps, 75.6 ps | 279.7 ps, 59.9 ps | 290.0 ps, 71.0 ps, the memory clock pins behind their gates included | `check-clock*` |
+| Port budgets | as locked (475, 421, 528 ps for `vlu_950`) | pass; port skew 11.9 ps | pass; 11.9 ps | release run pending | release run pending | release run pending | sign-off `sdc`, `clocks` |
+| Outline | 1.5:1 at 52%, die 32,733 to 32,735 um2; `vlu_950`: the same, placed at most 56%, final at most 60%; `vlu_compact`: in the slot of 128.52 x 191.0 um, die 24,497.5 to 24,499.5 um2 (its fixed outline), placed at most 72%, final at most 76%; `vlu_lp`: the 850 MHz outline | 144.072 x 216.27 um core (1.501), die 32,734 um2; 51.9% placed, 54.7% final | same outline and cell area | same outline; 52.1% placed, 54.7% final | 124.2 x 186.3 um core (1.500), die 128.52 x 190.62 um, 24,498.5 um2; 70.4% placed, 74.0% final | same outline as `vlu`; 52.2% placed, 55.4% final | floorplan check, sign-off `goals` |
+| Pins | `vlu_950` and `vlu_lp` drop-ins for `vlu`; `vlu_compact` in the 850 MHz order on its west and east edges | | | LEF: 0 of 1,768 signal pins differ; supply straps 2.0 um wide | 1,609 west and east pins in the 850 MHz order; south edge ordered anew | LEF: 0 of 1,768 signal pins differ; supplies equal | `check-abstract-950`, `check-abstract-lp`, floorplan check |
+| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | 0 and 0 | 0 router violations; DRC release run pending | 0 router violations; DRC release run pending | 0 router violations; DRC release run pending | sign-off `routing`, `drc` |
+| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM (2.24 mW for `vlu_950`) | 2.61% (16.4 mV) | 2.61% | release run pending | release run pending | release run pending | sign-off `ir` |
+| SLVT share | at most 32% of cells | 5.5% | 5.5% | 6.6% | 4.8% | 5.1% | `check-cells*` |
+| Spare cells | 2% of cell area, within 25 um | 2.126%, 20.0 um | 2.114% and 20.0 um over the unused spares | 2.122%, 20.0 um | 2.110%, 19.8 um | 2.086%, 20.0 um | `check-cells*`, floorplan check |
+| Metal-only respin | at most 30 spare gates, no cell added or moved | | 15 spare cells; 0 added, removed, moved, resized; 58 nets rerouted | | |  | sign-off `frozen`, `goals` |
 | Base layers | identical below M1 | | 16 of 16 drawn layers XOR clean | | |  | `check-base-layers` |
-| Equivalence | routed netlist equal to the RTL | proved against the frozen RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | proved against its own RTL (the respin's and `eco/lp.patch`); the gated wrappers, the early write enable and the narrowed reads proved by induction | `equiv-final`, `respin`, `grade-950-equiv`, `compact-equiv`, `lp-equiv`, `proofs-lp`, sign-off `equiv`, `rtl` |
-| Unit-stride throughput | 1 element per lane per cycle after a stream's first load; over the whole workload, its start and end included, at least 0.95 | 0.9515 over the whole workload (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | 0.9515 | 0.9515 | sign-off `goals` |
-| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | 1.0 | 1.0 | 1.0 | sign-off `goals` |
-| Size | about 50,000 cells, LANES 6 to 8 | 64,462 cells at LANES 8 | 64,499 | 64,833 | 64,499 | 65,174 | sign-off `size` |
-| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases at 1.052 ns; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.9%, 99.9% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Power | on the workload at SS; `vlu_lp` at most 75 mW | 107.2 mW at SS on the workload (estimate: typical-only SRAM views) | 107.2 mW | 120.2 mW | 107.1 mW | 62.4 mW | sign-off `power` |
+| Equivalence | routed netlist equal to the RTL | proved against the RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | proved against its own RTL (the respin's and `eco/lp.patch`); the gated wrappers, the early write enable and the narrowed reads proved by induction | `equiv-final`, `respin`, `grade-950-equiv`, `compact-equiv`, `lp-equiv`, `proofs-lp`, sign-off `equiv`, `rtl` |
+| Unit-stride throughput | 1 element per lane per cycle after a stream's first load; over the whole workload, its start and end included, at least 0.95 | 0.9515 over the whole workload (7.6123 a cycle, 8 lanes) | 0.9515 | release run pending | release run pending | release run pending | sign-off `goals` |
+| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | release run pending | release run pending | release run pending | sign-off `goals` |
+| Size | about 50,000 cells, LANES 6 to 8 | 64,131 cells at LANES 8 | 65,025 | 64,849 | release run pending | 65,015 | sign-off `size` |
+| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | release run pending | release run pending | release run pending | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 90.0%, 100% | release run pending | release run pending | release run pending | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.9%, 99.9% | 100%, 100% | release run pending | release run pending | release run pending | sign-off `coverage` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | release run pending | release run pending | release run pending | sign-off `drc`, `lvs` |
+| Power | on the workload at SS; `vlu_lp` at most 75 mW | 107.1 mW at SS on the workload (estimate: typical-only SRAM views) | 107.1 mW | 119.8 mW | release run pending | 62.4 mW | sign-off `power` |
 
-Run records and the run table are in [runs/](runs/index.rst). The respin's rewired spares and
-their nets are drawn in [their record](runs/12-both-steppings.rst).
+Run records and the run table are in [runs/](runs/index.rst). `make pictures` draws the respin's
+rewired spares and their nets into `build/pictures/`; those of release 1.0 are in
+[their record](runs/12-both-steppings.rst).
 
 ## Open items
 
-Closed: every target of the table, for each of the five configurations. Open, as weaknesses that
-no target of the table holds:
-
+Closed, for `vlu` and `vlu_respin`: every target of the table. For `vlu_950`, `vlu_compact` and
+`vlu_lp`, every target that the table gives a figure for; the cells marked pending are open until
+their release sign-offs end. Open, as weaknesses that no target of the table holds:
 
 - Two mutants of the base's draw survive because no port can see them, and both are redundancies
-  of the frozen RTL ([runs/09](runs/09-bench-closure.rst)). Survivor 18 inverts the sequence bit
+  of the RTL ([runs/09](runs/09-bench-closure.rst)). Survivor 18 inverts the sequence bit
   written into the element map, which only assertions read; the equivalence checker proved the
   change unobservable. Survivor 12 drops a term of the index buffer's port choice that matters
   only when an index beat meets a generator read of its slot, which dispatch and walk order rule
@@ -117,16 +121,16 @@ no target of the table holds:
   clear's own cycle, which the two synchronized handshakes never allow at 1.176 ns and 2.5 ns. A
   case that checks that relation caught the mutant only at a core period of 1.3 ns or more, outside
   the specification, so no case was added (run record 13).
-- `vlu_950` runs the respin's RTL and the locked bench of release 1.0, so its draw has the
-  respin's three survivors (12, 16 and 19, where 19 is the base's 18). Survivor 16 survives at
-  1.052 ns as well: the two handshakes still never load a snapshot in the clear's own cycle. The
-  bench is locked for the grade, so no case was added (`signoff/pending` is empty, because the
-  mutant check passes at 90.0%).
-- `vlu_compact` runs the respin's RTL and the locked bench of release 1.0 too, so its draw has the
-  same three survivors (12, 16 and 19), with the mutant check passing at 90.0%; the bench is locked
-  for the derivative, so no case was added.
-- `vlu_lp` runs the respin's RTL with `eco/lp.patch` and the locked bench, and its draw has the
-  same three survivors (12, 16 and 19), with the mutant check passing at 90.0%.
+- `vlu_950`, `vlu_compact` and `vlu_lp` run the respin's RTL (the stepping with `eco/lp.patch`),
+  so their draws have had the respin's three survivors (12, 16 and 19, where 19 is the base's 18),
+  with the mutant check passing at 90.0% in release 1.3. The testbench changed in 1.4 only by the
+  freed-entry case, and no case was added for the survivors.
+- The freed-entry case covers the ordered form of that fault, with the load that writes no entry
+  the oldest of sixteen. The random form (`fault_ready` high one cycle in ten, every third load
+  masked with no v0 bit set) was not reproduced in the testbench
+  ([run record 23](runs/23-freed-load-and-clock-ocv.rst)).
+- The sign-off's RTL comparison proves every compare point of `vlu` and `vlu_respin` but two,
+  `u_splitter.lines_fit[0]` and `[1]`, which rest on 20,000 random cycles.
 - In `vlu_lp`, lanes at or above a window's count may take a bank that was not read, so `rf_data`
   bytes whose `rf_be` bit is clear may differ from stepping B's. The interface gives those bytes no
   value; a chip test that compares `rf_data` with a recording of `vlu` must mask it with `rf_be`.
@@ -199,7 +203,7 @@ platform is read where it is installed.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | Behavioural models of the SRAM macros and of the kit cells that the RTL instantiates |
-| `tb/` | Self-checking testbench and reference model, locked as released in 1.0 |
+| `tb/` | Self-checking testbench and reference model; the model and file list are locked, and the testbench is that of release 1.0 with the freed-entry case of 1.4 |
 | `model/` | Murphi models of the credit link and of the splitter and line-buffer pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views, of the 850 MHz and the 950 MHz grade; the compact derivative takes the 850 MHz ones |
 | `eco/` | The respin's RTL patch and the low-power stepping's, which make applies to a copy |
