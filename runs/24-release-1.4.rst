@@ -51,10 +51,20 @@ at a time at 4 cores:
 
 Their last checks to end were the constraint audit's single-threaded sessions (``sdc``,
 ``constrained``, ``exceptions``) and the mutant runs; release 1.3's whole run of five took 162
-minutes. To start the stepping ahead of the derivative, the
-make target's loop was stopped once both were running, and the remaining three were started by hand
-with the same command (``signoff run signoff/NAME.toml -j 4 --release``), two at a time, in the order
-``vlu_lp``, ``vlu_950``, ``vlu_compact``. At the time of this record they are still running.
+minutes. To start the stepping ahead of the derivative, the make target's loop was stopped once both were
+running, and the remaining three were started by a small script with the same command
+(``signoff run signoff/NAME.toml -j 4 --release``), two at a time:
+
+- ``SIGNOFF PASS vlu_lp: 29 passed``, with ``record`` 20 of 20, in 86 minutes (setup +54.8 ps,
+  hold +6.9 ps, shift +994.7 ps, port skew 20.5 ps, IR 1.42%, 62.4 mW, mutants 90%/100%, coverage
+  100%/100%);
+- ``SIGNOFF PASS vlu_950: 29 passed``, with ``record`` 20 of 20 (setup +48.5 ps, hold +7.0 ps,
+  port skew 12.8 ps, IR 1.63%, 119.8 mW, mutants 90%/100%, coverage 100%/100%);
+- ``vlu_compact`` started at 08:15 when the stepping ended. A second start of it by hand a minute
+  later was refused by the command (another run held the folder), and its redirect truncated the
+  output file of the first, so that run's verdict is to be read from its ``report.json``. It had not
+  ended when this record was written, so the derivative is not signed off at the release bars in
+  1.4.
 
 Sampled every 5 s, the first two process trees peaked at 20.3 GB (base) and 21.0 GB (respin), and
 the machine's used memory at 37.9 GB of 47 with both side by side.
