@@ -60,11 +60,13 @@ running, and the remaining three were started by a small script with the same co
   100%/100%);
 - ``SIGNOFF PASS vlu_950: 29 passed``, with ``record`` 20 of 20 (setup +48.5 ps, hold +7.0 ps,
   port skew 12.8 ps, IR 1.63%, 119.8 mW, mutants 90%/100%, coverage 100%/100%);
-- ``vlu_compact`` started at 08:15 when the stepping ended. A second start of it by hand a minute
-  later was refused by the command (another run held the folder), and its redirect truncated the
-  output file of the first, so that run's verdict is to be read from its ``report.json``. It had not
-  ended when this record was written, so the derivative is not signed off at the release bars in
-  1.4.
+- ``SIGNOFF PASS vlu_compact: 29 passed``, with ``record`` 20 of 20 against its rows of 1.2
+  (setup +60.0 ps, hold +8.9 ps, port skew 13.9 ps, IR 1.59%, 107.4 mW, mutants 90%/100%), started
+  at 08:15 when the stepping ended. A second start of it by hand a minute later was refused by the
+  command (another run held the folder), and its redirect truncated the first run's output file,
+  whose later lines and ``report.json`` give the verdict.
+
+All five configurations are signed off on the tree of ``1c4b113``, which is release 1.4.
 
 Sampled every 5 s, the first two process trees peaked at 20.3 GB (base) and 21.0 GB (respin), and
 the machine's used memory at 37.9 GB of 47 with both side by side.

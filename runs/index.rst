@@ -59,6 +59,7 @@ Commit      Stage reached Cells            WNS (ps) TNS (ps) Hold Overflow DRC A
 ``1c4b113`` respin rel.   65,025           +61.3    0        +8.7 0        0   11,075+5,623  24-release-1.4
 ``1c4b113`` 950 release   64,849           +48.5    0        +7.0 0        0   11,081+5,623  24-release-1.4
 ``1c4b113`` lp release    65,015           +54.8    0        +6.9 0        0   11,272+5,623  24-release-1.4
+``1c4b113`` compact rel.  65,025           +60.0    0        +8.9 0        0   n/a           24-release-1.4
 =========== ============= ================ ======== ======== ==== ======== === ============= =====================
 
 Synthesis slacks are the synthesis tool's own estimate before repair. Placed areas count cells,
