@@ -20,22 +20,18 @@ grade with the core of 144.072 x 216.27 um, the compact derivative with the core
 other by `scripts/picture.tcl` (`make pictures`, `make pictures-950`, `make pictures-compact`,
 `make pictures-lp`) without the supply grid.
 
-**Status: release 1.4 candidate, four of five configurations signed off at the release bars, the
-compact derivative's sign-off running.** Release 1.4 mends a fault by which a load that writes no
-element-map entry let the next load of its number report DONE before its data
-([run record 23](runs/23-freed-load-and-clock-ocv.rst)). The mend changes the RTL of every
-configuration, so all five were laid out again from synthesis, and the clock check now measures
-insertion and skew at SS with the constraints' OCV derates. The release candidate is commit
-`1c4b113`: on one clean checkout of `1db1e9b` built from an empty folder, `make signoff
-SIGNOFF_CONFIGS=""` built every configuration and passed every check of our own with its bad
-inputs, `--record` runs renewed the figures of `vlu`, `vlu_respin`, `vlu_950` and `vlu_lp`, and
-commit `1c4b113` adds those rows (and the documents of `30548c3`) to it. On that tree the release
-sign-offs (`signoff run ... --release`, two at a time) printed `SIGNOFF PASS` for `vlu` (29
-passed), `vlu_respin` (30), `vlu_lp` (29) and `vlu_950` (29), each with `record` 20 of 20
-([record](runs/24-release-1.4.rst)). The release sign-off of `vlu_compact` was still running when
-this was written: the derivative is laid out and passes our own checks, but is not signed off at
-the release bars in 1.4. Release 1.3 (`3e09303`, tag `release-1.3`) is the last release whose five
-configurations are all signed off.
+**Status: release 1.4, five configurations signed off.** Release 1.4 (commit `1c4b113`, tag
+`release-1.4`) mends a fault by which a load that writes no element-map entry let the next load of
+its number report DONE before its data ([run record 23](runs/23-freed-load-and-clock-ocv.rst)).
+The mend changes the RTL of every configuration, so all five were laid out again from synthesis,
+and the clock check now measures insertion and skew at SS with the constraints' OCV derates. On one
+clean checkout of `1db1e9b` built from an empty folder, `make signoff SIGNOFF_CONFIGS=""` built
+every configuration and passed every check of our own with its bad inputs, `--record` runs renewed
+the figures of `vlu`, `vlu_respin`, `vlu_950` and `vlu_lp`, and commit `1c4b113` adds those rows
+(and the documents of `30548c3`) to it. On that tree the release sign-offs
+(`signoff run ... --release`, two at a time) printed `SIGNOFF PASS` for `vlu` (29 passed),
+`vlu_respin` (30), `vlu_lp` (29), `vlu_950` (29) and `vlu_compact` (29), each with `record` 20 of
+20 ([record](runs/24-release-1.4.rst)).
 
 - `vlu` and `vlu_respin` carry the mend. The respin ([eco/](eco/), `make respin`) is the change
   script run again on the new routed base: it rewires 15 spare cells, adds, removes and moves no
@@ -68,36 +64,34 @@ only.
 
 ## Targets and results
 
-Figures of `vlu`, `vlu_respin`, `vlu_950` and `vlu_lp` come from their release sign-offs of 1.4
-on commit `1c4b113` unless the last column names one of our own checks, which ran on the same
-build. Cells of `vlu_compact` marked pending wait for its release sign-off; its other figures are
-those of our own checks and the flow on that build.
+Figures come from the release sign-offs of 1.4 on commit `1c4b113` unless the last column names
+one of our own checks, which ran on the same build.
 
 | Target | Specification | Base `vlu` | Respin `vlu_respin` | 950 MHz grade `vlu_950` | Compact `vlu_compact` | Low-power `vlu_lp` | Run |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup | 850 MHz (950 MHz, 1.052 ns, for `vlu_950`) at SS, 35 ps uncertainty, 5% OCV | +64.4 ps (func, SS) | +61.3 ps | +48.5 ps | pending (flow +40.7 ps) | +54.8 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | +8.7 ps | +8.7 ps | +7.0 ps | pending (flow +9.0 ps) | +6.9 ps | sign-off `slack` |
-| Fabric clock and scan shift | 400 MHz, 100 MHz, `scan_en` timed in shift | met in both modes at SS, TT, FF | met | met | pending | met | sign-off `slack` |
+| Core clock, setup | 850 MHz (950 MHz, 1.052 ns, for `vlu_950`) at SS, 35 ps uncertainty, 5% OCV | +64.4 ps (func, SS) | +61.3 ps | +48.5 ps | +60.0 ps | +54.8 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | +8.7 ps | +8.7 ps | +7.0 ps | +8.9 ps | +6.9 ps | sign-off `slack` |
+| Fabric clock and scan shift | 400 MHz, 100 MHz, `scan_en` timed in shift | met in both modes at SS, TT, FF | met | met | met | met | sign-off `slack` |
 | Crossings | bounded to one core period | 1,176 ps | 1,176 ps | 1,052 ps | 1,176 ps | 1,176 ps | sign-off `constrained`, `crossings` |
 | Insertion delay, skew of `clk` | at most 350 ps, 80 ps at SS with OCV | 289.3 ps, 62.5 ps over 12,345 sinks with the SRAM clock pins, latest late arrival less earliest early | 289.3 ps, 62.5 ps | 297.4 ps, 75.6 ps | 279.7 ps, 59.9 ps | 290.0 ps, 71.0 ps, the memory clock pins behind their gates included | `check-clock*` |
-| Port budgets | as locked (475, 421, 528 ps for `vlu_950`) | pass; port skew 11.9 ps | pass; 11.9 ps | pass; 12.8 ps | release run pending | pass; 20.5 ps | sign-off `sdc`, `clocks` |
+| Port budgets | as locked (475, 421, 528 ps for `vlu_950`) | pass; port skew 11.9 ps | pass; 11.9 ps | pass; 12.8 ps | pass; 13.9 ps | pass; 20.5 ps | sign-off `sdc`, `clocks` |
 | Outline | 1.5:1 at 52%, die 32,733 to 32,735 um2; `vlu_950`: the same, placed at most 56%, final at most 60%; `vlu_compact`: in the slot of 128.52 x 191.0 um, die 24,497.5 to 24,499.5 um2 (its fixed outline), placed at most 72%, final at most 76%; `vlu_lp`: the 850 MHz outline | 144.072 x 216.27 um core (1.501), die 32,734 um2; 51.9% placed, 54.7% final | same outline and cell area | same outline; 52.1% placed, 54.7% final | 124.2 x 186.3 um core (1.500), die 128.52 x 190.62 um, 24,498.5 um2; 70.4% placed, 74.0% final | same outline as `vlu`; 52.2% placed, 55.4% final | floorplan check, sign-off `goals` |
 | Pins | `vlu_950` and `vlu_lp` drop-ins for `vlu`; `vlu_compact` in the 850 MHz order on its west and east edges | | | LEF: 0 of 1,768 signal pins differ; supply straps 2.0 um wide | 1,609 west and east pins in the 850 MHz order; south edge ordered anew | LEF: 0 of 1,768 signal pins differ; supplies equal | `check-abstract-950`, `check-abstract-lp`, floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | 0 and 0 | 0 and 0 | 0 router violations; DRC release run pending | 0 and 0 | sign-off `routing`, `drc` |
-| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM (2.24 mW for `vlu_950`) | 2.61% (16.4 mV) | 2.61% | 1.63% (10.2 mV) | release run pending | 1.42% (9.0 mV) | sign-off `ir` |
+| Signal layers | M1 to M7 | M2 to M7, 0 router and 0 DRC violations | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
+| Static IR drop per rail | at most 3% at SS, 2 mW a SRAM (2.24 mW for `vlu_950`) | 2.61% (16.4 mV) | 2.61% | 1.63% (10.2 mV) | 1.59% (10.0 mV) | 1.42% (9.0 mV) | sign-off `ir` |
 | SLVT share | at most 32% of cells | 5.5% | 5.5% | 6.6% | 4.8% | 5.1% | `check-cells*` |
 | Spare cells | 2% of cell area, within 25 um | 2.126%, 20.0 um | 2.114% and 20.0 um over the unused spares | 2.122%, 20.0 um | 2.110%, 19.8 um | 2.086%, 20.0 um | `check-cells*`, floorplan check |
 | Metal-only respin | at most 30 spare gates, no cell added or moved | | 15 spare cells; 0 added, removed, moved, resized; 58 nets rerouted | | |  | sign-off `frozen`, `goals` |
 | Base layers | identical below M1 | | 16 of 16 drawn layers XOR clean | | |  | `check-base-layers` |
 | Equivalence | routed netlist equal to the RTL | proved against the RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | proved against its own RTL (the respin's and `eco/lp.patch`); the gated wrappers, the early write enable and the narrowed reads proved by induction | `equiv-final`, `respin`, `grade-950-equiv`, `compact-equiv`, `lp-equiv`, `proofs-lp`, sign-off `equiv`, `rtl` |
-| Unit-stride throughput | 1 element per lane per cycle after a stream's first load; over the whole workload, its start and end included, at least 0.95 | 0.9515 over the whole workload (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | release run pending | 0.9515 | sign-off `goals` |
-| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | 1.0 | release run pending | 1.0 | sign-off `goals` |
-| Size | about 50,000 cells, LANES 6 to 8 | 64,131 cells at LANES 8 | 65,025 | 64,849 | release run pending | 65,015 | sign-off `size` |
-| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases at 1.052 ns; 24 of 24 | release run pending | 12 of 12 with the respin's cases; 24 of 24 | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 90.0%, 100% | 90.0%, 100% | release run pending | 90.0%, 100% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.9%, 99.9% | 100%, 100% | 100%, 100% | release run pending | 100%, 100% | sign-off `coverage` |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | release run pending | pass | sign-off `drc`, `lvs` |
-| Power | on the workload at SS; `vlu_lp` at most 75 mW | 107.1 mW at SS on the workload (estimate: typical-only SRAM views) | 107.1 mW | 119.8 mW | release run pending | 62.4 mW | sign-off `power` |
+| Unit-stride throughput | 1 element per lane per cycle after a stream's first load; over the whole workload, its start and end included, at least 0.95 | 0.9515 over the whole workload (7.6123 a cycle, 8 lanes) | 0.9515 | 0.9515 | 0.9515 | 0.9515 | sign-off `goals` |
+| One per-page burst a cycle | 1 a cycle | 1.0 on one strided load of 128 pages | 1.0 | 1.0 | 1.0 | 1.0 | sign-off `goals` |
+| Size | about 50,000 cells, LANES 6 to 8 | 64,131 cells at LANES 8 | 65,025 | 64,849 | 65,025 | 65,015 | sign-off `size` |
+| Bench, gate-level simulation | every run passes | 12 of 12; 24 of 24 netlist runs | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases at 1.052 ns; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | 12 of 12 with the respin's cases; 24 of 24 | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | 90.0%, 100% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.9%, 99.9% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
+| Power | on the workload at SS; `vlu_lp` at most 75 mW | 107.1 mW at SS on the workload (estimate: typical-only SRAM views) | 107.1 mW | 119.8 mW | 107.4 mW | 62.4 mW | sign-off `power` |
 
 Run records and the run table are in [runs/](runs/index.rst). `make pictures` draws the respin's
 rewired spares and their nets into `build/pictures/`; those of release 1.0 are in
@@ -105,9 +99,7 @@ rewired spares and their nets into `build/pictures/`; those of release 1.0 are i
 
 ## Open items
 
-Closed, for `vlu`, `vlu_respin`, `vlu_950` and `vlu_lp`: every target of the table. For
-`vlu_compact`, every target that the table gives a figure for; the cells marked pending are open
-until its release sign-off ends. Open, as weaknesses that no target of the table holds:
+Closed: every target of the table, for each of the five configurations. Open, as weaknesses that no target of the table holds:
 
 - Two mutants of the base's draw survive because no port can see them, and both are redundancies
   of the RTL ([runs/09](runs/09-bench-closure.rst)). Survivor 18 inverts the sequence bit
@@ -124,8 +116,7 @@ until its release sign-off ends. Open, as weaknesses that no target of the table
   the specification, so no case was added (run record 13).
 - `vlu_950`, `vlu_compact` and `vlu_lp` run the respin's RTL (the stepping with `eco/lp.patch`),
   so their draws have the respin's three survivors (12, 16 and 19, where 19 is the base's 18),
-  with the mutant check passing at 90.0% (1.4 for the grade and the stepping, 1.3 for the
-  derivative). The testbench changed in 1.4 only by the
+  with the mutant check passing at 90.0%. The testbench changed in 1.4 only by the
   freed-entry case, and no case was added for the survivors.
 - The freed-entry case covers the ordered form of that fault, with the load that writes no entry
   the oldest of sixteen. The random form (`fault_ready` high one cycle in ten, every third load
