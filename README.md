@@ -58,9 +58,9 @@ the figures of `vlu`, `vlu_respin`, `vlu_950` and `vlu_lp`, and commit `1c4b113`
   against stepping B's ungated ones, and the early write enable and the narrowed reads by
   properties that cover every access.
 
-`.ci/run` on a clean clone of `30548c3` with an empty HOME passed in 21.4 minutes, beside the
-release's own checks; the commits after it change run records, recorded figures and the README
-only.
+`.ci/run` on a clean clone of `2e5d201` with an empty HOME passed in 14.9 minutes, with nothing
+else running; on `30548c3` it had passed in 21.4 minutes beside the release's own checks. The
+commits after `2e5d201` change the README only.
 
 ## Targets and results
 
